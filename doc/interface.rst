@@ -10,7 +10,7 @@ miss/install link, and the host installs them there. Configuration and the
 control-store load use a daisy-chained register ring on its own clock.
 
 This page gives what is seen at the ports and through the ring registers. The
-internal pipeline, floorplan and budgets are in the plan (``plan.rst``).
+internal pipeline, floorplan and budgets are in the plan.
 
 Ports
 -----

@@ -1,0 +1,170 @@
+Lovell-TOE design review
+========================
+
+The plan was reviewed against the requirements before any design work. The review
+worked concrete cases through it step by step, in ordinary operation, at the limits,
+under errors and across mode changes, and recomputed its budgets. Every finding below
+came with a failing case. Each was fixed in the plan, and no requirement was eased.
+Every serious finding has a bench run, a model or a flow run that covers it.
+
+Bench runs are named by their ``+test=`` argument. The two Murphi models,
+``table_messages`` and ``pipeline``, run with ``make model``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Results leave out of order. A1, A2 (one connection) and B1 are accepted in cycles
+       0 to 2. A2 waits for the context of A1, B1 is ready first, and an "oldest ready
+       slot first" rule runs B1 before A2.
+     - serious
+     - The core runs slots strictly in arrival order. A forwarded slot waits for its
+       predecessor, and the context is copied during the slot switch.
+     - ``+test=order`` (the scoreboard checks descriptor order)
+   * - R2
+     - Forwarding starves installs and removes. A bulk flow always has a newer header in
+       a slot, so every slot forwards and skips its write-back. An install whose victim
+       is that flow waits forever with ``inst_ready`` low, and new connections keep
+       missing.
+     - serious
+     - A named victim is marked. New headers for it stop before cycle 3, the holding
+       slot writes back, the eviction leaves, and the stopped headers look up again.
+       The wait is at most ``NUM_SLOTS`` x 48 cycles.
+     - ``pipeline`` model (no deadlock), ``+test=table`` (an install over a connection
+       under full-rate traffic)
+   * - R3
+     - A stale pool link comes back. Connection A is evicted with link 5, the walker
+       frees entry 5, B allocates it, the host reinstalls A with link 5, and the next
+       absorb of A reads the interval of B.
+     - serious
+     - An eviction sends a null link and an install forces a null link. The held
+       interval stays in the context.
+     - ``pipeline`` model (pool ownership), ``+test=reorder`` (evict, reuse, reinstall,
+       retransmit)
+   * - R4
+     - The interval length overflows. With one lost 1460-byte segment, 45 later segments
+       merge to 65,700 bytes. Stored in 16 bits that is 164, so ``rcv_nxt`` ends
+       65,536 bytes short after the retransmission.
+     - serious
+     - The length is 24 bits in the context and in the pool word (32 + 24 + 7 + 1 =
+       64). A merge past 2^24 - 1 drops the segment.
+     - ``+test=reorder`` (a hole behind more than 64 KB)
+   * - R5
+     - Microcode that reads TIME cannot show six cycles. The slot is ready in cycle 6,
+       a microword reads TIME in cycle 7 at the earliest, and a free-running TIME cannot
+       be lined up with the bench's cycles.
+     - serious
+     - ``rst_n`` clears TIME. Each slot stamps TIME when its header is accepted and when
+       its context is written, into fixed descriptor bits. The bench checks the first
+       stamp against its own count of handshakes.
+     - ``+test=latency`` (prints ``header_to_context_cycles``)
+   * - R6
+     - A header one cycle behind another of the same connection misses the slot match.
+       H1 and H2 of A are accepted in cycles 0 and 1. H2 matches in cycle 4, before the
+       slot of H1 holds A in cycle 5. Both load ``rcv_nxt`` = 1000, and the write-back of
+       H2 undoes the update of H1.
+     - serious
+     - Slots are allocated with ``{way, set}`` in cycle 3, matched as soon as they are
+       allocated, and stay busy until their write-back reaches the macros.
+     - ``+test=order`` (back-to-back headers of one connection), ``pipeline`` model
+   * - R7
+     - An install or remove races lookups in flight. An install of Z over victim X goes
+       ahead while header X3 is in cycles 1 to 4, so X3 loads the context of Z or later
+       overwrites it. Two installs of one ID can also fill both ways.
+     - serious
+     - An install or remove claims its set, and lookups of that set in cycles 1 to 3
+       replay. An install first looks up its own ID and overwrites that way.
+     - ``table_messages`` and ``pipeline`` models, ``+test=table`` (installs meeting
+       lookups of the same set)
+   * - R8
+     - ``rst_n`` in the middle of a message misframes the miss/install link. The host
+       holds beat 2 of an install through the reset, the block takes it as a new
+       message, and every later message is one beat off.
+     - serious
+     - ``miss_first`` and ``inst_first`` mark the first beat. After ``rst_n`` the block
+       drops beats until it sees ``inst_first``.
+     - ``+test=reset_core`` (``rst_n`` during a three-beat install and a three-beat
+       eviction)
+   * - R9
+     - The macros do not fit their zones. Four context pairs need 133.8 um of macro
+       width alone in a 100 um zone, two tag pairs need 66.9 um in 60 um, and only one
+       42 um row fits in each half of the 88 um height.
+     - serious
+     - The zones are derived again from the LEF. Contexts take about 166 um along the
+       north edge and tags about 83 um along the south edge under their east end, with
+       ingress west of the tags and about 100 um for the slot file and ALU.
+     - floorplan run, placement run and its picture, the floorplan check in CI
+   * - R10
+     - The ``scan_en`` tree is never timed when ``scan_en`` is held in both modes.
+     - minor
+     - ``scan_en`` is held only in func and left free in shift, where it is timed as an
+       input. Because it is held in one mode only, its tree is timed in the other.
+     - sign-off timing in shift mode
+   * - R11
+     - Parity does not cover the valid bit. A flipped valid bit goes unseen, and the
+       host reinstalls an older context.
+     - minor
+     - One parity bit covers the valid bit.
+     - ``+test=parity``
+   * - R12
+     - The M6 straps run parallel to the M4 supply stripes of the macros and never
+       connect to them.
+     - minor
+     - M5 straps over the macros at a pitch under 8 um connect to M4.
+     - sign-off grid and macros checks
+
+Findings not taken
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Reason
+   * - The size ceiling of 100,000 cells is twice the planned figure.
+     - The 50,000 cells are an estimate, and the ceiling only guards against runaway
+       synthesis. The plan holds its own count to 50,000 at the first synthesis through
+       ``NUM_SLOTS``.
+   * - Skew, SLVT share and starting utilization are missing from the limits.
+     - The sign-off's skew figure leaves out the memory clock pins, and its utilization
+       counts the bounding box. Project scripts measure all three, and each stays in
+       ``signoff/pending`` until it passes.
+   * - ``NUM_SLOTS`` should be fixed at 4, so that a synthesis overshoot never costs
+       throughput.
+     - The specification accepts 3 to 6 slots, with 64 cycles at 3. The slot count is the
+       design's sizing parameter, so the first synthesis sets it.
+
+Findings of the protocol models
+-------------------------------
+
+The two Murphi models check ownership, data, order and deadlock at the smallest size
+at which requests collide. The protocol models document describes them, what they leave
+out and what each decision was. Each finding they make is entered in this table with
+the fix and the test that repeats its counterexample.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 15 33 9 20 18
+
+   * - ID
+     - Model
+     - Counterexample
+     - Severity
+     - Fix
+     - Test
+   * -
+     -
+     - none entered yet
+     -
+     -
+     -

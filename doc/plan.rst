@@ -1,0 +1,821 @@
+Lovell-TOE plan
+===============
+
+Lovell-TOE is the TCP receive offload slice of the 400G NIC, and the chip carries 16
+of them. The receive parser hands the slice one parsed segment header per beat. The
+slice hashes the 96-bit connection ID to one of 256 sets of a two-way connection table,
+loads the connection's 256-bit context into a working slot, and runs a microcoded 32-bit
+protocol core over it. The core checks sequence, window and flags, keeps out-of-order
+data as a list of intervals in a shared pool, and writes the context back. Every
+accepted header yields one 256-bit result descriptor, in arrival order. Connections
+that are not in the table leave on the miss/install link, and the host installs them
+there. Configuration and the control-store load come over a daisy-chained register
+ring on its own clock.
+
+The block is one flat level in ASAP7 with the top module ``lovell_toe``. It holds about
+50,000 standard cells and 14 SRAM macros and runs at 900 MHz (1111 ps) at the SS
+corner. It is a 4:1 strip between the parser and the host queue manager. Headers enter
+at the south edge, turn through the tag and context memories, and results leave at the
+north edge. What is seen at the ports and through the ring registers is specified in
+the interface specification, and this plan covers what lies behind the ports.
+
+The work per segment follows "A 10GHz TCP offload accelerator for 10Gb/s Ethernet in
+90nm dual-VT CMOS" (ISSCC 2003, paper 14.7): a connection lookup, a context load into a
+working register, and a core with fully decoded microwords, 26 operand fields, a 3-stage
+32-bit ALU and a two-cycle branch penalty. Its reorder block (the paragraph on the
+reorder block) keeps two CAMs, one of first and one of last+1 sequence numbers, and
+merges a new payload with its neighbours in two lookups and one write. We keep that
+bound of two reads and one write per segment, but hold the intervals as linked entries
+in one 1R1W memory, so the pool is shared by all 512 connections. "A 10Gbps Ethernet
+TCP/IP Processor" (Hot Chips 15, slide "Packets Reordering") gives the same scheme.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 64 20
+
+   * - Unit
+     - Job
+     - Planned cells
+   * - ``hdr_ingress``
+     - header register, hash of the 96-bit ID to the 8-bit set, start of the lookup
+     - 3,000
+   * - ``conn_table``
+     - four tag macros, compare in both ways, hit-way select, parity, the reset
+       sweep, tag writes for installs and removes
+     - 4,000
+   * - ``ctx_store``
+     - eight context macros, load, write-back and install writes, the memory arbiter
+     - 5,000
+   * - ``slot_file``
+     - ``NUM_SLOTS`` slots with header, context and scratch registers, slot state,
+       slot match and forwarding
+     - 20,000 at 4 slots
+   * - ``pcore``
+     - sequencer, control store, select decode, operand select, ALU, special ops,
+       TIME
+     - 9,000
+   * - ``ooo_engine``
+     - pool macro, free list, merge sequencer, background free walker
+     - 3,000
+   * - ``result_out``
+     - descriptor assembly and the result link
+     - 2,000
+   * - ``miss_link``
+     - miss and eviction messages out, install and remove messages in
+     - 3,000
+   * - ``ring_node``
+     - ring stage, configuration and status registers, counters, the clock-domain
+       crossing
+     - 2,000
+
+SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_sp_256x64``,
+``sram_1r1w_128x64``, ``clock_gate`` and ``sync_2ff``. The slot count ``NUM_SLOTS``
+is a parameter of ``lovell_pkg`` with the range 3 to 6. A slot costs about 5,000 cells,
+so the units sum to 46,000 cells at three slots, 51,000 at four and 56,000 at five. The
+first synthesis sets ``NUM_SLOTS`` to the value whose count lies nearest 50,000, which
+is four on these figures.
+
+Pipeline and latency
+--------------------
+
+A header without contention reaches its slot in six cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Cycle
+     - Step
+   * - 0
+     - header accepted (``hdr_valid`` and ``hdr_ready``) and registered at the pins
+   * - 1
+     - hash, then the set goes to the address pins of all four tag macros
+   * - 2
+     - tag words out, compare in both ways with parity, hit-way select, registered
+   * - 3
+     - match against the allocated slots, a slot is allocated with its ``{way, set}``,
+       and the context macros get the set and the way enable
+   * - 4
+     - context words out, way mux, registered next to the slot file
+   * - 5
+     - context written into the slot, which is ready in cycle 6
+
+Six cycles is the specification's limit, so no cycle of this table may be split. The
+bench reads the latency from the two TIME stamps in the descriptor.
+
+A slot is allocated in cycle 3 and stays busy until its write-back has reached the
+macros, so a header one cycle behind another of the same connection always finds it in
+the slot match. Such a header does not read the context memory. Its slot takes the
+context from the earlier slot at the slot switch, and the earlier slot skips its
+write-back. The core runs slots strictly in arrival order, so a forwarded slot waits
+for its predecessor. A miss goes out on the miss link from cycle 3, and the segment
+still takes a slot with no context, so that every accepted header yields one
+descriptor in order.
+
+Lookups, write-backs, installs and removes share the single-port tag and context macros
+through one arbiter in ``ctx_store``. An install first looks up its own ID and
+overwrites a way that already holds it, so one ID never sits in both ways. An install or
+remove claims its set, and lookups of that set that are already in cycles 1 to 3 replay
+after it. When an install or remove names a victim that a slot holds, the victim is
+marked. New headers for it stop before cycle 3, the holding slot writes back when its
+segment ends, the eviction leaves, and the stopped headers look up again. That wait is
+at most ``NUM_SLOTS`` x 48 cycles.
+
+Throughput
+----------
+
+The core is the bottleneck. The microprogram's in-order path on an established
+connection takes at most 48 cycles, slot switch included, and the core runs one slot at
+a time. It runs without a gap as long as the next slot in arrival order holds its
+context at each switch.
+
+A slot that ends holds a new context 16 cycles later. We budget 9 cycles for the
+write-back to pass the arbiter and reach the macros, 1 for ``hdr_ready`` to rise, and 6
+for the next header's load. After a switch, one slot runs and one reloads, so
+``NUM_SLOTS`` minus 2 slots are loaded ahead of the running one.
+
+With four or more slots at least two are loaded ahead. Even when the slot just ahead
+ends within a few cycles (a miss, or an early drop), the one after it runs a full
+segment, which hides the 16-cycle reload and leaves 32 cycles for a lookup that replays
+behind an install. This gives one segment per 48 cycles. With three slots only one is
+loaded ahead. When it ends early the core reaches the reloading slot before its 16
+cycles are over and waits, so a full segment can take 48 + 16 = 64 cycles. The
+specification's throughput goal is this pair of figures.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Name
+     - Kind
+     - Figure
+   * - ``clk``
+     - core clock, west edge
+     - 1111 ps (900 MHz) at SS, 0.63 V, 100 C with 5% OCV, hold also at FF
+   * - ``ring_clk``
+     - ring clock, west edge
+     - 10 ns, asynchronous to ``clk``
+   * - ``rst_n``
+     - ``clk`` reset, active low
+     - asynchronous at the pin, synchronized inside
+   * - ``ring_rst_n``
+     - ``ring_clk`` reset, active low
+     - asynchronous at the pin, synchronized inside
+   * - func
+     - functional mode
+     - both clocks at speed, ``scan_en`` held at 0
+   * - shift
+     - scan shift mode
+     - both clock pins at 10 ns, both resets held inactive, ``scan_en`` timed as an
+       input
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in both modes. Every register has a
+synchronous reset from its domain's reset synchronizer, because the ASAP7 scan flops
+have no asynchronous reset. Each domain's clock must therefore run while its reset is
+asserted. The crossings between the domains and the paths from the raw reset pins are
+bounded by ``set_max_delay`` of 1.0 ns, below one ``clk`` period.
+
+A reset of one domain leaves the other running. An ``rst_n`` reset clears the
+pipeline, the slots, the pool free list, TIME and the core side of the configuration,
+halts the core, and then sweeps invalid tags into all 256 sets over 256 cycles. The
+control store and the context memories keep their contents. A ``ring_rst_n`` reset
+clears the ring stage and the ring side of the crossing, and the ``clk`` side returns to
+idle with no command half done. The interface specification gives the effect of each
+reset at the ports.
+
+Memories
+--------
+
+The withdrawn 256-by-128 shape is rebanked onto 256x64 macros read in the same cycle.
+Each tag way is a pair of ``fakeram_256x64`` (bits [63:0] and [127:64]), each context
+way is four of them (bank *k* holds context bits [64k+63:64k]), the control store is
+one, and the interval pool is one ``fakeregfile_128x64``. That makes 13 single-port
+macros and one 1R1W macro. All four tag macros are read in the same cycle, and a context
+load reads the four macros of the hit way together. The memory map gives each macro's
+instance path, bit slices and addresses.
+
+The kit set-up step builds the run-time memory set from the installed platform with
+only these two masters, so any reference to the withdrawn shape fails the build. A
+project script also checks the netlist and the layout for it.
+
+Timing budgets
+--------------
+
+Two paths are fixed at one cycle and planned first, the tag read of cycle 2 and the
+ALU bypass loop. We take the cell delays from the kit's SS Liberty at 0.63 V and 100 C
+(the LVT groups SEQ, SIMPLE, AO and INVBUF), reading each cell's worst arc at the input
+slew that the stage before it gives and at its real load. The load is the fanout's pin
+capacitance plus 0.173 fF/um of wire from the platform's RC table. Logic is LVT at x1
+drive (the synthesis script keeps the xp cells out), and the flop is
+``SDFHx1_ASAP7_75t_L``, the scan flop that every register becomes at the stitch.
+
+A path has 975 ps, which is the 1111 ps period less 33 ps of setup uncertainty, 80 ps
+for the whole skew window and 23 ps of clock OCV. We charge the whole window because the
+memory clock pins are hung on the register tree after it is balanced. The OCV term is
+5% early and late on the part of the two clock branches below the spine split, about
+230 ps each (see the clock tree below), which gives 0.05 x 230 x 2 = 23 ps. Cell delays
+get the 5% late derate, and the macro's clock-to-output gets 10% because its view is
+typical only. Setup is added as the library gives it.
+
+Tag read (cycle 2)
+~~~~~~~~~~~~~~~~~~
+
+Each way's hit is the AND of the 97-bit match of ID and valid bit and a parity-good term
+over the 13 parity groups. Note that the parity branch sets the path. It reaches the
+last AND gate in 220 ps, and the compare branch in 119 ps (an XNOR2x1 of 23 ps and two
+AND5x1 levels of 48 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 13 13
+
+   * - Step
+     - Cells
+     - Load (fF)
+     - Delay (ps)
+   * - macro clock to ``rd_out``, 218 ps typical + 10%
+     - ``fakeram_256x64``
+     - 4.0
+     - 240 (estimate)
+   * - byte parity over 8 bits and the parity bit
+     - 4 levels of XOR2x1
+     - 1.3 to 1.8
+     - 132
+   * - 13 parity errors to 3
+     - OR5x1
+     - 2.2
+     - 64
+   * - parity good
+     - NOR3x1
+     - 1.4
+     - 24
+   * - way hit
+     - AND5x1
+     - 1.0
+     - 47
+   * - hit fan-out across the channel
+     - BUFx4
+     - 8.5
+     - 44
+   * - hit-way select
+     - AO22x1
+     - 1.4
+     - 39
+   * - cells, 350 ps with 5% derate
+     -
+     -
+     - 367
+   * - setup
+     - ``SDFHx1``
+     -
+     - 26
+   * - total
+     -
+     -
+     - 633 (estimate)
+
+The tag path uses 633 of 975 ps and leaves 342 ps for wire resistance and placement.
+The compare stays inside one channel, because a tag pair holds the lo and hi words of
+one way. At RVT the same cells take 480 ps, so the path would still fit, with about
+200 ps to spare.
+
+ALU bypass loop
+~~~~~~~~~~~~~~~
+
+The plan fixes the operand select, the 32-bit add and the bypass mux at one cycle,
+and we budget them as one chain. The operand select picks one of 36 inputs (26
+slot fields, eight scratch registers, TIME and an immediate). The microword carries
+each operand select as a 6-bit code, which is decoded to 36 select lines and buffered
+out to the 32 bit slices. Those lines reach the AO222 about 90 ps after the bypassed
+result (184 against 93 ps), so the select register starts the critical path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 30 13 13
+
+   * - Step
+     - Cells
+     - Load (fF)
+     - Delay (ps)
+   * - select register clock to Q
+     - ``SDFHx1``
+     - 1.5
+     - 66
+   * - select decode, 6 to 36 lines
+     - NAND3x1, NOR2x1
+     - 1.3, 1.7
+     - 50
+   * - select trunk and branch to 8 slices
+     - BUFx6f, BUFx4
+     - 7.3, 6.2
+     - 68
+   * - operand select, 36 to 12 to 3 to 1
+     - AO222x2, OR4x1, OR3x1
+     - 1.1 to 4.3
+     - 147
+   * - bypass mux
+     - AO22x1
+     - 1.7
+     - 37
+   * - inversion for subtract and compare
+     - XOR2x1
+     - 3.2
+     - 44
+   * - propagate and generate
+     - XOR2x1
+     - 2.8
+     - 41
+   * - 5 prefix levels
+     - AOI21x1, OAI21x1
+     - 2.9 to 5.7
+     - 209
+   * - sum
+     - XNOR2x1
+     - 1.0
+     - 37
+   * - cells, 698 ps with 5% derate
+     -
+     -
+     - 733
+   * - setup
+     - ``SDFHx1``
+     -
+     - 26
+   * - total
+     -
+     -
+     - 759
+
+The chain uses 759 of 975 ps and leaves 216 ps for wires. The longest of them is the
+run of about 40 um between the slot fields in the north half and the ALU bits in the
+south half, about 5 ps of RC plus its load on the driver. At RVT the same chain takes
+1028 ps before any wire, so the ALU and its operand select must be LVT.
+
+The core's RTL registers the selected operands at the end of its read stage, so the
+chain is split in two cycles, and each fits with more room than the chain. The execute
+loop (the result register, the bypass mux with its 32-bit select fan-out, the adder and
+the result select) takes about 600 ps. The read stage starts at the control store's
+output (240 ps, an estimate) and runs through the decode, the operand select and the
+write forward to the operand register, about 555 ps in all.
+
+Other cycles
+~~~~~~~~~~~~
+
+Cycle 3 carries the longest wires, from the tag channels (x about 280 to 320 um) west
+to the slot match at the east end of the slot file (about 170 um) and back east to the
+context channels. That is about 300 um, or about 210 ps on M7 with a BUFx4 every
+100 um, next to a few levels of compare and allocation logic, so the cycle stays well
+inside 975 ps. Cycle 4 has the macro clock-to-output, the way mux in the channel and up
+to 150 um of wire to the registers by the slot file.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port is registered at the pin through one buffer, because the sign-off wants a
+buffer at every port that switches. An input passes a ``BUFx2`` (26 ps) to the flop's D
+(setup 26 ps), which costs 53 ps with derate. An output flop drives a ``BUFx4`` that
+loads the 10 fF port (64 ps clock to Q plus 49 ps), which costs 118 ps with derate.
+Budgets count from the mean clock arrival at the registers. What is left inside the
+block is the period less the external delay, the 33 ps uncertainty, 40 ps for a port
+register that sits half the skew window from the mean, and 19 ps of OCV on about
+380 ps of clock latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 14 14 17 17
+
+   * - Interface
+     - Period (ps)
+     - External (ps)
+     - Inside (ps)
+     - Input wire (ps)
+     - Output wire (ps)
+   * - header link, south
+     - 1111
+     - 445
+     - 574
+     - 521
+     - 456
+   * - result link, north
+     - 1111
+     - 500
+     - 519
+     - 466
+     - 401
+   * - miss/install link, east
+     - 1111
+     - 610
+     - 409
+     - 356
+     - 291
+   * - ring, west, on ``ring_clk``
+     - 10000
+     - 5000
+     - 4908
+     - 4855
+     - 4790
+   * - every port in shift
+     - 10000
+     - 3000
+     - 6908
+     - 6855
+     - 6790
+
+The tightest is the miss/install output at 291 ps, so its registers sit in the east
+strip within a few um of the pins. The header figure also binds ``hdr_ready`` and the
+result figure ``res_ready``. The external minimum is 0 on every port, so hold at FF is
+fixed with buffers between the pin buffer and the input flop.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The starting utilization counts the synthesized standard cells and the macros over the
+core:
+
+   core area = (standard-cell area + macro area) / 0.53
+
+We take an average ASAP7 cell of 0.14 um². The mix behind it is about 7,000 scan flops
+at 0.36 um², 12,000 buffers and inverters at 0.07 um² and 31,000 gates at about
+0.12 um², which gives 7,080 um² for 50,000 cells. With 0.14 um², the standard cells
+take 7,000 um². The macro areas come from the LEF sizes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 10 16
+
+   * - Master
+     - Size (um)
+     - Count
+     - Area (um²)
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 13
+     - 9,129.1
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 1
+     - 280.9
+   * - total
+     -
+     - 14
+     - 9,410.0
+
+The core area is (7,000 + 9,410) / 0.53 = 30,962 um², and at 4:1 that is 351.9 by
+88.0 um. We plan on a core of 352 by 88 um. The floorplan script rounds it to whole
+rows and sites (326 rows of 0.27 um give 88.02 um), and it never lets the height drop
+below 88 um, which is two macro rows and the gap between them. This outline is an
+estimate. It is fixed at RTL freeze from the real netlist's cell area with the same
+formula, and it then joins the specification's limits.
+
+Macro pairs
+~~~~~~~~~~~
+
+A ``fakeram_256x64`` has all its signal pins on one 42 um side edge, on M4. Each half of
+the 88 um height holds one row of upright macros, so the macros sit against the north
+and south core edges with 4 um between the rows. The macros stand in facing pairs, with
+their pins turned into one shared channel. The channel holds the logic that belongs
+there (the compare or the way mux) and the hold buffers at the macro inputs.
+
+The hold buffers set the channel's width. At FF, a macro input needs about 55 ps of
+delay, which is the macro's hold time of 50 ps and the 8 ps hold uncertainty, plus up
+to 30 ps of late macro clock, less 33 ps of clock to Q. That is about five ``BUFx2``
+at 12 ps. A pair has 148 inputs (address, chip enable, write enable and 64 data bits on
+each macro), so a channel holds about 740 buffers of 0.073 um², or 54 um². A tag pair
+adds 97 XNOR2x1, 104 XOR2x1 and the AND trees (about 40 um²), for about 94 um². A
+context pair adds 64 AO22x1 for the way mux (8 um²), for about 63 um².
+
+We give the channel 6.0 um between the two pin edges. Rows stop 1 um short of each
+macro edge, which leaves a placeable band 4.0 um wide and 42 um long, or 168 um², so the
+tag and context channels fill 56% and 38% of it. A pair then spans
+
+   16.72 + 6.0 + 16.72 = 39.44 um
+
+and with 2.06 um between the backs of neighbouring pairs (a 1 um halo on each back and
+the rest to the site grid), it takes 41.5 um of the long axis. The four context pairs
+take 166 um along the north edge and the two tag pairs 83 um along the south edge,
+under the east end of the context row. The 4 um between the rows and the gaps between
+the backs of two pairs carry only wires and get hard placement blockages.
+
+Zones
+~~~~~
+
+The floorplan script places the pairs from the east edge, 10 um in, and the control
+store and the pool 30 um from the west edge. The slot file and ALU zone in the middle
+takes up any change of width when the outline is fixed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - x (um)
+     - North half (y 44 to 88 um)
+     - South half (y 0 to 44 um)
+   * - 0 to 30
+     - ring node, reset synchronizers, clock and scan entry
+     - as north
+   * - 30 to 75
+     - ``u_cstore``, sequencer and select decode
+     - ``u_pool`` and the out-of-order engine
+   * - 75 to 176
+     - slot file and result assembly, result pins on the north edge
+     - ALU and operand select, slot file bit slices
+   * - 176 to 259
+     - context pairs for banks 0 and 1
+     - header pins on the south edge, ingress and hash, table and context control
+   * - 259 to 342
+     - context pairs for banks 2 and 3
+     - tag pairs for way 0 and way 1, compare in their channels
+   * - 342 to 352
+     - miss/install registers and the east pins
+     - as north
+
+The west end is 30 um because the ring node, the clock entry and 151 pins on the west
+edge need room more than area. The control store macro takes 18.72 um with its halos,
+and with the sequencer beside it the next zone is 45 um wide. The slot file and the ALU
+take the 101 um left in the middle. The slot fields are split by bit number and
+arranged in 32 bit slices of about 2.75 um across both halves, each beside the ALU bits
+it feeds, as the ISSCC paper above does for its working register (its paragraph on the
+execution unit). The local utilization shows the room left.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 14 14
+
+   * - Region
+     - Free area (um²)
+     - Planned cells
+     - Cell area (um²)
+     - Utilization
+   * - 0 to 30 um
+     - 2,640
+     - 2,000
+     - 280
+     - 11%
+   * - 30 to 75 um, less the two macros and halos
+     - 2,768
+     - 7,000
+     - 980
+     - 35%
+   * - 75 to 176 um
+     - 8,888
+     - 27,000
+     - 3,780
+     - 43%
+   * - 176 to 259 um, south half
+     - 3,652
+     - 10,900
+     - 1,526
+     - 42%
+   * - six channels
+     - 1,008
+     - 1,100 and 4,400 hold buffers
+     - 440
+     - 44%
+   * - 342 to 352 um
+     - 880
+     - 3,000
+     - 420
+     - 48%
+
+The planned cells add up to the unit table's 51,000. These zones are the first
+floorplan, and the first synthesis sets their real widths.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+Macros stand upright, in R0 or MY only, so that their pins face west (R0) or east (MY)
+on M4. In each pair the west macro is MY and the east macro R0. The x figures below are
+the pair slots of 41.5 um on a 352 um core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 42 18 18
+
+   * - Pair
+     - Macros, west then east
+     - x (um)
+     - Edge
+   * - context bank 0
+     - ``u_ctx_w0_b0`` (MY), ``u_ctx_w1_b0`` (R0)
+     - 176 to 217.5
+     - north
+   * - context bank 1
+     - ``u_ctx_w0_b1``, ``u_ctx_w1_b1``
+     - 217.5 to 259
+     - north
+   * - context bank 2
+     - ``u_ctx_w0_b2``, ``u_ctx_w1_b2``
+     - 259 to 300.5
+     - north
+   * - context bank 3
+     - ``u_ctx_w0_b3``, ``u_ctx_w1_b3``
+     - 300.5 to 342
+     - north
+   * - tag way 0
+     - ``u_tag_w0_lo`` (MY), ``u_tag_w0_hi`` (R0)
+     - 259 to 300.5
+     - south
+   * - tag way 1
+     - ``u_tag_w1_lo``, ``u_tag_w1_hi``
+     - 300.5 to 342
+     - south
+   * - control store
+     - ``u_cstore`` (MY), pins east to the sequencer
+     - 30 to 46.7
+     - north
+   * - pool
+     - ``u_pool`` (MY), pins east to the engine
+     - 30 to 38.4
+     - south
+
+A context pair holds the same bank of both ways, so the way mux and the write data stay
+inside one channel. A tag pair holds one way, so its 96-bit compare stays inside one
+channel. Rows stop 1 um beside and 2 um above and below every macro. Tap cells go every
+25 um and at both ends of every row, the short rows in the channels included.
+
+Pins
+~~~~
+
+Headers enter on the south edge between about 173 and 257 um (258 pins in 84 um),
+results leave on the north edge between 75 and 174 um (258 pins in 99 um), the
+miss/install link uses the east edge (262 pins in 88 um), and the ring, clocks, resets
+and scan use the west edge (151 pins). ``clk`` and ``ring_clk`` sit within 3 um of
+mid-height on the west edge, where the clock trunk starts. North and south pins are on
+M5 and east and west pins on M4. The die adds a 1.08 um margin around the core for the
+pins. Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
+
+Power grid
+~~~~~~~~~~
+
+The grid has the following layers.
+
+* M1 and M2 rails (0.018 um) along every row boundary.
+* M5 straps (0.12 um, vertical), one VDD and one VSS every 5.4 um over the standard
+  cells and every 3.6 um over the macros.
+* M6 straps (0.288 um, horizontal), VDD and VSS alternating every 2.7 um.
+* M8 straps (1.6 um, horizontal), one pair every 27 um, each over an M6 strap of its
+  own net.
+* M9 straps (1.6 um, vertical), one pair every 21.6 um. They are the block's supply
+  pins.
+* Stacked vias from M6 through M7 and M8 to M9 at each crossing of one net. M7 carries
+  only these stacks and signals.
+
+The macros' supply is 55 horizontal M4 stripes per net at a 0.768 um pitch. The M6
+straps run parallel to them and never cross them, so the M5 straps connect to the
+stripes. At a pitch under 8 um, at least two M5 straps of each net cross every
+macro's 16.72 um width, and at 3.6 um four or five do.
+
+We estimate the static drop from the following power, all at full activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Load
+     - Power (mW)
+   * - 13 single-port macros at 3 mW
+     - 39 (estimate)
+   * - pool macro at 4 mW
+     - 4 (estimate)
+   * - standard cells, 7,000 um² at 3 µW/um²
+     - 21 (estimate)
+   * - total
+     - 64 (estimate)
+
+The 3 µW per um² of cell area is our estimate for 900 MHz logic with about 7,000 flops
+on a gated clock. It is about 0.4 µW per cell. The densest region is a context or tag
+pair, 6.3 mW in 41.5 by 44 um, or 3.4 µW/um² (4.9 µA/um² at 0.7 V), and we apply that
+density everywhere. The sign-off feeds each net over its M9 pins, and the worst point
+of each layer adds up as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Stage
+     - Drop (mV)
+   * - M9 to M6 stacks (about 8 cuts per via level)
+     - 1.63
+   * - M6 between M9 straps
+     - 2.04
+   * - M6 to M5 vias (2 cuts)
+     - 0.85
+   * - M5 between M6 straps
+     - 0.37
+   * - M5 to the rails (one cut per via level)
+     - 0.91
+   * - M1 and M2 rails between M5 straps
+     - 0.27
+   * - total per net
+     - 6.1 (estimate)
+
+Over a macro the last two rows become the M4 stripes and their vias, and the higher
+density (6.1 µA/um²) with the denser M5 gives 5.8 mV. The estimate is 6.1 mV per net,
+0.87% of 0.7 V, against the specification's 3% (21 mV). The M6 run between M9 straps is
+the largest term. The sign-off figure comes from the workload run's power, so it
+replaces this estimate. The chip's own drop to the M9 pins adds to the block's, and the
+specification's 3% is the block's share.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters at the west pin at mid-height and runs east on a buffered trunk along the
+middle of the strip, on M6 with double width and spacing. At x = 176 um the trunk splits
+into a balanced spine, two branches to 88 and 264 um, and from each of them two more to
+44, 132, 220 and 308 um. Each of the eight taps feeds a region 44 by 88 um, whose leaf
+tree CTS builds and balances. The clock script places the trunk and spine buffers before
+CTS runs. Because the spine is symmetric, the skew between regions is what the leaf
+trees add, and we hold skew within ``clk`` to 80 ps. Our estimate of the insertion
+delay is about 380 ps (150 in the trunk, 110 in the spine, 120 in the leaf trees), and
+about 230 ps of it lies below the split.
+
+CTS leaves the 14 memory clock pins out. Each is 25 fF, about fifty flop clock pins,
+and the macro's internal clock delay is already in its clock-to-output. After the
+register tree is built, the clock script hangs each macro clock pin through its own
+clock buffer on the nearest leaf driver of its region, chosen so that the pin lands
+inside the 80 ps window. The sign-off's skew figure leaves the memory clock pins out,
+so a project script measures skew over every ``clk`` sink, macros included.
+
+``ring_clk`` enters beside ``clk`` and gets its own small tree in the west zone, for
+about 300 flops.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Flops and the clock tree are LVT. Synthesis maps logic to LVT and RVT, and SLVT is
+used only where the post-route repair needs it, at most 32% of instances, which a
+project script counts. The ALU and its operand select stay LVT, as derived above, and
+the tag path would fit at RVT.
+
+Scan
+~~~~
+
+There are eight chains. Chains 0 to 6 hold the ``clk`` flops (about 7,000, so about
+1,000 each) and chain 7 holds the ``ring_clk`` flops (about 300). No chain mixes the two
+domains. A chain is ordered by placement, and each synchronizer is stitched as its two
+stages in a row, so that stage 1 drives only stage 2 and no chain ends on stage 1.
+Clock gates (``ICGx1`` with its test enable on ``scan_en``) gate the slot, ingress,
+result and link registers and open in shift.
+
+``scan_en`` is held at 0 in func and left free in shift, where it is timed as an input
+with the 3 ns budget. Its buffer tree to about 7,300 scan flops and clock gates takes
+about six levels, about 350 ps at SS, far inside the 6.9 ns left.
+
+Verification and sign-off
+-------------------------
+
+The interface specification, the reference model (the bench's scoreboard) and the
+protocol models come before the RTL. The protocol models are two small Murphi models
+that ``make model`` runs outside CI: ``table_messages`` for the miss, install,
+eviction and remove messages against the table states, and ``pipeline`` for the
+slots, forwarding, the arbiter and the pool list, cycle by cycle. The self-checking
+testbench is written from the specification by a different author than the RTL. It
+loads the control store over the ring and measures only at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bench run
+     - What it covers
+   * - ``workload``
+     - sustained traffic, prints ``FIGURE cycles_per_segment`` and gives the activity
+       for power
+   * - ``latency``
+     - uncontended headers, prints ``FIGURE header_to_context_cycles``
+   * - ``reorder``
+     - holes, merges, absorbs, pool exhaustion and a hole behind more than 64 KB
+   * - ``table``
+     - misses, installs, evictions and removes, also against lookups of the same set
+   * - ``order``
+     - back-to-back and interleaved segments of one connection
+   * - ``backpressure``
+     - ``res_ready`` and ``miss_ready`` held low, full slots
+   * - ``parity``
+     - injected tag parity errors
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic and during messages, an access in the first cycle
+       after it
+   * - ``reset_ring``
+     - ``ring_rst_n`` alone in mid-traffic, an access in the first cycle after it
+
+Every run prints ``FIGURE slots``. The verification document gives the runs in full.
+
+The sign-off command runs with ``signoff/lovell_toe.toml``, which includes the
+specification's locked limits. Project scripts cover what it does not measure: a scan
+shift simulation through every chain, a four-state reset simulation with no unknown
+control output, skew over every ``clk`` sink, the SLVT share, the starting
+utilization, and the absence of the withdrawn shape in the netlist and the layout. CI
+runs the lock, design and bench checks, the flow through global placement with the
+early sign-off check and the floorplan and scan check, and the equivalence proof of
+that netlist. ``make signoff`` rebuilds from a clean checkout to GDS and runs the whole
+sign-off outside CI.
