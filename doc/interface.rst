@@ -563,11 +563,13 @@ BUSY and changes nothing.
      - RO
      - TIME
 
-Counters read their value at the last completed snapshot. Other addresses return 0
-with BAD_ADDRESS and ignore writes.
+Counters read their value at the last completed snapshot, and 0 while STATUS[2] is
+clear (from a SNAPSHOT write until it completes). Other addresses return 0 with
+BAD_ADDRESS and ignore writes.
 
-Parity inject makes the next tag write on the core side store a wrong parity bit for
-byte 0 of the ID, and then clears itself on the core side. The ring copy of CTRL
+Parity inject makes the tag write of the next install on the core side store a wrong
+parity bit for byte 0 of the ID, and then clears itself on the core side. The reset
+sweep's writes do not count, and ``rst_n`` clears an inject that is still pending. The ring copy of CTRL
 still reads 1 until it is written again. Reset leaves the ring copy unchanged too.
 
 The microprogram is 256 words of 64 bits, written with the core disabled. A
@@ -608,6 +610,10 @@ or remove waits for its turn or for its eviction to leave. Nothing is dropped.
 Resets
 ------
 
+Both resets must be asserted at power-up. Each takes effect two to three cycles of its
+own clock after its pin falls, because it passes a two-flop synchronizer, and beats
+taken in that window are still answered.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 82
@@ -621,7 +627,9 @@ Resets
        ``inst_ready`` are low and ``res_valid`` and ``miss_valid`` are low. The control
        store and the context memories keep their contents. The ring side keeps running.
        After the sweep the block drops inbound install beats until one has
-       ``inst_first``. Outbound messages cut by the reset are not finished.
+       ``inst_first``. Outbound messages cut by the reset are not finished. A ring
+       command in flight at the reset is carried out again after it, with the same
+       data, so it may take effect twice.
    * - ``ring_rst_n``
      - clears the ring stage and the ring side of the registers. ``ring_in_valid`` is
        ignored and ``ring_out_valid`` is low until the reset has been released for two
