@@ -16,10 +16,18 @@ Ports
 -----
 
 Every input except the clocks and resets is registered at the pin, and every
-output comes straight from a flop. ``hdr_ready`` and ``inst_ready`` are flops too,
-so a beat is offered and taken on the same rising edge of ``clk`` in the usual
-valid/ready way: a transfer happens in every cycle in which valid and ready are both
-high at the edge.
+output comes straight from a flop. ``hdr_ready`` and ``inst_ready`` are flops too.
+A transfer happens at every rising edge of ``clk`` at which valid and ready are both
+high.
+
+Because ``res_ready`` and ``miss_ready`` are registered at the pin, the block learns
+whether a beat was taken one cycle after the edge. It therefore offers an outbound
+beat for one cycle at a time. After each offer ``res_valid`` (or ``miss_valid``) is
+low for at least one cycle, and a beat that was not taken is offered again,
+unchanged. A receiver must not count on valid staying high until ready. Each
+outbound link carries at most one beat every two cycles, which is far above the one
+descriptor per 48 cycles that the block sustains. Inbound links may carry a beat in
+every cycle.
 
 .. list-table::
    :header-rows: 1
@@ -311,8 +319,8 @@ Receive processing
 
 Every accepted header yields exactly one descriptor. On a miss the descriptor
 carries MISS (or PARITY) and the context is not touched. On a hit the core works
-through the rules below in order, writes the context back and sends the
-descriptor. Sequence arithmetic is modulo 2^32. ``a`` lies before ``b`` when
+through the rules below in order and stops at the first rule that gives an action.
+It then writes the context back and sends the descriptor. Sequence arithmetic is modulo 2^32. ``a`` lies before ``b`` when
 ``b - a`` is between 1 and 2^31 - 1, and ``a`` reaches ``b`` when ``a`` does not lie
 after ``b``. ``S``, ``L``, ``A`` and ``W`` are the header's ``seq``, ``len``,
 ``ack`` and ``window``.
@@ -337,12 +345,14 @@ after ``b``. ``S``, ``L``, ``A`` and ``W`` are the header's ``seq``, ``len``,
    and the held intervals are absorbed as below. If FIN is set, the state is
    ESTABLISHED and no held interval is left, ``rcv_nxt`` rises by one more, the state
    becomes CLOSE_WAIT and the action is FIN. Otherwise DELIVER.
-10. Out of order (``rcv_nxt`` lies before ``S``): if ``S + L - rcv_nxt`` exceeds
-    ``rcv_wnd`` the action is DROP_WINDOW. Otherwise the interval ``[S, S + L)`` is
-    stored as below, with the action STORED or DROP_POOL.
+10. Otherwise (``rcv_nxt`` lies before ``S``, or ``S`` is exactly 2^31 away): if
+    ``S + L - rcv_nxt`` exceeds ``rcv_wnd`` the action is DROP_WINDOW. Otherwise the
+    interval ``[S, S + L)`` is stored as below, with the action STORED or DROP_POOL.
+    FIN is ignored on an out-of-order segment.
 
-Every DROP action and DUPLICATE leave the context as rule 1 and rule 5 left it,
-except that a DROP action also raises ``drop_count`` by one. DUPLICATE,
+Every DROP action and DUPLICATE leave the context as rule 1 (and rule 5, where it
+was reached) left it, except that a DROP action also raises ``drop_count`` by one. A
+drop at rules 2 to 4 therefore does not take the ACK fields. DUPLICATE,
 ACK_ONLY and the drops do not change ``rcv_nxt``.
 
 Interval list
@@ -385,7 +395,8 @@ Store of an out-of-order interval N = ``[a, b)``:
 7. Any other case is DROP_POOL: N lies beyond P2 or between P1 and P2, the pool has
    no free entry where one is needed, or a union would exceed 2^24 - 1 bytes.
 
-A DROP_POOL leaves the list unchanged. Example: with ``rcv_nxt`` 1000, H
+A DROP_POOL leaves the list unchanged. Whenever the list becomes empty, context
+words 4 and 5 are cleared along with ``hold_valid``. Example: with ``rcv_nxt`` 1000, H
 ``[2000, 2100)`` and P1 ``[3000, 3100)``, a segment ``[2100, 2200)`` touches H (rule
 3), so H becomes ``[2000, 2200)``. A segment ``[2500, 2600)`` then lies between H and
 P1, so it goes into a free entry (rule 5).

@@ -1,0 +1,408 @@
+Protocol core and microcode
+===========================
+
+The protocol core (``pcore``) runs the receive checks of ``interface.rst`` as a
+microprogram. It fetches one 64-bit, fully decoded microword per cycle from the
+256-word control store (``u_cstore``) and works on one slot at a time, in arrival
+order. Each word does one ALU operation over the slot's fields and can at the same
+time branch, or gate its own write on a condition. Special words hand the held
+interval to the out-of-order engine (``ooo_engine``) or finish the slot, which
+queues the descriptor in ``result_out`` and pulses ``slot_done``.
+
+The in-order path on an established connection takes 16 cycles per segment,
+slot switch included, against the 48 that the throughput target allows.
+
+Pipeline
+--------
+
+A word passes four stages. In fetch, the address goes to the control store, and
+the word comes out of the macro in the next cycle, which is the read stage. There
+the two operands are selected from the slot (``cur_hdr``, ``cur_ctx``,
+``cur_scratch``), TIME or the immediate and registered. In execute the ALU runs and
+the branch condition is evaluated. In write the result goes into the slot's context
+or scratch registers through ``ctx_write_en`` and ``scratch_write_en``, and lands
+there at the end of the cycle.
+
+A word's result is bypassed to the next two words:
+
+* the word right behind it takes the result register straight into the ALU (this
+  is the one-cycle loop of operand select, adder and bypass mux);
+* the word two behind picks the result register in its read stage, because the
+  write has not reached the slot yet.
+
+Only the exact field that was written is bypassed. A different view of the same
+context word (``ctx3`` after a write of ``state``, say) is not, and the assembler
+refuses such a read within two words.
+
+Branches are decided in execute and registered, and the fetch goes to the target in
+the next cycle. The two words already fetched behind the branch are squashed, so a
+taken branch costs two cycles and a branch that is not taken costs nothing. A finish
+and an engine operation redirect the same way. A finish continues at its target
+(word 0 for our program) once the next slot is on ``cur_*``, and an engine
+operation continues at its target once the engine has written its list update into
+the context.
+
+Only a finish ever stalls in execute, while the result queue is full. A control
+store write from the ring takes the macro for one cycle, and the word that was to be
+fetched is fetched again in the next.
+
+Slots
+~~~~~
+
+While no slot is active, word 0 sits in the read stage. It moves on in the first
+cycle in which ``cur_valid`` and ``core_enable`` are both high, so clearing the
+enable stops the core at the next slot boundary. The finish word pulses
+``slot_done`` and ``emit_valid`` in its write stage. Every write of the slot has
+reached the context by then, and ``result_out`` takes the descriptor fields from
+``cur_*`` in that same cycle. The next slot can then start in the read stage in the
+following cycle.
+
+Microword
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - Bits
+     - Field
+     - Use
+   * - [63:58]
+     - ``src_a``
+     - operand A code
+   * - [57:52]
+     - ``src_b``
+     - operand B code
+   * - [51:46]
+     - ``dest``
+     - destination code, 0 for none
+   * - [45:43]
+     - ``alu``
+     - ALU operation
+   * - [42]
+     - ``invert``
+     - inverts the condition
+   * - [41:38]
+     - ``test``
+     - slot test
+   * - [37:36]
+     - ``flag``
+     - ALU flag
+   * - [35]
+     - ``branch``
+     - 1: branch to ``target`` when the condition holds. 0: the condition gates the
+       word's write
+   * - [34:27]
+     - ``target``
+     - branch target, or the word to continue at after a special operation
+   * - [26:24]
+     - ``special``
+     - 0 none, 1 absorb, 2 store, 3 release, 4 finish
+   * - [23:20]
+     - ``action``
+     - descriptor action of a finish
+   * - [19:16]
+     -
+     - zero
+   * - [15:0]
+     - ``immediate``
+     - value of operand code 28
+
+The condition is ``invert ^ (test & flag)``. A word with all fields zero adds zero
+to zero and writes nothing, so unused words are no-ops.
+
+Operands
+~~~~~~~~
+
+The 26 slot fields are the header fields, the eight context words and the context
+sub-fields. Sub-fields read as zero-extended values, and a write to a sub-field
+takes the low bits of the result and keeps the rest of its word. Codes 1 to 9, 27
+and 28 cannot be written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - Code
+     - Name
+     - Field
+   * - 0
+     - ``zero``
+     - constant 0
+   * - 1 to 3
+     - ``id0`` to ``id2``
+     - header ``conn_id`` words
+   * - 4 to 9
+     - ``seq``, ``ack``, ``len``, ``window``, ``flags``, ``handle``
+     - header fields
+   * - 10 to 17
+     - ``rcv_nxt``, ``snd_una``, ``ctx2``, ``ctx3``, ``hold_start``, ``ctx5``,
+       ``seg_count``, ``last_time``
+     - context words 0 to 7
+   * - 18, 19
+     - ``snd_wnd``, ``drop_count``
+     - word 2, bits [15:0] and [31:16]
+   * - 20 to 22
+     - ``rcv_wnd``, ``state``, ``hold_valid``
+     - word 3, bits [23:0], [27:24] and [28]
+   * - 23 to 25
+     - ``hold_len``, ``hold_link``, ``hold_link_valid``
+     - word 5, bits [23:0], [30:24] and [31]
+   * - 26
+     - ``ctx_spare``
+     - word 3, bits [31:29]
+   * - 27
+     - ``time``
+     - TIME
+   * - 28
+     - ``immediate``
+     - microword bits [15:0]
+   * - 32 to 39
+     - ``s0`` to ``s7``
+     - scratch registers
+
+Other codes read as zero.
+
+ALU, tests and flags
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Code
+     - ALU
+     - Result
+   * - 0
+     - ``add``
+     - a + b
+   * - 1
+     - ``sub``
+     - a - b
+   * - 2 to 5
+     - ``and``, ``or``, ``xor``, ``andn``
+     - a & b, a | b, a ^ b, a & ~b
+   * - 6, 7
+     - ``mov`` (pass a), pass b
+     - a, b
+
+The flags come from a + b for ``add`` and from a - b for every other operation, so
+a move can carry a compare: ``mov snd_una, ack, snd_una`` writes ``ack`` with the
+flags of ``ack - snd_una``. ``zero`` is set when the sum is 0, ``positive`` when it
+lies in [1, 2^31 - 1] (b lies before a in sequence space), and ``below`` when the
+subtraction borrows (a is below b, unsigned).
+
+The tests are, by code: 0 always, 1 ``hit``, 2 ``parity``, 3 ``fin``, 4 ``syn``,
+5 ``rst``, 6 ``ack``, 7 ``established``, 8 ``close_wait``, 9 ``open`` (state 1 or
+2), 10 ``len_zero``, 11 ``hold`` (``hold_valid``), 12 ``pool_fail`` (the last
+engine operation dropped its segment). Flag codes are 0 always, 1 ``zero``,
+2 ``positive`` and 3 ``below``.
+
+Special operations
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Operation
+     - Effect
+   * - ``absorb``
+     - The engine absorbs held intervals up to r, the word's ALU result, and writes
+       ``rcv_nxt`` and the held interval back into the context.
+   * - ``store``
+     - The engine stores the interval from operand A to the ALU result and writes
+       the held interval back, or sets ``pool_fail`` and leaves the list as it was.
+   * - ``release``
+     - The engine hands the list's pool entries to the walker and clears
+       ``hold_valid`` and context words 4 and 5.
+   * - ``finish``
+     - Waits for room in the result queue, queues the descriptor with ``action``
+       and pulses ``slot_done``.
+
+Hazard rules
+~~~~~~~~~~~~
+
+The assembler checks these along every fall-through path and stops with the line
+numbers:
+
+* a word must not read a different view of a context word that either of the two
+  words before it writes;
+* the word right after a gated write must not read that write's destination, since
+  it is bypassed whether or not the write happens;
+* a test of ``state`` or ``hold_valid`` must not follow right after a write of word 3;
+* a finish must not write, and an engine operation must not write words 3 to 5.
+
+Words at a branch target see every earlier write, because of the two squashed
+cycles.
+
+Receive program
+---------------
+
+The program is ``ucode/receive.uc``. Word 0 splits hits from misses, and the words
+after it follow the rules of ``interface.rst`` in order, with the common case falling
+through every branch. Besides the rules, words 3 and 4 compute ``s0 = seq + len`` and
+``s1 = seq + len - rcv_nxt`` in the ALU slots of branch words, so the trimmed and
+out-of-order paths find both ready.
+
+In-order path
+~~~~~~~~~~~~~
+
+An established connection, ACK set, no SYN, RST or FIN, payload in order, inside
+the window and no held interval. Cycles are counted at the execute stage, with the
+next slot ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - Cycle
+     - Word
+     - Operation
+   * - 0
+     - 0
+     - ``br !hit, miss``
+   * - 1
+     - 1
+     - ``mov last_time, time``
+   * - 2
+     - 2
+     - ``add seg_count, seg_count, 1`` and ``br !open, drop_state``
+   * - 3
+     - 3
+     - ``add s0, seq, len`` and ``br syn, drop_state``
+   * - 4
+     - 4
+     - ``sub s1, s0, rcv_nxt`` and ``br rst, reset``
+   * - 5
+     - 5
+     - ``mov snd_wnd, window``, if ``ack``
+   * - 6
+     - 6
+     - ``mov snd_una, ack, snd_una``, if ``ack & positive``
+   * - 7
+     - 7
+     - ``br len_zero, no_data``
+   * - 8
+     - 8
+     - ``br close_wait, drop_state``
+   * - 9
+     - 9
+     - ``cmp seq, rcv_nxt`` and ``br !zero, not_in_order``
+   * - 10
+     - 10
+     - ``cmp rcv_wnd, len`` and ``br below, drop_window``
+   * - 11
+     - 11
+     - ``add rcv_nxt, rcv_nxt, len`` and ``br hold, absorb``
+   * - 12
+     - 12
+     - ``br fin, fin_check``
+   * - 13
+     - 13
+     - ``finish deliver``
+   * - 14
+     -
+     - write stage of the finish: descriptor queued, ``slot_done``
+   * - 15
+     -
+     - next slot on ``cur_*``, word 0 in the read stage
+   * - 16
+     - 0
+     - word 0 of the next segment
+
+That is 14 words and no taken branch, so 16 cycles per segment. The slot switch
+relies on ``slot_file`` presenting the next slot in the cycle after ``slot_done``.
+Each cycle it takes longer adds one to the figure.
+
+Other paths
+~~~~~~~~~~~
+
+Measured in the group's harness from one ``slot_done`` to the next, with the next
+slot ready and the result link free:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Path
+     - Cycles
+   * - in order, no held interval
+     - 16
+   * - in order with FIN
+     - 22
+   * - in order, held interval absorbed, no pool read
+     - 24
+   * - in order, absorb reading P1 and P2
+     - 30
+   * - trimmed to ``rcv_nxt``
+     - 20
+   * - duplicate
+     - 19
+   * - out of order, first interval
+     - 26
+   * - out of order, union with P2
+     - 32
+   * - out of order, DROP_POOL after reading P2
+     - 35
+   * - ACK only, or FIN without data
+     - 16 to 18
+   * - RST at ``rcv_nxt``
+     - 18
+   * - DROP_STATE on SYN or a closed connection
+     - 9 to 10
+   * - MISS, PARITY
+     - 7, 9
+
+The longest path is 35 cycles, so every segment fits the 48-cycle budget.
+
+Out-of-order engine
+-------------------
+
+The engine takes its request in the write stage of the special word, with the held
+interval from ``cur_ctx`` and the ALU result (and operand A for a store). It works
+through the held interval and then at most two pool entries. Each interval takes a
+prepare cycle, which adds its start and length, and an evaluate cycle, which compares
+it with the new interval or with r and decides. A pool entry adds a load cycle
+before that, which registers the entry read in the evaluate cycle before it. The
+single pool write of a store is registered and lands in the cycle that
+``list_done`` reports the update to the core.
+
+The free list is a 128-bit map with a free count (``pool_free``). The lowest free
+entry is found in two registered steps and frees and allocations reach the map a
+cycle late, so an allocation shows in the index four cycles after it is made. The
+next request cannot reach its own allocation sooner than six cycles after it, so an
+entry is never handed out twice.
+
+The walker takes one released list at a time, from a ``release`` or from
+``walk_valid``. A ``release`` leaves its list in a one-entry queue, which the walker
+takes first, so an RST close waits for the walker only when that queue is still
+full. The walker reads one entry every two cycles, in cycles when the engine does
+not use the read port, frees it and follows its link. A list of 128 entries comes
+back in about 260 cycles.
+
+Assembling
+----------
+
+The assembler is ``ucode/ucasm.py`` (Python 3, standard library only). From the
+repository root::
+
+   python3 ucode/ucasm.py ucode/receive.uc -o ucode/receive.hex
+
+``--listing FILE`` also writes each word's address, its hex value and its source
+line. The image has a comment line and then 256 lines of 16 hex digits, word 0
+first, as ``$readmemh`` reads it. ``ucode/receive.hex`` is generated, and is
+committed with its source.
+
+Each line holds an optional label and up to three parts separated by ``;``: one ALU
+operation (``add``, ``sub``, ``and``, ``or``, ``xor``, ``andn``, ``mov``, ``cmp``,
+``nop``), one condition (``br COND, label`` or ``if COND``) and one special
+operation (``absorb label``, ``store label``, ``release label``,
+``finish ACTION``). A condition is a test, a flag or both joined by ``&``, with an
+optional leading ``!``. A destination of ``-`` writes nothing, a plain number is
+the immediate, and ``#`` starts a comment. For example::
+
+   add seg_count, seg_count, 1 ; br !open, drop_state
+
+adds one to ``seg_count`` and branches when the state is neither ESTABLISHED nor
+CLOSE_WAIT. The write happens whether the branch is taken or not.
