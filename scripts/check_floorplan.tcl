@@ -1,11 +1,9 @@
-# Holds the placed design and the flow's settings to the floorplan and scan targets:
-# utilization, keep-outs, pin sides, macro orientation, chains and routing layers.
-# Reads FLOORPLAN_DEF (starting utilization) and PLACED_DEF with the kit's LEF files.
-# Exit 1 on any miss, 2 where an input is missing.
+# Floorplan and scan targets of the placed design and the flow's settings
 
 set platform $::env(PLATFORM_DIR)
 foreach name {FLOORPLAN_DEF PLACED_DEF ROUTE_SCRIPT} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+    # A check that can't run fails
     puts "check_floorplan: $name is not given or missing"
     exit 2
   }

@@ -1,0 +1,58 @@
+# Placement at the slow corner: a first global placement for the scan stitch, then
+# timing-driven placement and repair on the stitched netlist
+source $::env(FLOW_DIR)/setup.tcl
+
+# Cells take 53% of the core with the macros; their own share of the free rows is
+# lower, and 0.6 keeps them near their drivers while leaving room for repair.
+set density 0.60
+
+switch $::env(PLACE_STEP) {
+  global {
+    load_stage 3_1_scan_swap
+    set_layout_dont_use
+    hook place_global
+
+    global_placement -density $density -skip_io
+
+    save_stage 3_2_global
+  }
+
+  timing {
+    load_stage 3_3_scan_stitch
+    set_layout_dont_use
+    hook place_timing
+
+    # Port buffers
+    # Every switching port gets a buffer next to its pin; the port register stays the
+    # first or last cell behind it.
+    buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
+
+    global_placement -timing_driven -incremental -density $density
+    estimate_parasitics -placement
+
+    # Electrical repair, including the scan_en tree, which the functional mode holds
+    # constant and would otherwise leave with all its loads
+    repair_design -case_ports -slew_margin 10 -cap_margin 10
+    detailed_placement
+
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin 0
+    detailed_placement
+    check_placement
+
+    estimate_parasitics -placement
+    set reports $results/reports
+    file mkdir $reports
+    report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $reports/3_4_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/3_4_hold.rpt
+    report_tns -digits 1 > $reports/3_4_summary.rpt
+    report_wns -digits 1 >> $reports/3_4_summary.rpt
+    report_worst_slack -max -digits 1 >> $reports/3_4_summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/3_4_summary.rpt
+    report_design_area >> $reports/3_4_summary.rpt
+    hook place_timing_report
+
+    save_stage 3_4_placed
+    write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $results/3_4_placed.v
+  }
+}

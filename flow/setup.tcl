@@ -1,0 +1,109 @@
+# Kit, libraries, constraints and stage files shared by every layout stage
+set design $::env(DESIGN_NAME)
+set platform $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set constraints $::env(CONSTRAINTS_DIR)
+file mkdir $results
+
+# Flavours in use, flops first
+set flavours {L R}
+
+proc kit_lefs {} {
+  global platform flavours
+  set files [list $platform/lef/tech.lef]
+  foreach flavour $flavours {
+    lappend files $platform/lef/cells_$flavour.lef
+  }
+  concat $files [lsort [glob $platform/mem/*.lef]]
+}
+
+proc kit_libs {corner} {
+  global platform flavours
+  set files {}
+  foreach flavour $flavours {
+    set vt [dict get {L LVT R RVT SL SLVT} $flavour]
+    foreach group {SEQ INVBUF SIMPLE AO OA} {
+      lappend files $platform/lib/$corner/${group}_${vt}_$corner.lib
+    }
+  }
+  concat $files [lsort [glob $platform/mem/*.lib]]
+}
+
+# Liberty at the slow corner, which is the corner of every stage up to the clock tree
+proc read_slow_libs {} {
+  foreach lib [kit_libs SS] {
+    read_liberty $lib
+  }
+}
+
+# Cells that no stage may add
+proc set_layout_dont_use {} {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+  set_dont_use {DFFHQN*_ASAP7_75t_R SDFH*_ASAP7_75t_R}
+}
+
+# Parasitic estimates
+proc set_layout_rc {} {
+  global platform
+  source $platform/rules/setRC.tcl
+  # The clock tree is routed on M5 and above, which has a third of the default clock wire's resistance.
+  set_wire_rc -clock -layer M5
+}
+
+# Functional constraints; the clock tree's own stage sets ::clock_tree_built first
+proc read_func_sdc {} {
+  global constraints
+  read_sdc $constraints/func.sdc
+}
+
+# Stage databases
+proc load_stage {name} {
+  global results
+  read_db $results/$name.odb
+  read_slow_libs
+  set_layout_rc
+  read_func_sdc
+}
+
+proc save_stage {name} {
+  global results
+  write_db $results/$name.odb
+  write_def $results/$name.def
+}
+
+# Tool-specific settings live in tools/; a stage without a hook runs on plain commands
+proc hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} return
+  set file [file join $::env(FLOW_HOOKS) $name.tcl]
+  if {[file exists $file]} {
+    uplevel #0 [list source $file]
+  }
+}
+
+# Objects by query
+proc macros_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# One macro instance by its wrapper's instance name, wherever the hierarchy puts it
+proc macro_named {master name} {
+  set found {}
+  foreach inst [macros_of $master] {
+    if {[regexp "(^|\[./\])${name}(\[./\]|$)" [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macro_named: [llength $found] instances of $master named $name"
+  }
+  return [lindex $found 0]
+}
+
+proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+proc dbu {um} { expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])} }
