@@ -2,7 +2,7 @@
 package lovell_pkg;
 
   // Slot count (3 to 6)
-  localparam int NUM_SLOTS = 4;
+  localparam int NUM_SLOTS = 6;
   localparam int SLOT_BITS = 3;
 
   // Table and pool
