@@ -48,7 +48,7 @@ Plan review
      - serious
      - An eviction sends a null link and an install forces a null link. The held
        interval stays in the context.
-     - ``pipeline`` model (pool ownership), ``+test=reorder`` (evict, reuse, reinstall,
+     - ``pipeline`` model (pool ownership), ``+test=table`` (evict, reuse, reinstall,
        retransmit)
    * - R4
      - The interval length overflows. With one lost 1460-byte segment, 45 later segments
