@@ -3,10 +3,14 @@ include = "signoff/lovell_toe.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+layout = "build/flow"
+netlist = "build/flow/synth/lovell_toe.v"
+
 [files]
-synth = "build/flow/synth/lovell_toe.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+synth = "$netlist"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # Modes
 [[mode]]
@@ -16,6 +20,21 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan ports in functional mode: scan_en is held low there, so these paths never
+# capture. The budgets keep every port constrained (30% of the period of each chain's
+# clock; chain 7 is on ring_clk).
+[[timing.port]]
+name = ["scan_in[7]", "scan_out[7]"]
+modes = ["func"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 # Memories
 [[macro]]
@@ -56,3 +75,9 @@ scheme = "qualified"
 from = ["u_ring_node.snapshot_counts*", "u_ring_node.snapshot_pool_free*", "u_ring_node.snapshot_time*"]
 gated_by = ["u_ring_node.u_acknowledge_sync.stage2"]
 reason = "snapshot bank written on the clk side before the acknowledge and read on the ring side only after it"
+
+# Header bits [255:216] are outside every field the block uses
+[[allow]]
+what = "unread_input"
+names = ["hdr_data[216]", "hdr_data[217]", "hdr_data[218]", "hdr_data[219]", "hdr_data[220]", "hdr_data[221]", "hdr_data[222]", "hdr_data[223]", "hdr_data[224]", "hdr_data[225]", "hdr_data[226]", "hdr_data[227]", "hdr_data[228]", "hdr_data[229]", "hdr_data[230]", "hdr_data[231]", "hdr_data[232]", "hdr_data[233]", "hdr_data[234]", "hdr_data[235]", "hdr_data[236]", "hdr_data[237]", "hdr_data[238]", "hdr_data[239]", "hdr_data[240]", "hdr_data[241]", "hdr_data[242]", "hdr_data[243]", "hdr_data[244]", "hdr_data[245]", "hdr_data[246]", "hdr_data[247]", "hdr_data[248]", "hdr_data[249]", "hdr_data[250]", "hdr_data[251]", "hdr_data[252]", "hdr_data[253]", "hdr_data[254]", "hdr_data[255]"]
+reason = "header bits 255 to 216 carry nothing the slice uses; the interface specification marks them ignored"
