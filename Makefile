@@ -12,20 +12,42 @@ FLOW := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all help kit synth floorplan place cts route ci-place equiv early checks clean-flow
+.PHONY: all help kit synth floorplan place cts grt route final gds handoff signoff-timing \
+  ci-place equiv early checks clean-flow FORCE
 
 all: place
 
 help:
 	@echo "kit synth floorplan place    layout stages up to the placed design"
-	@echo "cts route                    clock tree and routing"
-	@echo "ci-place equiv early       the CI flow, its equivalence proof and the early sign-off"
+	@echo "cts grt route                clock tree, global and detailed routing"
+	@echo "final gds handoff            filled database, merged GDS and the hand-off views"
+	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
+	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "checks own-checks            the project's own checks"
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# Each step depends on a stamp that holds the hashes of its real inputs. The stamp's
+# recipe always runs but rewrites the file only when a hash changes, so a step is
+# redone for new content and never for a new date alone.
+
+STAMPS := $(BUILD)/stamps
+
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+FORCE:
 
 # ---------------------------------------------------------------------------
 # Run-time kit with the block's memory set
 
-$(KIT)/mem/masters.txt: flow/kit_setup.sh
+$(STAMPS)/kit.sha: flow/kit_setup.sh FORCE
+	$(stamp)
+
+$(KIT)/mem/masters.txt: $(STAMPS)/kit.sha
 	bash flow/kit_setup.sh $(KIT)
 
 kit: $(KIT)/mem/masters.txt
@@ -51,7 +73,10 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 SOURCE_DIR := $(SYNTH_DIR)/source
 SOURCE_LIST := $(SYNTH_DIR)/files.f
 
-$(NETLIST): $(KIT)/mem/masters.txt $(RTL_FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl
+$(STAMPS)/synth.sha: $(KIT)/mem/masters.txt $(RTL_FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl FORCE
+	$(stamp)
+
+$(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $(SOURCE_DIR)
 	mkdir -p $(SOURCE_DIR)
 	for dir in $(sort $(dir $(RTL_FILES))); do mkdir -p $(SOURCE_DIR)/$$dir; cp -r $$dir/. $(SOURCE_DIR)/$$dir; done
@@ -85,39 +110,127 @@ define stage
 	$(2) $(PNR_RUN) $(1) 2>&1 | tee $(LOGS)/$(notdir $@).log
 endef
 
-$(FLOW)/2_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_LIBRARY)
+# Inputs of a stage: the database before it, its script, the shared library and its hooks
+hooks = $(wildcard $(addprefix $(FLOW_HOOKS)/,$(addsuffix .tcl,$(1))))
+
+$(STAMPS)/2_1_floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_LIBRARY) $(call hooks,floorplan) FORCE
+	$(stamp)
+$(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call stage,flow/floorplan.tcl)
 
-$(FLOW)/2_2_pins.odb: $(FLOW)/2_1_floorplan.odb flow/pins.tcl $(FLOW_LIBRARY)
+$(STAMPS)/2_2_pins.sha: $(FLOW)/2_1_floorplan.odb flow/pins.tcl $(FLOW_LIBRARY) $(call hooks,pins) FORCE
+	$(stamp)
+$(FLOW)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call stage,flow/pins.tcl)
 
-$(FLOW)/2_3_pdn.odb: $(FLOW)/2_2_pins.odb flow/pdn.tcl $(FLOW_LIBRARY)
+$(STAMPS)/2_3_pdn.sha: $(FLOW)/2_2_pins.odb flow/pdn.tcl $(FLOW_LIBRARY) $(call hooks,pdn) FORCE
+	$(stamp)
+$(FLOW)/2_3_pdn.odb: $(STAMPS)/2_3_pdn.sha
 	$(call stage,flow/pdn.tcl)
 
-$(FLOW)/3_1_scan_swap.odb: $(FLOW)/2_3_pdn.odb flow/scan.tcl $(FLOW_LIBRARY)
+$(STAMPS)/3_1_scan_swap.sha: $(FLOW)/2_3_pdn.odb flow/scan.tcl $(FLOW_LIBRARY) $(call hooks,scan_swap) FORCE
+	$(stamp)
+$(FLOW)/3_1_scan_swap.odb: $(STAMPS)/3_1_scan_swap.sha
 	$(call stage,flow/scan.tcl,SCAN_STEP=swap)
 
-$(FLOW)/3_2_global.odb: $(FLOW)/3_1_scan_swap.odb flow/place.tcl $(FLOW_LIBRARY)
+$(STAMPS)/3_2_global.sha: $(FLOW)/3_1_scan_swap.odb flow/place.tcl $(FLOW_LIBRARY) $(call hooks,place_global) FORCE
+	$(stamp)
+$(FLOW)/3_2_global.odb: $(STAMPS)/3_2_global.sha
 	$(call stage,flow/place.tcl,PLACE_STEP=global)
 
-$(FLOW)/3_3_scan_stitch.odb: $(FLOW)/3_2_global.odb flow/scan.tcl $(FLOW_LIBRARY)
+$(STAMPS)/3_3_scan_stitch.sha: $(FLOW)/3_2_global.odb flow/scan.tcl $(FLOW_LIBRARY) $(call hooks,scan_stitch) FORCE
+	$(stamp)
+$(FLOW)/3_3_scan_stitch.odb: $(STAMPS)/3_3_scan_stitch.sha
 	$(call stage,flow/scan.tcl,SCAN_STEP=stitch)
 
-$(FLOW)/3_4_placed.odb: $(FLOW)/3_3_scan_stitch.odb flow/place.tcl $(FLOW_LIBRARY)
+$(STAMPS)/3_4_placed.sha: $(FLOW)/3_3_scan_stitch.odb flow/place.tcl $(FLOW_LIBRARY) \
+    $(call hooks,place_timing place_timing_report) FORCE
+	$(stamp)
+$(FLOW)/3_4_placed.odb: $(STAMPS)/3_4_placed.sha
 	$(call stage,flow/place.tcl,PLACE_STEP=timing)
 
 $(FLOW)/3_4_placed.v: $(FLOW)/3_4_placed.odb ;
 
-$(FLOW)/4_1_cts.odb: $(FLOW)/3_4_placed.odb flow/cts.tcl $(FLOW_LIBRARY)
+# From the clock tree on, hold is repaired at the fast corner as well as the slow one.
+$(STAMPS)/4_1_cts.sha: $(FLOW)/3_4_placed.odb flow/cts.tcl $(FLOW_LIBRARY) $(call hooks,cts) FORCE
+	$(stamp)
+$(FLOW)/4_1_cts.odb: $(STAMPS)/4_1_cts.sha
 	$(call stage,flow/cts.tcl)
 
-$(FLOW)/5_2_route.odb: $(FLOW)/4_1_cts.odb flow/route.tcl $(FLOW_LIBRARY)
-	$(call stage,flow/route.tcl)
+$(STAMPS)/5_1_grt.sha: $(FLOW)/4_1_cts.odb flow/route.tcl $(FLOW_LIBRARY) $(call hooks,route_global) FORCE
+	$(stamp)
+$(FLOW)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha
+	$(call stage,flow/route.tcl,ROUTE_STEP=global)
+
+$(STAMPS)/5_2_route.sha: $(FLOW)/5_1_grt.odb flow/route.tcl $(FLOW_LIBRARY) $(call hooks,route_detail) FORCE
+	$(stamp)
+# The detailed route may take more threads where nothing else runs beside it.
+ROUTE_THREADS ?= $(THREADS)
+$(FLOW)/5_2_route.odb: THREADS = $(ROUTE_THREADS)
+$(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.sha
+	$(call stage,flow/route.tcl,ROUTE_STEP=detail)
+
+# The final database and its DEF are written before extraction, which drops the router's patches.
+FINAL := $(FLOW)/6_final
+
+$(STAMPS)/6_final.sha: $(FLOW)/5_2_route.odb flow/finish.tcl $(FLOW_LIBRARY) $(call hooks,finish finish_check) FORCE
+	$(stamp)
+$(FINAL).odb: $(STAMPS)/6_final.sha
+	$(call stage,flow/finish.tcl)
+
+$(FINAL).def $(FINAL).v $(FINAL).spef: $(FINAL).odb ;
+
+# The memories have no layout in the kit and stay empty cells, as black boxes.
+GDS_MERGE := klayout -zz -r flow/gds.py
+
+$(STAMPS)/6_final_gds.sha: $(FINAL).def flow/gds.py $(KIT)/mem/masters.txt FORCE
+	$(stamp)
+$(FINAL).gds: $(STAMPS)/6_final_gds.sha
+	@mkdir -p $(LOGS)
+	$(GDS_MERGE) -rd kit=$(KIT) -rd def=$(FINAL).def -rd out=$@ 2>&1 | tee $(LOGS)/$(notdir $@).log
 
 floorplan: $(FLOW)/2_3_pdn.odb
 place: $(FLOW)/3_4_placed.odb
 cts: $(FLOW)/4_1_cts.odb
+grt: $(FLOW)/5_1_grt.odb
 route: $(FLOW)/5_2_route.odb
+final: $(FINAL).odb
+gds: $(FINAL).gds
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# One session a corner writes the timing view, so that no corner's delays leak into
+# another's; the views are timed from an SDC without the driving cells.
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := SS TT FF
+
+$(STAMPS)/handoff.sha: $(FINAL).odb $(FINAL).gds $(FINAL).v $(FINAL).spef flow/handoff.tcl $(FLOW_LIBRARY) constraints/shift.sdc FORCE
+	$(stamp)
+$(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sha
+	@mkdir -p $(HANDOFF) $(LOGS)
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
+	for mode in func shift; do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff.tcl 2>&1 \
+	    | tee $(LOGS)/handoff_$$mode.log; \
+	done
+	for corner in $(HANDOFF_CORNERS); do \
+	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl 2>&1 \
+	    | tee $(LOGS)/handoff_$$corner.log; \
+	done
+	cp $(FINAL).gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp $(FINAL).v $(HANDOFF)/$(DESIGN_NAME).v
+	cp $(FINAL).spef $(HANDOFF)/$(DESIGN_NAME).spef
+
+handoff: $(HANDOFF)/$(DESIGN_NAME).lef
+
+# ---------------------------------------------------------------------------
+# Sign-off's timing groups on the final layout, in a folder of their own
+
+SIGNOFF_TIMING := $(BUILD)/signoff_timing
+
+signoff-timing: $(FINAL).def $(FINAL).gds $(NETLIST)
+	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks --out $(SIGNOFF_TIMING)
 
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its
@@ -125,7 +238,9 @@ route: $(FLOW)/5_2_route.odb
 
 CI_STAGE := 3_3_scan_stitch
 
-$(FLOW)/$(CI_STAGE).v: $(FLOW)/$(CI_STAGE).odb flow/checks.tcl constraints/shift.sdc
+$(STAMPS)/ci_checks.sha: $(FLOW)/$(CI_STAGE).odb flow/checks.tcl constraints/shift.sdc FORCE
+	$(stamp)
+$(FLOW)/$(CI_STAGE).v: $(STAMPS)/ci_checks.sha
 	@mkdir -p $(LOGS)
 	for mode in func shift; do \
 	  CHECK_STAGE=$(CI_STAGE) CHECK_MODE=$$mode $(PNR_RUN) flow/checks.tcl 2>&1 | tee $(LOGS)/checks_$$mode.log; \
@@ -159,4 +274,4 @@ checks: $(FLOW)/3_4_placed.odb
 	  $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
 
 clean-flow:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(HANDOFF)

@@ -63,6 +63,12 @@ set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_clock -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
+# Each domain's registers are timed against their own clock's delay on scan_en. The
+# other clock's delay would otherwise reach them under the crossing bound below, which
+# asks 1 ns from an input that arrives 3 ns into the period.
+set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+# As above, for the clk delay at the ring_clk registers.
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Crossings between clk and ring_clk
 # The clocks stay unrelated during shift. No chain mixes the domains, so only the functional

@@ -4,34 +4,61 @@ source $::env(FLOW_DIR)/setup.tcl
 # Behind the tree the constraints propagate the clocks and count the port budgets
 # from the tree's mean arrival.
 set ::clock_tree_built 1
-load_stage 4_1_cts
-set_layout_dont_use
-hook route
+set reports $results/reports
+file mkdir $reports
+set congestion $reports/5_1_congestion.rpt
 
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+switch $::env(ROUTE_STEP) {
+  global {
+    load_stage 4_1_cts read_corner_libs
+    set_layout_dont_use
+    # Hold cells, as at the clock tree
+    unset_dont_use [get_lib_cells */HB*_ASAP7_75t_*]
+    hook route_global
 
-global_route -congestion_report_file $results/reports/5_1_congestion.rpt
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 5
-detailed_placement
-global_route -start_incremental
-global_route -end_incremental
-save_stage 5_1_grt
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    set_global_routing_layer_adjustment M2-M7 0.2
+    # The memories block M1 to M4, so M6 alone carries the horizontal wires across them
+    # (the tag compare and the context write data). Its capacity is left whole; at 0.25 the
+    # west tag pair overflowed.
+    set_global_routing_layer_adjustment M6 0.0
+    file delete $congestion
+    global_route -congestion_report_file $congestion
 
-detailed_route -output_drc $results/reports/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+    # Repair on global routes
+    global_route -start_incremental
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0
+    repair_timing -hold -hold_margin 5
+    detailed_placement
+    global_route -end_incremental
 
-# Fill of both flavours, so each gap takes the implant of its neighbours
-set fillers {}
-foreach flavour $flavours {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${cell}_ASAP7_75t_$flavour
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -corner slow -group_path_count 20 -digits 1 > $reports/5_1_setup.rpt
+    report_checks -path_delay min -corner slow -group_path_count 10 -digits 1 > $reports/5_1_hold_slow.rpt
+    report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $reports/5_1_hold_fast.rpt
+    report_tns -digits 1 > $reports/5_1_summary.rpt
+    report_wns -digits 1 >> $reports/5_1_summary.rpt
+    report_worst_slack -max -digits 1 >> $reports/5_1_summary.rpt
+    report_worst_slack -min -digits 1 >> $reports/5_1_summary.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/5_1_summary.rpt
+    report_design_area >> $reports/5_1_summary.rpt
+
+    save_stage 5_1_grt
+  }
+
+  detail {
+    # Detailed routing starts only from a global route without overflow.
+    if {[file exists $congestion] && [file size $congestion] > 0} {
+      error "route: the global route overflows, see $congestion"
+    }
+    load_stage 5_1_grt read_corner_libs
+    set_layout_dont_use
+    hook route_detail
+
+    detailed_route -output_drc $reports/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+
+    save_stage 5_2_route
   }
 }
-filler_placement $fillers
-global_connect
-check_placement
-
-save_stage 5_2_route
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER* DECAP*} $results/5_2_route.v

@@ -36,6 +36,18 @@ proc read_slow_libs {} {
   }
 }
 
+# Liberty from the clock tree on: setup at SS, hold at SS and FF. The memories have a
+# typical view only, which both corners read.
+proc read_corner_libs {} {
+  define_corners slow fast
+  foreach lib [kit_libs SS] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [kit_libs FF] {
+    read_liberty -corner fast $lib
+  }
+}
+
 # Cells that no stage may add
 proc set_layout_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
@@ -57,10 +69,10 @@ proc read_func_sdc {} {
 }
 
 # Stage databases
-proc load_stage {name} {
+proc load_stage {name {read_libs read_slow_libs}} {
   global results
   read_db $results/$name.odb
-  read_slow_libs
+  $read_libs
   set_layout_rc
   read_func_sdc
 }
