@@ -55,7 +55,8 @@
       "tb"
     ],
     "data": [
-      "ucode/receive.hex"
+      "ucode/receive.hex",
+      "tests/cases/microcode_check.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
@@ -68,7 +69,8 @@
       "+test=backpressure",
       "+test=parity",
       "+test=reset_core",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=microcode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -556,7 +556,7 @@ BUSY and changes nothing.
    * - 0x0013
      - PARITY_ERRORS
      - RO
-     - lookups that found a tag parity error
+     - header lookups that found a tag parity error (install probes are not counted)
    * - 0x0014
      - INSTALLS
      - RO
@@ -606,7 +606,8 @@ look up again. They miss if the connection has gone.
 Write-backs, lookups, installs and removes share the tag and context memories. Order
 between them is free except as stated above.
 
-A CTRL write during traffic takes effect on the core side a few cycles later.
+A CTRL write during traffic takes effect on the core side a few cycles later, and
+it has taken effect once STATUS[0] reads 0 after the write.
 Clearing the enable stops the core at the next segment boundary. Headers are still
 accepted until every slot is full.
 
@@ -615,7 +616,7 @@ Back-pressure
 
 ``res_ready`` and ``miss_ready`` may stay low for any time. Descriptors and messages
 then wait. When every slot is busy, ``hdr_ready`` falls. When the miss queue is
-full, lookups stop and ``hdr_ready`` falls too. ``inst_ready`` falls while an install
+full, lookups stop, and headers are still accepted until every slot is busy. ``inst_ready`` falls while an install
 or remove waits for its turn or for its eviction to leave. Nothing is dropped.
 
 Resets

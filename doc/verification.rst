@@ -6,8 +6,9 @@ The block is verified at its ports by one self-checking testbench, ``lovell_tb``
 model written from the interface specification (``model/lovell_model.sv``). The bench
 loads the microprogram over the ring, drives traffic and host messages, and the model
 predicts every descriptor, every MISS and EVICT message and every counter it reads back.
-Nothing inside the design is observed. The bench imports ``lovell_pkg`` for its sizes
-and codes only.
+For the ``microcode`` run the model also executes a check program word by word from the
+microword format in ``microcode.rst``. Nothing inside the design is observed. The bench
+imports ``lovell_pkg`` for its sizes and codes only.
 
 Testbench
 ---------
@@ -41,12 +42,12 @@ its port and takes its work from queues that the runs fill.
 are held at 0.
 
 Every run starts the same way. Both resets are held, ``ring_rst_n`` is released, then
-``rst_n``. The ring master reads ID, loads the 256 words of ``ucode/receive.hex``
-(CS_ADDR once, then CS_DATA_LO and CS_DATA_HI for each word, polling STATUS until the
-command has left), checks that CS_ADDR has wrapped to 0, and writes CTRL with the
-enable. Each run ends by removing every connection left in the table, so that every
-context is compared once more through its EVICT message, and by a snapshot of the
-counters.
+``rst_n``. The ring master reads ID and loads the 256 words of ``ucode/receive.hex``,
+or of ``tests/cases/microcode_check.hex`` in the ``microcode`` run. It writes CS_ADDR
+once, then CS_DATA_LO and CS_DATA_HI for each word, polling STATUS until the command has
+left. It checks that CS_ADDR has wrapped to 0 and writes CTRL with the enable. Each run
+ends by removing every connection left in the table, so that every context is compared
+once more through its EVICT message, and by a snapshot of the counters.
 
 Scoreboard
 ----------
@@ -114,7 +115,7 @@ Besides the contents, the bench holds the ports to these rules from the specific
 Runs
 ----
 
-There are nine runs, chosen with ``+test=NAME``. Every run prints ``FIGURE slots`` with
+There are ten runs, chosen with ``+test=NAME``. Every run prints ``FIGURE slots`` with
 ``NUM_SLOTS``. ``+seed=N`` changes the random stimulus, and ``+verbose`` prints every
 descriptor and message.
 
@@ -138,9 +139,12 @@ descriptor and message.
    * - ``reorder``
      - The pool filled to 128 entries by one connection, then DROP_POOL for lack of an
        entry, merges that need none, an absorb of H and P1 with P2 left as H, and the
-       walker returning 125 entries after a remove. The example of the specification.
-       DROP_POOL beyond P2, between P1 and P2, and for a union longer than 2^24 - 1. A
-       union of N and H that reaches P1. A hole of one segment behind 46 segments of
+       walker returning 125 entries after a remove, and a segment between H and P1 with
+       the pool full. The example of the specification. DROP_POOL beyond P2, between P1
+       and P2, and for unions longer than 2^24 - 1 with H, with P1 when N joins it
+       through H, with P1 alone and with P2. A union of N and H that reaches P1. Three
+       RST closes in a row while the walker still frees the first list, so that the
+       third waits for the release queue. A hole of one segment behind 46 segments of
        1,460 bytes. The receive rules (SYN, RST in and out of place, FIN in order, held
        behind a hole and bare, data after FIN, windows at and one past ``rcv_wnd``,
        duplicates, trims, an unknown state, a CLOSED context, ``drop_count`` wrap and
@@ -151,11 +155,19 @@ descriptor and message.
      - Misses, installs by the host and retransmissions. Eviction by an install, remove
        of a present and an absent connection, an install over a held ID, two installs of
        one ID back to back. An install or a remove landing from 6 cycles before to 10
-       cycles after lookups of its set. A remove while slots hold the connection. An
-       install over a connection under full-rate traffic, with the bound on the wait.
+       cycles after lookups of its set, once with the victim in way 0 and once in way 1
+       held by a slot of its own. A header that a full miss queue holds back before its
+       lookup, and an install of its ID that arrives after it (the header must miss),
+       with segments parked by the halted core so that the header waits in each slot in
+       turn. A header of the victim swept over 28 cycles around the install's second
+       probe. A remove while slots hold the connection. An install over a connection
+       under full-rate traffic, with the bound on the wait. Installs swept over 48
+       cycles against three write-backs, so that the victim read, the context write and
+       a hit's context load each meet a write-back.
        Evict, reuse of the pool entries by another connection, reinstall with a stale
-       link and retransmission. A stray beat, an install cut by a new first beat, an
-       unknown type and a REMOVE without ``inst_first``.
+       link and retransmission. A stray beat, installs cut by a new first beat after one
+       and after two beats and by a first beat of unknown type, and a REMOVE without
+       ``inst_first``.
      - R2, R3, R7
    * - ``order``
      - 800 headers on six connections with no gaps. Half repeat the previous
@@ -190,14 +202,79 @@ descriptor and message.
        snapshot, with junk beats during the reset and a STATUS read in the first cycle
        after it. Ring registers read 0 afterwards, and the core never stops.
      -
+   * - ``microcode``
+     - The check program ``tests/cases/microcode_check.uc`` in place of the receive
+       program. Five connections with states 0 to 3 and 7 and random contexts, 64
+       headers with random flags, lengths and gaps, some back to back on one connection
+       and a few misses, until every slot has carried a segment. The model predicts each
+       descriptor's ``rcv_nxt``, ``state`` and action, and every context field in the
+       EVICT messages at the end, from the microword format.
+     -
 
 R9, R10 and R12 concern the layout and are covered by the flow and the sign-off.
+
+Control-store check
+~~~~~~~~~~~~~~~~~~~
+
+The receive program uses only part of the microword. The check program reads every
+header and context field through both operand ports, from the slot's registers and
+through the bypass at distances one and two, and writes every destination, whole
+context words first and then each sub-field merged into them. It uses every ALU
+operation, every flag and every test that a hit can use, some of them inverted, gated
+writes that happen and that do not, and branches taken and not taken. It finishes
+with every action but MISS and PARITY, which stay on the miss path. Scratch
+registers are read back at least three words after their write, because the bypass
+would hide a fault in the register or in the operand select at shorter distances.
+
+The model runs the program word by word, each word seeing every earlier write, which is
+what the assembler's hazard rules guarantee. It refuses a program that reads TIME, reads
+a scratch register before writing it, tests ``parity``, ``pool_fail`` or ``below`` after
+an ``add``, or hands work to the out-of-order engine, since the specification leaves
+those results open or the run does not need them. The program also clears
+``hold_link_valid`` before every finish, because a link left valid would send the
+walker down a list that does not exist once the connection is evicted.
+
+The assembler has no mnemonic for ALU code 7 (pass b). The program writes it as
+``mov d, zero, b``, and the bench changes the ALU field of every such word to 7 before
+the load. Test codes 13 to 15 are not defined by the microword format, so no program
+uses them.
+
+Coverage and mutants
+--------------------
+
+The ten runs reach 99.9% of the RTL's lines (1,074 of 1,075) and 99.6% of its branches
+(478 of 480). Two branches stay open:
+
+* The default of the test decode in ``pcore`` takes test codes 13 to 15, which the
+  microword format does not define.
+* The ``else`` of the load-grant test in ``slot_file``: a slot waits for its context
+  load only while a write-back holds the memory, and that lasts one cycle. An install's
+  victim read or context write cannot come in the next cycle either, because an install
+  claims the table from its probe on and a header lookup cannot be that close behind it.
+
+The runs catch 29 of the 30 mutants drawn over all modules and 20 of the 20 in control
+logic. The survivor inverts the clock of the gate on context word 2 of slot 4. That
+register then loads at the falling edge in the middle of the write-stage cycle, with the
+enable and data of that cycle, instead of at the rising edge that ends it. The new value
+shows half a cycle early, and the only word that could notice is the one two behind the
+write when it reads a different view of word 2 (``drop_count`` after a write of
+``snd_wnd``, say). The assembler refuses that read and the microword format leaves its
+result open. Context loads, forwards to a newer slot and write-backs all sample the
+register in later cycles, so no test at the ports can tell the mutant from the design.
+
+A second draw (``--seed 2``) catches 28 of 30 and 18 of 20. Its survivors are the ID
+written into the tag of a removed connection, which no lookup reads back, and
+PARITY_ERRORS counting install probes, which the bench allows. The other two keep the
+install barrier for every probe of an install, where only the first probe can find it
+set, and stop the core inside a segment when the enable clears. The bench cannot see
+the last one, because the specification gives no bound on when a CTRL write reaches the
+core side.
 
 Run times
 ---------
 
-The nine runs take about 3.5 s of processor time together in Verilator on the RTL with
-six slots, between 0.2 s (latency) and 0.6 s (order) each. Every run spends about
+The ten runs take about 4.7 s of processor time together in Verilator on the RTL with
+six slots, between 0.3 s (latency) and 0.9 s (table) each. Every run spends about
 1,000 ring beats, about 28 us of simulated time, on the microprogram load.
 
 Open items
