@@ -472,9 +472,16 @@ take 7,000 um². The macro areas come from the LEF sizes:
 The core area is (7,000 + 9,410) / 0.53 = 30,962 um², and at 4:1 that is 351.9 by
 88.0 um. We plan on a core of 352 by 88 um. The floorplan script rounds it to whole
 rows and sites (326 rows of 0.27 um give 88.02 um), and it never lets the height drop
-below 88 um, which is two macro rows and the gap between them. This outline is an
-estimate. It is fixed at RTL freeze from the real netlist's cell area with the same
-formula, and it then joins the specification's limits.
+below 88 um, which is two macro rows and the gap between them. This outline was an
+estimate, and it was fixed at RTL freeze from the real netlist with the same formula.
+
+The frozen netlist has 25,955 cells in 4,477 um² at six slots, about half the
+planned 50,000. With the macros that is (4,477 + 9,410) / 0.53 = 26,202 um² of core.
+The height cannot drop below the two macro rows, so the core is 5,513 sites by 326 rows,
+297.702 by 88.020 um (26,204 um², 53.0%), and the die with its 1.08 um margin is
+299.862 by 90.180 um (27,042 um²). The strip is therefore 3.38:1 and not 4:1. A 4:1
+strip of 352 by 88 um would start at 42.7%. We kept the specification's starting
+utilization, from which the outline is fixed, and the aspect stays an open item.
 
 Macro pairs
 ~~~~~~~~~~~
@@ -807,6 +814,9 @@ loads the control store over the ring and measures only at the ports.
        after it
    * - ``reset_ring``
      - ``ring_rst_n`` alone in mid-traffic, an access in the first cycle after it
+   * - ``microcode``
+     - a check microprogram loaded over the ring, scored word by word against the
+       microword format
 
 Every run prints ``FIGURE slots``. The verification document gives the runs in full.
 
@@ -819,3 +829,13 @@ runs the lock, design and bench checks, the flow through global placement with t
 early sign-off check and the floorplan and scan check, and the equivalence proof of
 that netlist. ``make signoff`` rebuilds from a clean checkout to GDS and runs the whole
 sign-off outside CI.
+
+RTL freeze
+----------
+
+The RTL was frozen with NUM_SLOTS at 6, at the commit that records this section (see
+the README for its hash). The bench then passed all ten runs with 99.9% of lines and
+99.6% of branches covered, and the first whole sign-off had passed timing at every
+corner in both modes. The outline above is fixed from that netlist. From here on,
+every RTL change needs a reason from a report, a review or a failing test, stated in
+its commit.

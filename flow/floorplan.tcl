@@ -46,6 +46,11 @@ set core_height [expr {$rows * $row_height}]
 set core_width [expr {max($core_area / $core_height, $least_width)}]
 set sites [expr {int(ceil($core_width / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+
+# Outline frozen with the RTL: 5,513 sites by 326 rows, which 53% gave for the frozen
+# netlist. Later netlists keep it, and their utilization is only reported.
+set core_width [expr {5513 * $site_width}]
+set core_height [expr {326 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
