@@ -183,9 +183,16 @@ Status
 
 This section records what is open at each hand-off.
 
-* The outline is an estimate until RTL freeze.
+* The block is not signed off. The open sign-off items stand in ``signoff/pending``
+  and in the README.
+* The outline is fixed at RTL freeze: a core of 297.702 by 88.020 um and a die of
+  299.862 by 90.180 um. It is a 3.38:1 strip, not 4:1, because the netlist has about
+  half the planned cells and the two macro rows fix the height.
 * Memory timing and power rest on the kit's typical-only views, so every figure that
   includes a macro is an estimate.
-* The chain lengths are set at the first scan stitch.
-* The flow ends at placement so far. Routing and the hand-off views follow.
-* Sign-off has not been run on a routed database yet.
+* There are eight scan chains: seven on ``clk`` of 1,019 to 1,022 flops and one on
+  ``ring_clk`` of 286 flops. The exact lengths are written to ``scan_chains.txt`` by
+  each layout run.
+* ``make handoff`` writes the GDS, the abstract LEF, Liberty at SS, TT and FF, the
+  netlist, the SPEF and both SDCs to ``build/handoff``. The Liberty views leave out
+  exceptions written with ``-through`` or ``-to``, so they may be tighter than the block.
