@@ -162,9 +162,39 @@ the fix and the test that repeats its counterexample.
      - Severity
      - Fix
      - Test
-   * -
-     -
-     - none entered yet
-     -
-     -
-     -
+   * - M1
+     - ``both``
+     - An INSTALL over a connection that is in the table drops the old context without reading it, so its pool list never reaches the walker and its entries leak. This was in the RTL.
+     - serious
+     - The overwrite reads the old context after the last write-back and hands its list to the walker.
+     - ``+test=table`` (overwrite, then POOL_FREE back to 128)
+   * - M2
+     - ``pipeline``
+     - An INSTALL over its own connection while a slot holds it: the slot's later write-back undoes the install.
+     - serious
+     - The install drains its own way like a victim before it writes.
+     - ``+test=table``
+   * - M3
+     - ``pipeline``
+     - A header one cycle behind a finishing slot chains onto it in its switch cycle, is never fed, and the pipeline deadlocks.
+     - serious
+     - The header takes the final context directly in that cycle.
+     - ``+test=order`` (gap swept from 0 to 60 cycles)
+   * - M4
+     - ``pipeline``
+     - A header accepted before an install's first beat but held at cycle 3 by a full miss queue is replayed after the table write and sees the new entry.
+     - serious
+     - The install waits until every older header has passed cycle 3, except those stopped on its mark.
+     - ``+test=table`` (full miss queue, then an install of the header's ID)
+   * - M5
+     - ``table_messages``
+     - An INSTALL that crosses the EVICT of its own connection leaves two copies of the context.
+     - serious
+     - A host rule in the interface specification: no INSTALL or REMOVE while that connection's EVICT may still come.
+     - host model of the bench keeps the rule
+   * - M6
+     - ``pipeline``
+     - A miss slot, ready at once, overtakes an older hit that is still loading if the core runs the first ready slot.
+     - serious
+     - The core runs slots strictly in allocation order.
+     - ``+test=order``

@@ -459,6 +459,22 @@ carrying context bits [127:0] and the third [255:128].
 * A way whose tag fails parity is treated as empty everywhere: it never hits, and an
   install may overwrite it without an eviction.
 
+* An INSTALL over a connection that is in the table replaces its context, and its
+  old interval list goes to the walker as on an eviction (without an EVICT message).
+
+The host must keep three rules, which the protocol models showed to be needed:
+
+* It sends INSTALL only for a connection whose latest context it holds, or over a
+  connection it knows to be in the table. It never sends INSTALL or REMOVE for a
+  connection whose EVICT may still come (after a REMOVE of it, or an INSTALL whose
+  victim way holds it) until that EVICT has arrived.
+* After an ``rst_n`` it takes back every connection whose INSTALL first beat was
+  taken before the reset, with its own copy. An INSTALL first beat still offered
+  during the reset is carried out after the sweep, and a partly received EVICT is
+  dropped when the next beat has ``miss_first``.
+* It takes miss-link beats without waiting for its own install beats to be taken,
+  because an install that evicts needs the miss link.
+
 An inbound beat with ``inst_first`` low where a first beat is expected is dropped.
 A beat with ``inst_first`` high in the middle of an install drops the unfinished
 install and starts a new message. Unknown types are dropped with their beat.
@@ -596,9 +612,11 @@ the context that the first left, however close together they arrive.
 
 A header and an install or remove of the same set meet in the table. The table
 changes atomically when the install or remove is carried out. A header accepted
-before the first beat of the install reaches the block sees the old state, and one
-accepted after the install's EVICT message (or, without an eviction, 64 cycles after
-its last beat) sees the new state. In between the order is free, but the header sees
+before the first beat of the install reaches the block sees the old state, except a
+header stopped on the install's victim and the headers behind it, which look up again
+after the change. One accepted after the last beat of the install's EVICT message (or,
+without an eviction and with ``miss_ready`` high, 64 cycles after its last beat) sees
+the new state. In between the order is free, but the header sees
 one state or the other, never a mix. While an install waits to evict a connection
 that a slot holds, new headers of that connection wait before the lookup and then
 look up again. They miss if the connection has gone.
