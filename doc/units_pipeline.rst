@@ -196,7 +196,7 @@ One single-port context access happens per cycle, chosen in this order:
      - write of the new context
    * - 3
      - install engine
-     - read of the victim's context
+     - read of the old context
    * - 4
      - slots in LOAD_WAIT
      - read, lowest slot number first
@@ -249,13 +249,13 @@ message in its buffer. The engine moves through these states.
    * - TAG
      - writes the new tag (install) or an invalid tag (remove)
    * - READ
-     - reads the victim's context
+     - reads the old context of the target way
    * - WRITE
      - writes the new context (install only)
    * - CAPTURE
-     - copies the victim's context from the load register into the buffer
+     - copies the old context from the load register into the buffer
    * - SEND
-     - sends the EVICT message and hands the interval list to the walker
+     - sends the EVICT message, if any, and hands the old interval list to the walker
 
 The probe looks up the message's own ID through cycles 1 to 3 like a header, with
 the set hashed from the ID (the set field of the message is not used). In cycle 3 the
@@ -265,15 +265,26 @@ holds ``{target way, set}``, the engine marks it as the victim and waits. Otherw
 goes on, and an eviction is needed for a remove, and for an install that found no
 own way but a valid tag with good parity in its victim way.
 
-The victim read and the new context write use the same buffer. The victim's context
+The old context of the target way is read whenever that way holds a valid tag with
+good parity. This covers every eviction and also an install that finds its own ID (an
+overwrite). An overwrite sends no EVICT message, but its old interval list still goes
+to the walker, because the new context carries a null link and nothing else points to
+those pool entries any more.
+
+The old-context read and the new context write use the same buffer. The old context
 waits in the load register while the new context is written, and is then copied into
-the buffer, which then holds the EVICT message. Header lookups stay stopped from the
-probe to the copy, and installs outrank the slots' loads at the context port, so the
-load register is not overwritten in between. The hold link and its valid bit are
-never stored, so the installed context and the EVICT message both carry a null link.
-If the victim's ``hold_link_valid`` was set, ``walk_valid`` offers ``hold_link`` to the
-walker. ``inst_ready`` rises when the EVICT message has left and the walker has taken
-the link.
+the buffer, which then holds the EVICT message (an overwrite does not send it). Header
+lookups stay stopped from the probe to the copy, and installs outrank the slots' loads
+at the context port, so the load register is not overwritten in between. The hold link
+and its valid bit are never stored, so the installed context and the EVICT message
+both carry a null link. If the old context has ``hold_link_valid`` set, ``walk_valid``
+offers its ``hold_link`` to the walker. ``inst_ready`` rises when any EVICT message
+has left and the walker has taken the link.
+
+For example, A holds H and two pool entries, so ``POOL_FREE`` reads 126, when INSTALL
+A arrives again. Once no slot holds A, the engine reads A's old context, writes the new
+one and offers the old ``hold_link``. The walker then frees both entries, and
+``POOL_FREE`` is back at 128 a few cycles later.
 
 A header that hits the marked victim in cycle 3 is stopped. It is not allocated, the
 header lookups behind it in cycles 1 and 2 are flushed, and no header is issued until
@@ -417,7 +428,7 @@ Signals between the units
    * - ``load_valid``, ``load_evict``, ``load_slot``, ``load_data``
      - ``ctx_store``
      - ``slot_file``, ``miss_link``
-     - the load register holds a slot's context or a victim's
+     - the load register holds a slot's context or the engine's old context
    * - ``writeback_valid``, ``writeback_index``, ``writeback_data``
      - ``slot_file``
      - ``ctx_store``

@@ -2,8 +2,9 @@
 // A complete install or remove probes the table through the lookup pipeline.
 // If a slot holds the way it must change, the engine marks that way as the
 // victim, waits for the slot to write back and probes again. Otherwise it
-// writes the tag, reads out the victim's context, writes the new context and
-// sends the EVICT message from the buffer that held the install.
+// writes the tag, reads out the way's old context, writes the new context and
+// hands the old interval list to the walker. The EVICT message then leaves from
+// the buffer that held the install, unless the install overwrote its own ID.
 module miss_link
   import lovell_pkg::*;
 (
@@ -228,6 +229,7 @@ module miss_link
   logic       target_way;
   logic [7:0] target_set;
   logic       evict;
+  logic       read_old;
   logic       evict_seen;
 
   assign probe_back = (engine == ENGINE_PROBE) & s3_valid & s3_probe;
@@ -238,6 +240,7 @@ module miss_link
       target_way <= target_now;
       target_set <= s3_set;
       evict <= ~message_install | (~s3_hit & s3_occupied[message_way]);
+      read_old <= s3_occupied[target_now];
     end
   end
 
@@ -305,7 +308,7 @@ module miss_link
         end
       end
       ENGINE_TAG: begin
-        engine_next = evict ? ENGINE_READ : ENGINE_WRITE;
+        engine_next = read_old ? ENGINE_READ : ENGINE_WRITE;
       end
       ENGINE_READ: begin
         if (install_read_grant) begin
@@ -314,7 +317,7 @@ module miss_link
       end
       ENGINE_WRITE: begin
         if (install_write_grant) begin
-          engine_next = evict ? ENGINE_CAPTURE : ENGINE_RECEIVE;
+          engine_next = read_old ? ENGINE_CAPTURE : ENGINE_RECEIVE;
         end
       end
       ENGINE_CAPTURE: begin
@@ -341,7 +344,7 @@ module miss_link
     end
   end
 
-  // Walker hand-off of the evicted interval list
+  // Walker hand-off of the old interval list
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_valid <= 1'b0;
