@@ -31,7 +31,10 @@ its port and takes its work from queues that the runs fill.
    * - Host table manager
      - Takes MISS and EVICT messages with its own ``miss_ready`` pattern, and sends
        INSTALL and REMOVE messages. Fields that the block ignores carry random data. In
-       the back-pressure run it installs every connection that misses.
+       the back-pressure run it installs every connection that misses. It keeps the host
+       rules of the specification, and the model fails the run as a stimulus error if an
+       INSTALL or REMOVE of a connection starts while that connection's EVICT may still
+       come.
    * - Ring master
      - Sends one beat per ``ring_clk`` cycle with hop 0, matches every beat that comes
        back, and checks the op, hop, address and status of replies and that beats for
@@ -47,7 +50,8 @@ or of ``tests/cases/microcode_check.hex`` in the ``microcode`` run. It writes CS
 once, then CS_DATA_LO and CS_DATA_HI for each word, polling STATUS until the command has
 left. It checks that CS_ADDR has wrapped to 0 and writes CTRL with the enable. Each run
 ends by removing every connection left in the table, so that every context is compared
-once more through its EVICT message, and by a snapshot of the counters.
+once more through its EVICT message, by waiting for the walker to return every pool
+entry, and by a snapshot of the counters.
 
 Scoreboard
 ----------
@@ -80,6 +84,9 @@ nothing else:
   over a held ID) are counted as perhaps free. ``POOL_FREE`` must lie between the sure
   and the possible free count. A segment whose outcome would depend on the walker fails
   the run as a stimulus error, so the runs that fill the pool start from a known count.
+  Once the block has been idle long enough, the walker must be done and ``POOL_FREE``
+  must equal the possible count exactly. The specification gives the walker no bound, so
+  the bench reads a snapshot every 400 cycles and fails after 40 readings.
 * ``hold_start`` and ``hold_len`` are not compared once an absorb has emptied the list,
   because the specification does not say what they hold then.
 * ``PARITY_ERRORS`` may count lookups that meet a bad tag and still hit, and install
@@ -131,6 +138,7 @@ descriptor and message.
        of 1,460 bytes round robin with no gaps and no back-pressure, all hits. Prints
        ``FIGURE cycles_per_segment`` over descriptors 100 to 999 and fails above 48
        (64 with three slots). This run also gives the activity for power.
+     -
    * - ``latency``
      - 24 single headers, each sent when the block is idle, 20 hits in both ways and 4
        misses. Prints ``FIGURE header_to_context_cycles`` as the largest ``time_ctx``
@@ -165,15 +173,23 @@ descriptor and message.
        cycles against three write-backs, so that the victim read, the context write and
        a hit's context load each meet a write-back.
        Evict, reuse of the pool entries by another connection, reinstall with a stale
-       link and retransmission. A stray beat, installs cut by a new first beat after one
-       and after two beats and by a first beat of unknown type, and a REMOVE without
-       ``inst_first``.
-     - R2, R3, R7
+       link and retransmission. Installs over a connection that its own slots hold,
+       swept over 200 cycles of its segments. An eviction whose victim absorbs its whole
+       pool list in slots while the install waits, with ``POOL_FREE`` back to 128. An
+       install behind four misses of its own connection with every slot busy. A stray
+       beat, installs cut by a new first beat after one and after two beats and by a
+       first beat of unknown type, and a REMOVE without ``inst_first``. Last, with the
+       table emptied, an install over a connection that holds three pool entries, after
+       which ``POOL_FREE`` must return to 128.
+     - R2, R3, R7, M1, M2, M4
    * - ``order``
-     - 800 headers on six connections with no gaps. Half repeat the previous
-       connection, and they mix in-order, out-of-order, retransmitted and unknown
-       connections.
-     - R1, R6
+     - A miss right behind a hit that still loads its context, and two headers of one
+       connection ahead of another hit, all from idle. Two headers of one connection
+       with the second sent 0 to 60 cycles after the first, so that it meets the first
+       one's slot while it runs, at its switch and during its write-back. Then 800
+       headers on six connections with no gaps. Half repeat the previous connection, and
+       they mix in-order, out-of-order, retransmitted and unknown connections.
+     - R1, R6, M3, M6
    * - ``backpressure``
      - ``res_ready`` low for 3,000 cycles, then ``miss_ready`` low for 3,000 cycles under
        misses: ``hdr_ready`` must fall and stay low, and nothing is lost. Both links
@@ -189,10 +205,12 @@ descriptor and message.
      - R11 (only the ID parity can be injected from the ports)
    * - ``reset_core``
      - ``rst_n`` alone during traffic, with ring reads during the reset and a CTRL write
-       at its end. Inside a three-beat install, whose remaining beats the host still
-       sends and the block must drop. Inside an EVICT message after its first beat,
-       which must not be finished. A header and an install wait through the reset and
-       must be taken in the first cycle that ready is high.
+       at its end. Inside a three-beat install after one beat and after two, whose
+       remaining beats the host still sends and the block must drop. Connections
+       installed before a reset miss after it, and hit again once the host reinstalls
+       them. Inside an EVICT message after its first beat, which must not be finished.
+       A header and an install wait through the reset and must be taken in the first
+       cycle that ready is high.
      - R8
    * - ``reset_ring``
      - Traffic runs throughout. ID, BAD_ADDRESS reads and writes, beats that pass with a
@@ -212,6 +230,59 @@ descriptor and message.
      -
 
 R9, R10 and R12 concern the layout and are covered by the flow and the sign-off.
+
+Protocol model counterexamples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The two Murphi models in ``model/murphi`` found six counterexamples (M1 to M6 in the
+design review), and each one is repeated by a bench case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 14 44
+
+   * - ID
+     - Counterexample
+     - Run
+     - Bench case
+   * - M1
+     - An install over a connection in the table leaks its pool list.
+     - ``table``
+     - The last case. A connection stores three pool entries and is installed over,
+       and ``POOL_FREE`` must return to 128.
+   * - M2
+     - A slot's write-back undoes an install over its own connection.
+     - ``table``
+     - Installs over a connection that its slots hold. A header sent 70 cycles after
+       the last install beat must see the installed context.
+   * - M3
+     - A header chains onto a slot in its switch cycle and the pipeline hangs.
+     - ``order``
+     - The second header of a connection swept from 0 to 60 cycles.
+   * - M4
+     - A header accepted before an install, but held by a full miss queue, sees the
+       install.
+     - ``table``
+     - Headers held back by a full miss queue, then an install of one of their IDs.
+   * - M5
+     - An install crosses the EVICT of its own connection.
+     - every run
+     - The model refuses an INSTALL or REMOVE from the bench's host while that
+       connection's EVICT may still come.
+   * - M6
+     - A miss, ready at once, overtakes an older hit that still loads.
+     - ``order``
+     - A miss right behind a hit, both sent from idle.
+
+The RTL before the M1 fix fails ``table`` at its last case, with ``POOL_FREE 125 long
+after an install over a connection with three pool entries, expected 128``, and passes
+every other run.
+
+The bench cases written for the planted faults of the models are in the same runs.
+``reset_core`` has framing after an ``rst_n`` inside an install and the reinstall after
+a reset. ``table`` has the stale pool link, two installs of one ID, lookups racing an
+install, a victim under traffic and a victim whose slots empty its list while the
+install waits. ``order`` has headers one cycle apart.
 
 Control-store check
 ~~~~~~~~~~~~~~~~~~~
@@ -242,7 +313,7 @@ uses them.
 Coverage and mutants
 --------------------
 
-The ten runs reach 99.9% of the RTL's lines (1,074 of 1,075) and 99.6% of its branches
+The ten runs reach 99.9% of the RTL's lines (1,075 of 1,076) and 99.6% of its branches
 (478 of 480). Two branches stay open:
 
 * The default of the test decode in ``pcore`` takes test codes 13 to 15, which the
@@ -273,8 +344,8 @@ core side.
 Run times
 ---------
 
-The ten runs take about 4.7 s of processor time together in Verilator on the RTL with
-six slots, between 0.3 s (latency) and 0.9 s (table) each. Every run spends about
+The ten runs take about 4.6 s of processor time together in Verilator on the RTL with
+six slots, between 0.3 s (latency) and 1.1 s (table) each. Every run spends about
 1,000 ring beats, about 28 us of simulated time, on the microprogram load.
 
 Open items
