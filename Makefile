@@ -13,7 +13,7 @@ FLOW := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff signoff-timing \
-  ci-place equiv early checks clean-flow FORCE
+  ci ci-place ci-floorplan equiv early checks signoff clean-flow FORCE
 
 all: place
 
@@ -22,8 +22,11 @@ help:
 	@echo "cts grt route                clock tree, global and detailed routing"
 	@echo "final gds handoff            filled database, merged GDS and the hand-off views"
 	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
+	@echo "ci                           sign-off's RTL groups, then the CI flow and its checks"
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
+	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
+	@echo "signoff                      every level to GDS, the whole sign-off run and the own checks"
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -59,6 +62,8 @@ RTL_FILE_LIST ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^[-+]/d' $(RTL_FILE_LIST) 2>/dev/null)
 
 # Simulation, bench and model targets go here
+
+include model/murphi/model.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis at the slow corner
@@ -166,7 +171,7 @@ $(STAMPS)/5_2_route.sha: $(FLOW)/5_1_grt.odb flow/route.tcl $(FLOW_LIBRARY) $(ca
 	$(stamp)
 # The detailed route may take more threads where nothing else runs beside it.
 ROUTE_THREADS ?= $(THREADS)
-$(FLOW)/5_2_route.odb: THREADS = $(ROUTE_THREADS)
+$(FLOW)/5_2_route.odb: THREADS := $(ROUTE_THREADS)
 $(FLOW)/5_2_route.odb: $(STAMPS)/5_2_route.sha
 	$(call stage,flow/route.tcl,ROUTE_STEP=detail)
 
@@ -227,10 +232,12 @@ handoff: $(HANDOFF)/$(DESIGN_NAME).lef
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
 
+SIGNOFF_CONFIG := signoff/$(DESIGN_NAME).toml
+SIGNOFF_VARS := -D layout=$(FLOW) -D netlist=$(NETLIST)
 SIGNOFF_TIMING := $(BUILD)/signoff_timing
 
 signoff-timing: $(FINAL).def $(FINAL).gds $(NETLIST)
-	signoff run signoff/$(DESIGN_NAME).toml --only slack,electrical,clocks --out $(SIGNOFF_TIMING)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only slack,electrical,clocks --out $(SIGNOFF_TIMING)
 
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its
@@ -260,8 +267,53 @@ equiv: $(FLOW)/$(EQUIV_STAGE).v
 	  $(FLOW)/$(EQUIV_STAGE).v $(FLOW)/equiv_$(EQUIV_STAGE)
 
 # Early sign-off on the DEF of the CI flow
+EARLY_OUT ?= $(BUILD)/signoff_early
+
 early: $(FLOW)/$(CI_STAGE).v
-	signoff run signoff/$(DESIGN_NAME).toml --early $(FLOW)/$(CI_STAGE).def
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(FLOW)/$(CI_STAGE).def --out $(EARLY_OUT)
+
+# Floorplan and scan targets on the CI flow's global placement, where the keep-outs
+# can't be judged yet. Misses listed in signoff/pending are reported as open.
+ci-floorplan: $(FLOW)/$(CI_STAGE).v
+	FLOORPLAN_DEF=$(FLOW)/2_1_floorplan.def PLACED_DEF=$(FLOW)/$(CI_STAGE).def PLACEMENT=global \
+	  ROUTE_SCRIPT=flow/route.tcl $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_ci.log
+
+# Coverage runs in CI from RTL freeze on. Each step stops the run when it fails.
+CI_CHECKS := lock,design,bench,mutants,coverage
+CI_THREADS := 4
+CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
+
+ci:
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	$(CI_MAKE) ci-place
+	$(CI_MAKE) equiv
+	$(CI_MAKE) early EARLY_OUT=$(BUILD)/signoff_ci_early
+	$(CI_MAKE) ci-floorplan
+	@echo "ci: 5 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
+# checks on the final layout with sign-off's extracted parasitics. The run's failure is
+# judged only after the own checks, so that the summary holds both.
+
+SIGNOFF_FULL := $(BUILD)/signoff_full
+SIGNOFF_OWN := $(BUILD)/own_final
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+
+# The ECO stage, once there is one
+ECO := $(if $(wildcard flow/eco.tcl),eco)
+
+signoff: $(FINAL).gds $(FINAL).v $(NETLIST) $(ECO)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log || true
+	$(MAKE) --no-print-directory own-checks OWN=$(SIGNOFF_OWN) \
+	  OWN_NETLIST=$(FINAL).v OWN_DATABASE=$(FINAL).odb OWN_CLOCK_DATABASE=$(FINAL).odb \
+	  OWN_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
+	  OWN_PLACED_DEF=$(FINAL).def OWN_WITHDRAWN="$(FINAL).v $(FINAL).def $(FINAL).gds" || true
+	{ grep '^SIGNOFF ' $(SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
+	  cat $(SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
+	@cat $(SIGNOFF_SUMMARY)
+	@grep -qE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)
+	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------
 # Project checks

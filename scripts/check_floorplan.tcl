@@ -5,15 +5,45 @@ foreach name {FLOORPLAN_DEF PLACED_DEF ROUTE_SCRIPT} {
   if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
     # A check that can't run fails
     puts "check_floorplan: $name is not given or missing"
+    puts "OWN floorplan none - FAIL"
     exit 2
   }
 }
 
-set failures 0
-proc fail {text} {
-  global failures
-  puts "check_floorplan: FAIL $text"
-  incr failures
+# Known misses
+# A row of signoff/pending whose key is one of these turns that target's miss into an
+# open item. Any other row belongs to another check.
+set keys {floorplan_utilization floorplan_aspect floorplan_macros floorplan_keepouts
+  floorplan_pins floorplan_layers floorplan_chains}
+set pending_list signoff/pending
+if {[info exists ::env(OWN_PENDING)]} {
+  set pending_list $::env(OWN_PENDING)
+}
+set pending {}
+if {[file isfile $pending_list]} {
+  set channel [open $pending_list]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match #* $line]} continue
+    set key [lindex [split $line] 0]
+    if {$key ni $keys} continue
+    set reason [string trim [string range $line [string length $key] end]]
+    if {[llength [regexp -all -inline {\S+} $reason]] < 3} {
+      puts "check_floorplan: the row $key in $pending_list needs its reason, in three words or more"
+      puts "OWN floorplan none - FAIL"
+      exit 2
+    }
+    dict set pending $key $reason
+  }
+  close $channel
+}
+
+set faults {}
+set figures {}
+proc fail {key text} {
+  global faults
+  puts "check_floorplan: miss $text"
+  dict incr faults $key
 }
 proc pass {text} {
   puts "check_floorplan: ok $text"
@@ -41,7 +71,7 @@ regexp {\nCOMPONENTS \d+ ;(.*)\nEND COMPONENTS} $text -> components
 foreach {line master} [regexp -all -inline -line {^\s*- \S+ (\S+)} $components] {
   set cell [$db findMaster $master]
   if {$cell eq "NULL"} {
-    fail "floorplan names $master, which the kit lacks"
+    fail floorplan_utilization "floorplan names $master, which the kit lacks"
     continue
   }
   if {[string match TAPCELL* $master]} continue
@@ -62,13 +92,15 @@ set core_width [expr {double($core_x1 - $core_x0) / $units}]
 set core_height [expr {double($core_y1 - $core_y0) / $units}]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
+dict set figures floorplan_utilization [list [format %.1f $utilization] 52.0-54.0]
+dict set figures floorplan_aspect [list [format %.2f $aspect] 3.92-4.08]
 if {abs($utilization - 53.0) > 1.0} {
-  fail [format "starting utilization %.1f%% (53%% wanted)" $utilization]
+  fail floorplan_utilization [format "starting utilization %.1f%% (53%% wanted)" $utilization]
 } else {
   pass [format "starting utilization %.1f%%" $utilization]
 }
 if {abs($aspect - 4.0) > 0.08} {
-  fail [format "core aspect %.2f:1 (4:1 wanted)" $aspect]
+  fail floorplan_aspect [format "core aspect %.2f:1 (4:1 wanted)" $aspect]
 } else {
   pass [format "core %.1f x %.1f um, %.2f:1" $core_width $core_height $aspect]
 }
@@ -88,12 +120,12 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
     if {[$inst getOrient] ni {R0 MY}} {
-      fail "[$inst getName] stands [$inst getOrient]"
+      fail floorplan_macros "[$inst getName] stands [$inst getOrient]"
     }
   }
 }
 if {[llength $macros] != 14} {
-  fail "[llength $macros] memories placed (14 wanted)"
+  fail floorplan_macros "[llength $macros] memories placed (14 wanted)"
 }
 set facing 0
 foreach west $macros {
@@ -106,13 +138,13 @@ foreach west $macros {
     if {$gap < 10.0} {
       incr facing
       if {$gap < 4.0} {
-        fail [format "channel of %.2f um between %s and %s" $gap [$west getName] [$east getName]]
+        fail floorplan_macros [format "channel of %.2f um between %s and %s" $gap [$west getName] [$east getName]]
       }
     }
   }
 }
 if {$facing != 6} {
-  fail "$facing facing pairs (6 wanted: four context pairs and two tag pairs)"
+  fail floorplan_macros "$facing facing pairs (6 wanted: four context pairs and two tag pairs)"
 } else {
   pass "14 memories R0 or MY, 6 facing pairs"
 }
@@ -133,22 +165,36 @@ foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   lappend zones [list blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  foreach zone $zones {
-    lassign $zone name x0 y0 x1 y1
-    if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
-      if {$intruders < 10} {
-        fail "[$inst getName] lies in the keep-out of $name"
+# The cells of a global placement are not on their rows yet and overlap the halos by
+# design, so there the keep-outs are reported as not judged.
+set placement legal
+if {[info exists ::env(PLACEMENT)]} {
+  set placement $::env(PLACEMENT)
+}
+if {$placement eq "global"} {
+  puts "check_floorplan: keep-outs not judged, because the cells of a global placement are not legalized"
+  dict set figures floorplan_keepouts {none 0}
+} else {
+  set intruders 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach zone $zones {
+      lassign $zone name x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        if {$intruders < 10} {
+          puts "check_floorplan: miss [$inst getName] lies in the keep-out of $name"
+        }
+        incr intruders
       }
-      incr intruders
     }
   }
-}
-if {!$intruders} {
-  pass "keep-outs of [llength $zones] macros and blockages are empty"
+  dict set figures floorplan_keepouts [list $intruders 0]
+  if {$intruders} {
+    fail floorplan_keepouts "$intruders cells in keep-outs"
+  } else {
+    pass "keep-outs of [llength $zones] macros and blockages are empty"
+  }
 }
 
 # Pin sides
@@ -171,7 +217,7 @@ foreach port [$block getBTerms] {
     foreach pin [$port getBPins] {
       foreach box [$pin getBoxes] {
         if {[[$box getTechLayer] getName] ne "M9"} {
-          fail "supply pin $name on [[$box getTechLayer] getName]"
+          fail floorplan_layers "supply pin $name on [[$box getTechLayer] getName]"
         }
       }
     }
@@ -186,19 +232,22 @@ foreach port [$block getBTerms] {
   set found [side $port]
   if {$found ne $wanted} {
     if {$wrong < 10} {
-      fail "$name on the $found edge ($wanted wanted)"
+      puts "check_floorplan: miss $name on the $found edge ($wanted wanted)"
     }
     incr wrong
   }
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_layer_number} {
-        fail "$name pin on [[$box getTechLayer] getName]"
+        fail floorplan_layers "$name pin on [[$box getTechLayer] getName]"
       }
     }
   }
 }
-if {!$wrong} {
+dict set figures floorplan_pins [list $wrong 0]
+if {$wrong} {
+  fail floorplan_pins "$wrong of [llength [$block getBTerms]] pins off their interface's edge"
+} else {
   pass "[llength [$block getBTerms]] pins on their interface's edge"
 }
 
@@ -209,17 +258,20 @@ set route [read [set channel [open $::env(ROUTE_SCRIPT)]]]
 close $channel
 if {![regexp -line {^\s*set_routing_layers\s+.*-signal\s+M\d-M7\y} $route] ||
     ![regexp -line {^\s*set_routing_layers\s+.*-clock\s+M\d-M7\y} $route]} {
-  fail "the router's signal or clock layers do not end at M7"
+  fail floorplan_layers "the router's signal or clock layers do not end at M7"
 } else {
   pass "router settings end at M7"
 }
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
     if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer_number} {
-      fail "[$net getName] is wired on [[$shape getTechLayer] getName]"
+      fail floorplan_layers "[$net getName] is wired on [[$shape getTechLayer] getName]"
       break
     }
   }
@@ -305,7 +357,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
   set wanted [expr {$chain == 7 ? "ring_clk" : "clk"}]
   set port [$block findBTerm "scan_in\[$chain\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    fail "scan_in\[$chain\] drives nothing"
+    fail floorplan_chains "scan_in\[$chain\] drives nothing"
     continue
   }
   set step [next_in_chain [$port getNet]]
@@ -315,36 +367,66 @@ for {set chain 0} {$chain < 8} {incr chain} {
     set flop [lindex $step 1]
     set name [$flop getName]
     if {[dict exists $visited $name]} {
-      fail "chain $chain passes $name twice"
+      fail floorplan_chains "chain $chain passes $name twice"
       break
     }
     dict set visited $name $chain
     incr length
     set clock [clock_of $flop]
     if {$clock ne $wanted} {
-      fail "chain $chain ($wanted) holds $name on $clock"
+      fail floorplan_chains "chain $chain ($wanted) holds $name on $clock"
     }
     if {$previous ne "" && [string match $sync_first [$previous getName]] && ![feeds $previous $flop]} {
-      fail "chain $chain follows [$previous getName] with $name, which is not its second stage"
+      fail floorplan_chains "chain $chain follows [$previous getName] with $name, which is not its second stage"
     }
     set previous $flop
     set step [next_in_chain [net_of $flop QN]]
   }
   if {$step ne [list port "scan_out\[$chain\]"]} {
-    fail "chain $chain ends at '$step', not scan_out\[$chain\]"
+    fail floorplan_chains "chain $chain ends at '$step', not scan_out\[$chain\]"
   } elseif {$previous ne "" && [string match $sync_first [$previous getName]]} {
-    fail "chain $chain ends on the synchronizer stage [$previous getName]"
+    fail floorplan_chains "chain $chain ends on the synchronizer stage [$previous getName]"
   }
   lappend lengths $length
 }
 if {[dict size $visited] != $scan_total} {
-  fail "chains hold [dict size $visited] of $scan_total scan flops"
+  fail floorplan_chains "chains hold [dict size $visited] of $scan_total scan flops"
 } else {
   pass "8 chains of $lengths flops hold all $scan_total scan flops"
 }
 
-if {$failures} {
-  puts "check_floorplan: $failures failures"
+# Results
+# A miss under a pending row is open. A row under which nothing fails must be removed,
+# so it fails the check.
+set misses 0
+foreach key $keys {
+  set count [expr {[dict exists $faults $key] ? [dict get $faults $key] : 0}]
+  if {[dict exists $figures $key]} {
+    lassign [dict get $figures $key] value limit
+  } else {
+    set value $count
+    set limit 0
+  }
+  if {$value eq "none"} {
+    set status N/A
+  } elseif {$count && [dict exists $pending $key]} {
+    set status OPEN
+    puts "check_floorplan: $key open: [dict get $pending $key]"
+  } elseif {$count} {
+    set status FAIL
+    incr misses
+  } elseif {[dict exists $pending $key]} {
+    set status FAIL
+    puts "check_floorplan: nothing fails under the pending row $key: remove the row"
+    incr misses
+  } else {
+    set status PASS
+  }
+  puts "OWN $key $value $limit $status"
+}
+
+if {$misses} {
+  puts "check_floorplan: $misses of [llength $keys] targets missed"
   exit 1
 }
-puts "check_floorplan: all targets met"
+puts "check_floorplan: every target met or open in $pending_list"
