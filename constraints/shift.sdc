@@ -1,7 +1,8 @@
 # lovell_toe scan shift mode, in ps and fF
 
 # Clocks
-# The tester drives both clock pins at 100 MHz during shift.
+# The tester drives both clock pins at 100 MHz from one timing set during shift, so the
+# two clocks have a fixed phase here and are timed together.
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 33 [all_clocks]
@@ -59,24 +60,25 @@ set_output_delay {*}$ring_clock -max 3000 $ring_out
 set_output_delay {*}$ring_clock -min 0 $ring_out
 
 # scan_en reaches the scan flops and clock gates of both domains
+# The tester launches scan_en in the same period as both clocks. Each domain's registers
+# take it against their own clock's mean arrival, and the other clock's delay reaches them
+# as an ordinary path of the tester's period.
 set_input_delay {*}$core_clock -max 3000 [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_input_delay {*}$ring_clock -max 3000 -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
-# Each domain's registers are timed against their own clock's delay on scan_en. The
-# other clock's delay would otherwise reach them under the crossing bound below, which
-# asks 1 ns from an input that arrives 3 ns into the period.
-set_false_path -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-# As above, for the clk delay at the ring_clk registers.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
 
 # Crossings between clk and ring_clk
-# The clocks stay unrelated during shift. No chain mixes the domains, so only the functional
-# crossings remain, and they keep their functional bound of one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# The functional crossings keep their bound of one clk period from func. The bound starts
+# at the registers, so that scan_en, an input timed against both clocks, keeps its setup
+# check in the tester's period instead of a 1 ns bound that no 3 ns input delay can meet.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 # The same bound from the ring side.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-# Hold has no meaning between unrelated edges, and the synchronizers absorb it.
+set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
+# The crossings end on D pins, which the scan flops ignore while scan_en is high, and in
+# functional use they are synchronized or held stable as in func, so hold between the
+# trees is not checked. scan_en keeps its hold check at every register through its own
+# clock's delay.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # As above, from the ring side.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

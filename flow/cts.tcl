@@ -16,21 +16,28 @@ proc output_net {inst} {
 
 # scan_en tree
 # Functional mode holds scan_en at 0, so repair would take the tree's buffers for spare
-# and remove them. Shift mode times the tree, so it stays as placement built it.
-set scan_nets [list [[$block findBTerm scan_en] getNet]]
-set scan_buffers {}
-for {set index 0} {$index < [llength $scan_nets]} {incr index} {
-  foreach iterm [[lindex $scan_nets $index] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-      lappend scan_buffers [$inst getName]
-      lappend scan_nets [output_net $inst]
+# and remove them. Shift mode times the tree, so it is kept, and only the shift-mode hold
+# repair at the end of this stage may add to it.
+proc scan_enable_tree {} {
+  global block
+  set nets [list [[$block findBTerm scan_en] getNet]]
+  set cells {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+        lappend nets [output_net $inst]
+      }
     }
   }
+  list [get_cells $cells] [get_nets [lmap net $nets { $net getName }]]
 }
-set_dont_touch [get_cells $scan_buffers]
-set_dont_touch [get_nets [lmap net $scan_nets { $net getName }]]
-puts "cts: scan_en tree of [llength $scan_buffers] buffers kept"
+
+lassign [scan_enable_tree] scan_cells scan_nets
+set_dont_touch $scan_cells
+set_dont_touch $scan_nets
+puts "cts: scan_en tree of [llength $scan_cells] buffers kept"
 
 # Trunk
 # clk enters mid-height on the west edge. A root buffer at the pin drives the trunk along
@@ -79,6 +86,123 @@ clock_tree_synthesis -clk_nets $gated_nets -root_buf BUFx12f_ASAP7_75t_L -buf_li
 clock_tree_synthesis -clk_nets [list clknet_trunk_centre [[[$block findBTerm ring_clk] getNet] getName]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells -max_skew 40
 
+# Scan order by clock leaf
+# The chains were stitched by location before the tree existed, so a scan input often
+# takes its data from a flop on another leaf and needs hold buffers for the skew between
+# the two. Each chain is now regrouped so that the flops of one leaf net follow each other.
+# A chain keeps its flops, its domain, its first and last flop and so its ports, and a
+# synchronizer's first stage keeps its own second stage right behind it.
+set sync_first $::env(SCAN_SYNC_FIRST)
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { return NULL }
+  $iterm getNet
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# The scan input behind a net, through the buffers and inverters of earlier repair
+proc next_scan_flop {net} {
+  set front [list $net]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [is_repeater [$iterm getInst]]} {
+          lappend next [net_of [$iterm getInst] Y]
+        }
+      }
+    }
+    set front $next
+  }
+  return NULL
+}
+
+set chain_count 8
+set jumps_before 0
+set jumps_after 0
+set old_scan_nets {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set flop [next_scan_flop [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  set items {}
+  while {$flop ne "NULL"} {
+    set item [list $flop]
+    if {[string match $sync_first [$flop getName]]} {
+      set flop [next_scan_flop [net_of $flop QN]]
+      lappend item $flop
+    }
+    lappend items $item
+    set flop [next_scan_flop [net_of [lindex $item end] QN]]
+  }
+
+  # Leaves in the order that the chain first reaches them. The first and last items stay
+  # at the ends, so the connections to the ports are left as they are.
+  set leaves {}
+  foreach item $items {
+    dict lappend leaves [[net_of [lindex $item 0] CLK] getName] $item
+  }
+  set first_leaf [[net_of [lindex $items 0 0] CLK] getName]
+  set last_item [lindex $items end]
+  set last_leaf [[net_of [lindex $last_item 0] CLK] getName]
+  set last_others [lsearch -all -inline -not -exact [dict get $leaves $last_leaf] $last_item]
+  set order {}
+  if {$first_leaf eq $last_leaf} {
+    lappend order {*}$last_others
+  }
+  dict for {leaf members} $leaves {
+    if {$leaf ne $last_leaf} {
+      lappend order {*}$members
+    }
+  }
+  if {$first_leaf ne $last_leaf} {
+    lappend order {*}$last_others
+  }
+  lappend order $last_item
+
+  set flops [concat {*}$items]
+  set new_flops [concat {*}$order]
+  foreach previous [lrange $flops 0 end-1] flop [lrange $flops 1 end] {
+    if {[net_of $previous CLK] ne [net_of $flop CLK]} { incr jumps_before }
+  }
+  foreach previous [lrange $new_flops 0 end-1] flop [lrange $new_flops 1 end] {
+    if {[net_of $previous CLK] ne [net_of $flop CLK]} { incr jumps_after }
+    set input [$flop findITerm SI]
+    set source [net_of $previous QN]
+    if {[$input getNet] eq $source} continue
+    dict set old_scan_nets [[$input getNet] getName] 1
+    $input disconnect
+    $input connect $source
+  }
+}
+
+# Buffers that only fed the old scan connections
+set old_scan_nets [dict keys $old_scan_nets]
+while {[llength $old_scan_nets]} {
+  set net [$block findNet [lindex $old_scan_nets 0]]
+  set old_scan_nets [lrange $old_scan_nets 1 end]
+  if {$net eq "NULL"} continue
+  set loads 0
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$loads || [llength [$net getBTerms]] || $driver eq "NULL" || ![is_repeater $driver]} continue
+  set input_net [net_of $driver A]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  if {$input_net ne "NULL"} {
+    lappend old_scan_nets [$input_net getName]
+  }
+}
+puts "cts: scan chains cross leaves $jumps_after times, $jumps_before before regrouping"
+
 # Port budgets now follow the tree's mean arrival
 set ::clock_tree_built 1
 read_func_sdc
@@ -109,5 +233,22 @@ report_worst_slack -max -digits 1 >> $reports/4_1_summary.rpt
 report_worst_slack -min -digits 1 >> $reports/4_1_summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $reports/4_1_summary.rpt
 report_design_area >> $reports/4_1_summary.rpt
+
+# Shift-mode hold
+# The functional repair never sees scan_en's hold, and a flop beside the pin can see
+# scan_en change before its own clock edge, so hold is repaired once more under the
+# shift constraints. They replace the functional ones for the rest of this stage.
+read_sdc -mode shift $constraints/shift.sdc
+unset_dont_touch $scan_cells
+unset_dont_touch $scan_nets
+repair_timing -hold -hold_margin 5
+lassign [scan_enable_tree] scan_cells scan_nets
+set_dont_touch $scan_cells
+set_dont_touch $scan_nets
+detailed_placement
+check_placement
+report_checks -path_delay min -corner fast -through [get_ports scan_en] -group_path_count 5 -digits 1 \
+  > $reports/4_1_hold_shift.rpt
+puts "cts: scan_en tree of [llength $scan_cells] buffers after the shift-mode hold repair"
 
 save_stage 4_1_cts

@@ -25,8 +25,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # Stacked through M7, which stays free of straps for signals. The default via arrays break
-# the cut spacing of V6 and V8, so the cuts are spread.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114}
+# the cut spacing of V6 and V8, so the cuts are spread. M7 is a vertical layer whose wires
+# may be at most 0.64 um wide, so each stack is held to two columns of cuts, a landing of
+# 0.628 um, where four would fill the width of the M9 strap.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
 # Where an M8 strap lies over an M6 strap of its own net, the M8 to M9 via stands where
 # the stack would go, and pdngen reports those stacks as obstructed. Such an M6 strap
 # still reaches the mesh through the M5 straps, and the drop stays near 1.5% of the
