@@ -5,18 +5,22 @@ One row per run that decided something. Slack and hold are the worst at SS (hold
 worst of SS, TT and FF where the run had FF). Area is the standard-cell area reported
 by the stage.
 
-=====  ==========================  ==============  =======  ======  ========  ========  =====  ==========  =====================================
-Run    Stage reached               Netlist         WNS ps   TNS ps  Hold ps   Overflow  DRC    Area um2    Record
-=====  ==========================  ==============  =======  ======  ========  ========  =====  ==========  =====================================
-1      placement (early RTL)       4 slots         -152.9   n/a     n/a       n/a       n/a    n/a         01_first_synthesis_and_placement
-2      placement                   4 slots, 23,397 0 (+58)  0       n/a       n/a       n/a    3,812       01_first_synthesis_and_placement
-3      placement                   6 slots, 25,969 0 (+74)  0       n/a       n/a       n/a    14,997 (a)  01_first_synthesis_and_placement
-4      clock tree, 4 trials        6 slots         0 (+39)  0       +5.5      n/a       n/a    15,543 (a)  02_clock_tree
-5      global route, 4 trials      6 slots         0 (+29)  0       +7.1      989 to 0  n/a    15,647 (a)  03_global_route
-6      detailed route and fill     6 slots         0 (+37)  0       +4.0      0         0      15,647 (a)  03_global_route
-7      sign-off timing (3 checks)  6 slots         shift    n/a     n/a       0         n/a    n/a         04_shift_mode_scan_enable
-                                                   -3,287
-8      whole sign-off              6 slots         0 (+53)  0       +5.4      0         80     6,100       06_first_signoff
-=====  ==========================  ==============  =======  ======  ========  ========  =====  ==========  =====================================
+=====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
+Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   Overflow  DRC    Area um2    Record
+=====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
+1      placement (early RTL)       4 slots           -152.9   n/a     n/a       n/a       n/a    n/a         01_first_synthesis_and_placement
+2      placement                   4 slots, 23,397   0 (+58)  0       n/a       n/a       n/a    3,812       01_first_synthesis_and_placement
+3      placement                   6 slots, 25,969   0 (+74)  0       n/a       n/a       n/a    14,997 (a)  01_first_synthesis_and_placement
+4      clock tree, 4 trials        6 slots           0 (+39)  0       +5.5      n/a       n/a    15,543 (a)  02_clock_tree
+5      global route, 4 trials      6 slots           0 (+29)  0       +7.1      989 to 0  n/a    15,647 (a)  03_global_route
+6      detailed route and fill     6 slots           0 (+37)  0       +4.0      0         0      15,647 (a)  03_global_route
+7      sign-off timing (3 checks)  6 slots           shift    n/a     n/a       0         n/a    n/a         04_shift_mode_scan_enable
+                                                     -3,287
+8      whole sign-off              6 slots           0 (+53)  0       +5.4      0         80     6,100       06_first_signoff
+9      grid stacks, 6 variants     6 slots, 26,390   0 (+56)  0       +5.6      0 to 2    0      15,692 (a)  07_grid_m7_width
+10     sign-off timing (5 checks)  6 slots, 26,390   0 (+67)  0       -16.5     0         n/a    n/a         08_shift_scan_enable_bound
+11     scan order by leaf and      6 slots, 26,390   0 (+67)  0       +2.9      0         0      5,897       09_scan_order_by_leaf
+       sign-off (15 checks)
+=====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
