@@ -4,9 +4,8 @@ Lovell-TOE integration notes
 ``lovell_toe`` is one hard block, placed 16 times on the NIC. Each instance sits
 between the receive parser on its south side and the host queue manager on its north
 side, with the host's miss/install link on the east side and the configuration ring,
-clocks, resets and scan on the west side. The core is planned at 352 by 88 um with a
-4:1 aspect. That figure is an estimate from the planned cell count and is fixed at RTL
-freeze from the real netlist. The formats of every port are in the interface
+clocks, resets and scan on the west side. The core is 297.702 by 88.020 um (die 299.862 by
+90.180 um), fixed at RTL freeze from the real netlist at 53% starting utilization. The formats of every port are in the interface
 specification, and the reasons for the sizes below are in the plan.
 
 Ports and edges
@@ -127,9 +126,11 @@ Scan
 
 The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to
 6 hold the ``clk`` flops (about 1,000 each) and chain 7 holds the ``ring_clk`` flops
-(about 300). These lengths are estimates, and the first scan stitch sets them. Chain 7
-must be shifted with ``ring_clk`` and chains 0 to 6 with ``clk``, both at 10 ns, and no
-chain mixes the domains. In shift ``scan_en`` is high, both resets are held inactive,
+(about 300). Chain 7 must be shifted with ``ring_clk`` and chains 0 to 6 with ``clk``,
+both at 10 ns, and no chain mixes the domains. The tester must drive both clock pins
+from one timing set during shift, with a fixed phase between them, because the shift
+constraints time the two clocks together (``scan_en`` reaches both domains within the
+same 10 ns period). In shift ``scan_en`` is high, both resets are held inactive,
 and every clock gate is open. In functional mode ``scan_en`` must be held low.
 
 Power
