@@ -21,6 +21,8 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
 10     sign-off timing (5 checks)  6 slots, 26,390   0 (+67)  0       -16.5     0         n/a    n/a         08_shift_scan_enable_bound
 11     scan order by leaf and      6 slots, 26,390   0 (+67)  0       +2.9      0         0      5,897       09_scan_order_by_leaf
        sign-off (15 checks)
+12     whole sign-off, clean       6 slots, 26,376   0 (+67)  0       +2.9      0         0      5,897       10_make_signoff
+       checkout (make signoff)
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
