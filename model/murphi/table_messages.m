@@ -144,7 +144,7 @@ begin
 end;
 
 
--- helpers
+-- functions
 
 procedure null_link(var l: link_t);
 begin
