@@ -839,3 +839,8 @@ the README for its hash). The bench then passed all ten runs with 99.9% of lines
 corner in both modes. The outline above is fixed from that netlist. From here on,
 every RTL change needs a reason from a report, a review or a failing test, stated in
 its commit.
+
+One change came after the freeze. The protocol models found that an install over a
+connection already in the table never handed its old interval list to the walker, and
+the bench's table run then failed on it (POOL_FREE 125 where 128 was due). The install
+now reads the old context as it does for a victim. The outline stayed as frozen.
