@@ -49,3 +49,12 @@ The skew rose with the scan reorder and the RTL fix together, so the share of ea
 is not known. IR drop rose because each M6 to M9 stack now has half the cuts. Both
 stay inside their limits. Figures that touch the memories rest on their typical-only
 views and the specification's power estimates, so they are estimates.
+
+A second whole run on the same build with ``--record`` wrote ``runs/signoff.csv``. It
+passed the same 28 checks, and its only failure was the stale pending row::
+
+    fail pending/*: nothing fails under the pending row lovell_toe:record: remove the row
+    SIGNOFF FAIL lovell_toe (not signed off): 28 passed; failed: record
+
+The row was removed and the file committed. A run that prints SIGNOFF PASS with them
+has not been made.
