@@ -205,9 +205,17 @@ The context is eight 32-bit words. Word *k* is bits [32k+31:32k].
      - ``hold_link_valid``
      - a next interval exists in the pool
    * - 6
-     - [223:192]
+     - [215:192]
      - ``seg_count``
-     - segments processed on this connection (wraps)
+     - segments processed on this connection (wraps at 2^24)
+   * - 6
+     - [222:216]
+     - ``pool_tail``
+     - pool index of the last interval (valid with ``hold_link_valid``)
+   * - 6
+     - [223]
+     -
+     - kept as written
    * - 7
      - [255:224]
      - ``last_time``
@@ -359,52 +367,77 @@ Interval list
 -------------
 
 Each connection keeps its out-of-order data as intervals sorted by start. The first
-one (H) is held in the context, and the rest are pool entries reached through
-``hold_link``. A pool entry is a 64-bit word: start [31:0], length [55:32], link
-[62:56] and link-valid [63]. Below, P1 is the entry that H links to and P2 the entry
-that P1 links to. An interval ``[s, e)`` touches another ``[s2, e2)`` when ``s``
-reaches ``e2`` and ``s2`` reaches ``e`` (overlap or adjacency). A segment reads at
-most P1 and P2 and writes at most one entry. Intervals may come to touch their
-successor after a merge. That is allowed and is cleaned up by later absorbs.
+one (H) is held in the context, and the rest are pool entries, from the one that
+``hold_link`` names to the one that ``pool_tail`` names (the tail, T). ``hold_link_valid``
+is set while the list has pool entries. A pool entry is a 64-bit word: start [31:0],
+length [55:32], link [62:56] and [63], which is set in every entry written. Every
+entry's link names the next entry, and the tail's link names a spare entry that is kept
+allocated for the next append, so that appending after the tail writes only that
+spare. Below, P1 is the entry that ``hold_link`` names and P2 the entry that P1 links
+to. An interval ``[s, e)`` touches another ``[s2, e2)`` when ``s`` reaches ``e2`` and
+``s2`` reaches ``e`` (overlap or adjacency). A segment reads at most two pool entries
+and writes at most one. Intervals may come to touch their successor after a merge.
+That is allowed and is cleaned up by later absorbs.
 
 Absorb, after an in-order segment has moved ``rcv_nxt`` to ``r``. An interval is
 reached when its start reaches ``r``, and absorbing it sets ``r`` to its end if that
 end lies after ``r``.
 
 1. If H is not held or not reached, nothing happens.
-2. H is absorbed. Without a link, the list becomes empty. Otherwise P1 is read and
-   its entry freed.
-3. If P1 is not reached it becomes H. Otherwise it is absorbed, and without a link
+2. H is absorbed. Without pool entries the list becomes empty. Otherwise P1 is read
+   and its entry freed.
+3. If P1 is not reached it becomes H. Otherwise it is absorbed, and if P1 is the tail
    the list becomes empty. Otherwise P2 is read and its entry freed.
-4. If P2 is reached and has no link it is absorbed and the list becomes empty.
-   Otherwise P2 becomes H (even when reached, because absorbing it would need a third
-   read; the next in-order segment absorbs it).
+4. If P2 is reached and is the tail, it is absorbed and the list becomes empty.
+   Otherwise P2 becomes H, even when reached, because absorbing it would need a third
+   read. The next in-order segment absorbs it.
+
+An entry that becomes H takes its link along, and ``hold_link_valid`` stays set
+unless that entry was the tail. Whenever the tail leaves the pool (absorbed or
+becoming H), its spare entry is freed too. An in-order segment is therefore never
+dropped for lack of reads. For example, with ``rcv_nxt`` 1000, H ``[1100, 1200)`` and
+the entries ``[1300, 1400)``, ``[1500, 1600)`` and ``[1700, 1800)``, a segment
+``[1000, 2000)`` is delivered with ``rcv_nxt`` 2000. H and ``[1300, 1400)`` are
+absorbed, and ``[1500, 1600)`` becomes H, still linked to ``[1700, 1800)``. The next
+in-order segment absorbs both.
 
 Store of an out-of-order interval N = ``[a, b)``:
 
 1. No H: N becomes H with no link.
 2. ``b`` lies before H's start: H moves to a free entry, and N becomes H, linked to
-   it (one write).
-3. N touches H: H becomes the union. If H has a link, P1 is read, and if P1's start
-   reaches the new end, P1 joins the union, H takes P1's link and P1's entry is freed.
-4. N lies after H and H has no link: N goes into a free entry linked from H.
+   it (one write). If the list had no pool entries, the moved H becomes the tail and
+   takes a second free entry as its spare.
+3. N touches H: H becomes the union. If the list has pool entries, P1 is read, and if
+   P1's start reaches the new end, P1 joins the union, H takes P1's link and P1's
+   entry is freed (with its spare, if P1 was the tail).
+4. N lies after H and the list has no pool entries: N goes into a free entry linked
+   from H. That entry becomes the tail and takes a second free entry as its spare.
 5. Otherwise P1 is read. If ``b`` lies before P1's start, N goes into a free entry
    between H and P1. If N touches P1, P1 becomes the union and is written back.
-6. Otherwise, if P1 has a link, P2 is read, and if N touches P2, P2 becomes the union
-   and is written back.
-7. Any other case is DROP_POOL: N lies beyond P2 or between P1 and P2, the pool has
-   no free entry where one is needed, or a union would exceed 2^24 - 1 bytes.
+6. Otherwise, if P1 is the tail, N lies after it and is appended: N is written into
+   the tail's spare, which becomes the tail, and a free entry becomes the new spare.
+7. Otherwise T is read. If N lies after T, N is appended as in 6. If N touches T, T
+   becomes the union and is written back, provided that P1 links to T or that N does
+   not start before T's start (an N that starts earlier could reach past an entry
+   that was not read).
+8. Any other case is DROP_POOL: N lies between P1 and T without touching either of
+   them, a union with T would start before T while an unread entry lies between P1 and
+   T, the pool has too few free entries, or a union would exceed 2^24 - 1 bytes.
 
 A DROP_POOL leaves the list unchanged. Whenever the list becomes empty, context
-words 4 and 5 are cleared along with ``hold_valid``. Example: with ``rcv_nxt`` 1000, H
-``[2000, 2100)`` and P1 ``[3000, 3100)``, a segment ``[2100, 2200)`` touches H (rule
-3), so H becomes ``[2000, 2200)``. A segment ``[2500, 2600)`` then lies between H and
-P1, so it goes into a free entry (rule 5).
+words 4 and 5 and ``pool_tail`` are cleared along with ``hold_valid``, and whenever
+it has no pool entries, ``hold_link``, ``hold_link_valid`` and ``pool_tail`` are zero.
+Example: with ``rcv_nxt`` 1000, H ``[2000, 2100)`` and P1 ``[3000, 3100)``, a segment
+``[2100, 2200)`` touches H (rule 3), so H becomes ``[2000, 2200)``. A segment
+``[2500, 2600)`` then lies between H and P1, so it goes into a free entry (rule 5).
+Segments that arrive in ascending order behind holes are appended at the tail (rules
+4, 6 and 7), so a window with any number of holes is kept while the pool has room.
 
-The pool has 128 entries, all free after ``rst_n``. Entries of a connection that is
-evicted, removed or closed by RST are freed by a background walker. They come back
-some cycles later, on cycles when the pool's read port is idle, so a test must not
-count on their exact return. The ``POOL_FREE`` counter shows the free count.
+The pool has 128 entries, all free after ``rst_n``. A connection with pool entries
+also holds one spare. The entries and the spare of a connection that is evicted or
+closed by RST are freed by a background walker. They come back some cycles later, on
+cycles when the pool's read port is idle, so a test must not count on their exact
+return. The ``POOL_FREE`` counter shows the free count.
 
 Miss/install link
 -----------------
@@ -446,26 +479,25 @@ carrying context bits [127:0] and the third [255:128].
 
 * A miss sends one MISS message, in header order, and the segment's descriptor
   carries MISS or PARITY.
-* INSTALL looks up its own ID first. If a way holds it, that way's context is
-  overwritten and nothing is evicted. Otherwise the victim way is used: if it holds
-  another valid connection, that connection is evicted (an EVICT message with its
-  latest context), and then the new tag and context are written.
+* INSTALL looks up its own ID first. If a way holds it, the install is discarded:
+  the table keeps its own context, which is at least as new as the host's copy, and
+  nothing is written, evicted or counted. Otherwise the victim way is used: if it
+  holds another valid connection, that connection is evicted (an EVICT message with
+  its latest context), and then the new tag and context are written.
 * REMOVE evicts the connection if it is present (an EVICT message) and does nothing
   otherwise.
-* An EVICT message carries ``hold_link`` and ``hold_link_valid`` as zero, and an
-  install writes them as zero whatever the host sends. The pool entries of the
-  evicted list are freed by the walker. The held interval itself stays in the
+* An EVICT message carries ``hold_link``, ``hold_link_valid`` and ``pool_tail`` as
+  zero, and an install writes them as zero whatever the host sends. The pool entries
+  of the evicted list are freed by the walker. The held interval itself stays in the
   context.
 * A way whose tag fails parity is treated as empty everywhere: it never hits, and an
   install may overwrite it without an eviction.
 
-* An INSTALL over a connection that is in the table replaces its context, and its
-  old interval list goes to the walker as on an eviction (without an EVICT message).
-
 The host must keep three rules, which the protocol models showed to be needed:
 
-* It sends INSTALL only for a connection whose latest context it holds, or over a
-  connection it knows to be in the table. It never sends INSTALL or REMOVE for a
+* An INSTALL carries the latest context that the host holds for the connection. The
+  host may answer every MISS with an INSTALL, because one for a connection that is
+  already in the table is discarded. It never sends INSTALL or REMOVE for a
   connection whose EVICT may still come (after a REMOVE of it, or an INSTALL whose
   victim way holds it) until that EVICT has arrived.
 * After an ``rst_n`` it takes back every connection whose INSTALL first beat was
@@ -473,7 +505,9 @@ The host must keep three rules, which the protocol models showed to be needed:
   during the reset is carried out after the sweep, and a partly received EVICT is
   dropped when the next beat has ``miss_first``.
 * It takes miss-link beats without waiting for its own install beats to be taken,
-  because an install that evicts needs the miss link.
+  because an install that evicts needs the miss link. It may discard a MISS that it
+  has no room for, because the next header of that connection misses again, but it
+  must keep every EVICT.
 
 An inbound beat with ``inst_first`` low where a first beat is expected is dropped.
 A beat with ``inst_first`` high in the middle of an install drops the unfinished
@@ -518,8 +552,12 @@ Registers
 
 All registers live on the ring side, so every access finishes on the beat. Writes to
 CTRL, CS_DATA_HI and SNAPSHOT issue a command to the core side, which takes a few
-``ring_clk`` cycles. A second command while one is in flight is refused with status
-BUSY and changes nothing.
+``ring_clk`` cycles. A command is refused with status BUSY, and changes nothing, while
+another one is in flight and while the ring side sees the core side in reset
+(STATUS[3]). Every command write therefore says in its WRITE_DONE beat whether it was
+taken. A host that writes commands back to back, one per ``ring_clk`` cycle, gets
+BUSY for most of them and must write each refused one again. Plain register writes
+(CS_ADDR, CS_DATA_LO) are never refused.
 
 .. list-table::
    :header-rows: 1
@@ -536,7 +574,7 @@ BUSY and changes nothing.
    * - 0x0001
      - STATUS
      - RO, W1C
-     - [0] command in flight, [1] a command was refused (write 1 to clear), [2] a snapshot is ready
+     - [0] command in flight, [1] a command was refused (write 1 to clear), [2] a snapshot is ready, [3] core side in reset
    * - 0x0002
      - CTRL
      - RW, command
@@ -657,9 +695,12 @@ taken in that window are still answered.
        ``inst_ready`` are low and ``res_valid`` and ``miss_valid`` are low. The control
        store and the context memories keep their contents. The ring side keeps running.
        After the sweep the block drops inbound install beats until one has
-       ``inst_first``. Outbound messages cut by the reset are not finished. A ring
-       command in flight at the reset is carried out again after it, with the same
-       data, so it may take effect twice.
+       ``inst_first``. Outbound messages cut by the reset are not finished. The ring
+       side sees the core side's reset two to three ``ring_clk`` cycles after it takes
+       effect and its end two to three ``ring_clk`` cycles after it ends, and in
+       between STATUS[3] reads 1 and command writes are refused with BUSY. A ring
+       command taken before that, and still in flight at the reset, is carried out
+       again after it, with the same data, so it may take effect twice.
    * - ``ring_rst_n``
      - clears the ring stage and the ring side of the registers. ``ring_in_valid`` is
        ignored and ``ring_out_valid`` is low until the reset has been released for two
