@@ -40,8 +40,14 @@ A command crosses with a four-phase request and acknowledge, each through a
 #. The ``clk`` side sees the request low and drops ``acknowledge``. Once the ring side
    sees that, the crossing is idle.
 
-A command write that finds the crossing busy is answered with BUSY, sets STATUS[1] and
-changes nothing. In simulation, with ``clk`` at 900 MHz, STATUS[0] reads 1 for the six
+A command write that finds the crossing busy, or the ``clk`` side in reset, is answered
+with BUSY, sets STATUS[1] and changes nothing. The ring side learns of the ``clk`` reset
+from ``core_in_reset``, a ``clk`` flop that follows the inverted ``reset_n``, through
+a third ``sync_2ff`` (``u_core_reset_sync``) on ``ring_clk``. Its output reads as
+STATUS[3]. Without it, a CTRL write during an ``rst_n`` would be answered OK and
+carried out only after the reset, and the host could not tell a write that took effect
+from one that waited. A host that sends command writes back to back, one per
+``ring_clk`` cycle, sees BUSY on most of them and sends each refused word again. In simulation, with ``clk`` at 900 MHz, STATUS[0] reads 1 for the six
 beats after a command write, so a new command can be sent on the seventh beat. Loading
 the control store therefore takes seven beats a word at best, or about 18 us for 256
 words.
@@ -75,10 +81,11 @@ the ``clk`` side takes no new request while that one is low.
      - ``clk`` side
      - Command in flight
    * - ``rst_n``
-     - keeps running and answering
+     - keeps running and answering, and refuses commands while STATUS[3] is set
      - clears ``core_enable``, the counters and the handshake. The bank keeps the last
        snapshot.
-     - taken again after the reset, since ``request`` is still high
+     - taken again after the reset, since ``request`` is still high (only a command
+       issued before STATUS[3] rose)
    * - ``ring_rst_n``
      - clears the ring stage, the registers and ``request``, but not the bundle
      - keeps running and counting

@@ -91,13 +91,18 @@ module ring_node
   // command issue
   logic request;
   logic acknowledge_sync;
+  logic core_reset_seen;
+  logic command_in_flight;
   logic command_busy;
   logic command_write;
   logic command_issue;
   logic command_refused;
   logic [1:0] issue_kind;
 
-  assign command_busy = request | acknowledge_sync;
+  // Commands are refused while the core side is in reset, so the WRITE_DONE status
+  // always says whether the write will take effect.
+  assign command_in_flight = request | acknowledge_sync;
+  assign command_busy = command_in_flight | core_reset_seen;
   assign command_write = local_write & select_command;
   assign command_issue = command_write & ~command_busy;
   assign command_refused = command_write & command_busy;
@@ -218,7 +223,7 @@ module ring_node
   always_comb begin
     case (beat_address)
       REG_ID: read_data = SLICE_ID;
-      REG_STATUS: read_data = {29'd0, snapshot_ready, refused, command_busy};
+      REG_STATUS: read_data = {28'd0, core_reset_seen, snapshot_ready, refused, command_in_flight};
       REG_CTRL: read_data = {30'd0, ctrl_value};
       REG_CS_ADDR: read_data = {24'd0, cs_address};
       REG_CS_DATA_LO: read_data = cs_data_low;
@@ -281,6 +286,14 @@ module ring_node
     .q(acknowledge_sync)
   );
 
+  logic core_in_reset;
+
+  sync_2ff u_core_reset_sync (
+    .clk(ring_clk),
+    .d(core_in_reset),
+    .q(core_reset_seen)
+  );
+
   // Clk domain
 
   // capture
@@ -310,6 +323,11 @@ module ring_node
     taken_address <= command_address;
     taken_high <= command_high;
     taken_low <= command_low;
+  end
+
+  // reset level for the ring side
+  always_ff @(posedge clk) begin
+    core_in_reset <= ~reset_n;
   end
 
   // handshake

@@ -61,8 +61,8 @@ reason = "both resets are asynchronous at the pins and pass two-flop synchronize
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request", "u_ring_node.acknowledge"]
-reason = "four-phase command handshake between ring_clk and clk"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_in_reset"]
+reason = "four-phase command handshake between ring_clk and clk, and the core side's reset level that the ring side reads to refuse commands"
 
 [[crossing]]
 scheme = "qualified"
