@@ -26,7 +26,11 @@ working register, and a core with fully decoded microwords, 26 operand fields, a
 reorder block) keeps two CAMs, one of first and one of last+1 sequence numbers, and
 merges a new payload with its neighbours in two lookups and one write. We keep that
 bound of two reads and one write per segment, but hold the intervals as linked entries
-in one 1R1W memory, so the pool is shared by all 512 connections. "A 10Gbps Ethernet
+in one 1R1W memory, so the pool is shared by all 512 connections. A CAM finds the
+neighbour of a new payload wherever it lies, and a linked list does not. The context
+therefore keeps the index of the list's last entry as well as its first interval, and
+the last entry always links to a spare entry, so that the common case behind a loss
+(segments arriving in order behind one or more holes) is an append with one write. "A 10Gbps Ethernet
 TCP/IP Processor" (Hot Chips 15, slide "Packets Reordering") gives the same scheme.
 
 Units
@@ -106,18 +110,22 @@ A header without contention reaches its slot in six cycles.
 Six cycles is the specification's limit, so no cycle of this table may be split. The
 bench reads the latency from the two TIME stamps in the descriptor.
 
-A slot is allocated in cycle 3 and stays busy until its write-back has reached the
-macros, so a header one cycle behind another of the same connection always finds it in
-the slot match. Such a header does not read the context memory. Its slot takes the
-context from the earlier slot at the slot switch, and the earlier slot skips its
-write-back. The core runs slots strictly in arrival order, so a forwarded slot waits
+A slot is allocated in cycle 3 and stays busy until its segment ends. A header of the
+same connection that reaches cycle 3 while the slot is busy, or in the very cycle it
+ends, finds it in the slot match. Such a header does not read the context memory. Its
+slot takes the context from the earlier slot at the slot switch, and the earlier slot
+skips its write-back. A header that reaches cycle 3 later finds no slot and reads the
+memory, and because the write-back has the context port in the cycle after the segment
+ends, ahead of every read, that read returns the written-back context. The core runs slots strictly in arrival order, so a forwarded slot waits
 for its predecessor. A miss goes out on the miss link from cycle 3, and the segment
 still takes a slot with no context, so that every accepted header yields one
 descriptor in order.
 
 Lookups, write-backs, installs and removes share the single-port tag and context macros
-through one arbiter in ``ctx_store``. An install first looks up its own ID and
-overwrites a way that already holds it, so one ID never sits in both ways. An install or
+through one arbiter in ``ctx_store``. An install first looks up its own ID and is
+discarded if a way already holds it, because the table's context is then at least as
+new as the host's copy. One ID therefore never sits in both ways, and a late answer to
+an early miss never rolls a connection back. An install or
 remove claims its set, and lookups of that set that are already in cycles 1 to 3 replay
 after it. When an install or remove names a victim that a slot holds, the victim is
 marked. New headers for it stop before cycle 3, the holding slot writes back when its
