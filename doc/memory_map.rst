@@ -157,11 +157,13 @@ interface specification.
    * - 3
      - 6, 7
      - [255:192]
-     - [31:0] ``seg_count``, [63:32] ``last_time``
+     - [23:0] ``seg_count``, [30:24] ``pool_tail``, [31] kept as written, [63:32]
+       ``last_time``
 
 Bank 2 has the layout of a pool entry, so the held interval moves between the context
-and the pool as one 64-bit word. The context macros keep their contents through both
-resets, and a context is only read after an install has written it.
+and the pool with its start, length and link in the same bits. The context macros keep
+their contents through both resets, and a context is only read after an install has
+written it.
 
 Control store
 -------------
@@ -193,17 +195,18 @@ The pool holds 128 entries at the pool index 0 to 127, the same index that
      - length in bytes
    * - [62:56]
      - link
-     - pool index of the next interval
+     - pool index of the next entry, or of the spare in the tail
    * - [63]
-     - link valid
-     - a next interval exists
+     -
+     - set in every entry written
 
 Both ports of ``u_pool`` run on ``clk``, and the write mask is tied to all ones. A
 read returns its word in the cycle after the read enable, and a read and a write of one
 index in the same cycle return the old word. The free list is kept in flops in
 ``ooo_engine``, not in the macro. ``rst_n`` marks all 128 entries free and leaves the
 macro's contents as they were, which is safe because an entry is read only through a
-link that was written after the reset.
+link that was written after the reset. A spare is never read, and is written only when
+an append turns it into the tail.
 
 Macro pins
 ----------

@@ -135,10 +135,13 @@ and 28 cannot be written.
    * - 4 to 9
      - ``seq``, ``ack``, ``len``, ``window``, ``flags``, ``handle``
      - header fields
-   * - 10 to 17
+   * - 10 to 15, 17
      - ``rcv_nxt``, ``snd_una``, ``ctx2``, ``ctx3``, ``hold_start``, ``ctx5``,
-       ``seg_count``, ``last_time``
-     - context words 0 to 7
+       ``last_time``
+     - context words 0 to 5 and 7
+   * - 16
+     - ``seg_count``
+     - word 6, bits [23:0]
    * - 18, 19
      - ``snd_wnd``, ``drop_count``
      - word 2, bits [15:0] and [31:16]
@@ -209,13 +212,14 @@ Special operations
      - Effect
    * - ``absorb``
      - The engine absorbs held intervals up to r, the word's ALU result, and writes
-       ``rcv_nxt`` and the held interval back into the context.
+       ``rcv_nxt``, the held interval and ``pool_tail`` back into the context.
    * - ``store``
      - The engine stores the interval from operand A to the ALU result and writes
-       the held interval back, or sets ``pool_fail`` and leaves the list as it was.
+       the held interval and ``pool_tail`` back, or sets ``pool_fail`` and leaves the
+       list as it was.
    * - ``release``
-     - The engine hands the list's pool entries to the walker and clears
-       ``hold_valid`` and context words 4 and 5.
+     - The engine hands the list's pool entries and spare to the walker and clears
+       ``hold_valid``, context words 4 and 5 and ``pool_tail``.
    * - ``finish``
      - Waits for room in the result queue, queues the descriptor with ``action``
        and pulses ``slot_done``.
@@ -232,6 +236,10 @@ numbers:
   it is bypassed whether or not the write happens;
 * a test of ``state`` or ``hold_valid`` must not follow right after a write of word 3;
 * a finish must not write, and an engine operation must not write words 3 to 5.
+
+The engine's update also writes ``pool_tail`` in word 6, but it keeps the
+``seg_count`` bits that the slot holds when the update lands, so an engine operation
+may write ``seg_count``.
 
 Words at a branch target see every earlier write, because of the two squashed
 cycles.
@@ -341,9 +349,9 @@ slot ready and the result link free:
      - 19
    * - out of order, first interval
      - 26
-   * - out of order, union with P2
+   * - out of order, union with the tail
      - 32
-   * - out of order, DROP_POOL after reading P2
+   * - out of order, DROP_POOL after reading the tail
      - 35
    * - ACK only, or FIN without data
      - 16 to 18
@@ -360,26 +368,38 @@ Out-of-order engine
 -------------------
 
 The engine takes its request in the write stage of the special word, with the held
-interval from ``cur_ctx`` and the ALU result (and operand A for a store). It works
-through the held interval and then at most two pool entries. Each interval takes a
-prepare cycle, which adds its start and length, and an evaluate cycle, which compares
-it with the new interval or with r and decides. A pool entry adds a load cycle
-before that, which registers the entry read in the evaluate cycle before it. The
-single pool write of a store is registered and lands in the cycle that
-``list_done`` reports the update to the core.
+interval and ``pool_tail`` from ``cur_ctx`` and the ALU result (and operand A for a
+store). It works through the held interval and then at most two pool entries: P1 and
+P2 for an absorb, P1 and the tail for a store. Each interval takes a prepare cycle,
+which adds its start and length and compares the entry's index with ``pool_tail``, and
+an evaluate cycle, which compares it with the new interval or with r and decides. A
+pool entry adds a load cycle before that, which registers the entry read in the
+evaluate cycle before it. The single pool write of a store is registered and lands in
+the cycle that ``list_done`` reports the update to the core.
 
-The free list is a 128-bit map with a free count (``pool_free``). The lowest free
-entry is found in two registered steps and frees and allocations reach the map a
-cycle late, so an allocation shows in the index four cycles after it is made. The
-next request cannot reach its own allocation sooner than six cycles after it, so an
-entry is never handed out twice.
+The tail's link names the spare, an allocated entry that holds no data. An append
+writes the new interval into the spare, which becomes the tail, and allocates a new
+spare, so it needs one free entry and no read beyond the tail. A list that gets its
+first pool entry allocates the entry and its spare together. When the tail leaves the
+pool, its spare is freed with it, and a store that joins P1 into H frees both in one
+cycle when P1 is the tail.
+
+The free list is a 128-bit map with a count of free entries (``pool_free``). A spare is
+allocated, so it is not counted as free. The lowest and the highest free entry are
+found in two registered steps. They differ exactly when at least two entries are free,
+so the pair serves a first pool entry (the lowest) and its spare (the highest), and
+every other allocation takes the lowest. Frees and allocations reach the map a cycle
+late, so an allocation shows in the indexes four cycles after it is made. The next
+request cannot reach its own allocation sooner than six cycles after it, so an entry
+is never handed out twice.
 
 The walker takes one released list at a time, from a ``release`` or from
-``walk_valid``. A ``release`` leaves its list in a one-entry queue, which the walker
-takes first, so an RST close waits for the walker only when that queue is still
-full. The walker reads one entry every two cycles, in cycles when the engine does
-not use the read port, frees it and follows its link. A list of 128 entries comes
-back in about 260 cycles.
+``walk_valid``, each with the head and the tail index. A ``release`` leaves its list in
+a one-entry queue, which the walker takes first, so an RST close waits for the walker
+only when that queue is still full. The walker reads one entry every two cycles, in
+cycles when the engine does not use the read port, frees it and follows its link. After
+the tail it frees the spare in the next cycle without reading it, because the spare
+holds nothing. A list of 127 entries and its spare comes back in about 260 cycles.
 
 Assembling
 ----------

@@ -249,42 +249,58 @@ message in its buffer. The engine moves through these states.
    * - TAG
      - writes the new tag (install) or an invalid tag (remove)
    * - READ
-     - reads the old context of the target way
+     - reads the context of the connection that leaves
    * - WRITE
      - writes the new context (install only)
    * - CAPTURE
      - copies the old context from the load register into the buffer
    * - SEND
-     - sends the EVICT message, if any, and hands the old interval list to the walker
+     - sends the EVICT message and hands the interval list of the connection that
+       leaves to the walker
 
 The probe looks up the message's own ID through cycles 1 to 3 like a header, with
 the set hashed from the ID (the set field of the message is not used). In cycle 3 the
-engine picks the target way: the way that holds the ID if there is one, else the
-victim way of an install. A remove whose ID is absent ends here. If an allocated slot
-holds ``{target way, set}``, the engine marks it as the victim and waits. Otherwise it
-goes on, and an eviction is needed for a remove, and for an install that found no
-own way but a valid tag with good parity in its victim way.
+engine decides what the message does:
 
-The old context of the target way is read whenever that way holds a valid tag with
-good parity. This covers every eviction and also an install that finds its own ID (an
-overwrite). An overwrite sends no EVICT message, but its old interval list still goes
-to the walker, because the new context carries a null link and nothing else points to
-those pool entries any more.
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-The old-context read and the new context write use the same buffer. The old context
-waits in the load register while the new context is written, and is then copied into
-the buffer, which then holds the EVICT message (an overwrite does not send it). Header
-lookups stay stopped from the probe to the copy, and installs outrank the slots' loads
-at the context port, so the load register is not overwritten in between. The hold link
-and its valid bit are never stored, so the installed context and the EVICT message
-both carry a null link. If the old context has ``hold_link_valid`` set, ``walk_valid``
-offers its ``hold_link`` to the walker. ``inst_ready`` rises when any EVICT message
-has left and the walker has taken the link.
+   * - Probe result
+     - Outcome
+   * - install, ID found
+     - discarded. Nothing is written, evicted or counted, and the engine goes back to
+       RECEIVE
+   * - install, ID not found
+     - the victim way is the target, with an eviction if it holds a valid tag with good
+       parity
+   * - remove, ID found
+     - the way that holds it is the target, with an eviction
+   * - remove, ID not found
+     - nothing is done, and the engine goes back to RECEIVE
 
-For example, A holds H and two pool entries, so ``POOL_FREE`` reads 126, when INSTALL
-A arrives again. Once no slot holds A, the engine reads A's old context, writes the new
-one and offers the old ``hold_link``. The walker then frees both entries, and
-``POOL_FREE`` is back at 128 a few cycles later.
+A discarded install costs only its probe, and the table keeps its own context, which is
+at least as new as the host's copy. For the other outcomes, if an allocated slot holds
+``{target way, set}``, the engine marks it as the victim and waits. Otherwise it goes
+on.
+
+The context of the connection that leaves is read only when there is an eviction. The
+read and the new context write use the same buffer. The old context waits in the load
+register while the new context is written, and is then copied into the buffer, which
+then holds the EVICT message. Header lookups stay stopped from the probe to the copy,
+and installs outrank the slots' loads at the context port, so the load register is not
+overwritten in between. ``hold_link``, ``hold_link_valid`` and ``pool_tail`` are never
+stored, so the installed context and the EVICT message both carry them as zero. If the
+old context has ``hold_link_valid`` set, ``walk_valid`` offers its ``hold_link`` and
+``pool_tail`` to the walker. ``inst_ready`` rises when the EVICT message has left and
+the walker has taken the list.
+
+For example, B holds H and two pool entries, which with the spare makes
+``POOL_FREE`` read 125, when INSTALL A names B's way as the victim. Once no slot holds
+B, the engine writes A's tag, reads B's context, writes A's context and sends the EVICT
+message with B's context. The walker frees B's two entries and the spare, and
+``POOL_FREE`` is back at 128 a few cycles later. A second INSTALL A that arrives after
+that finds A in the table and is discarded.
 
 A header that hits the marked victim in cycle 3 is stopped. It is not allocated, the
 header lookups behind it in cycles 1 and 2 are flushed, and no header is issued until

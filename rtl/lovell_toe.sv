@@ -157,6 +157,7 @@ module lovell_toe
   logic [255:0] install_data;
   logic walk_valid;
   logic [6:0] walk_link;
+  logic [6:0] walk_tail;
   logic event_install;
   logic event_evict;
 
@@ -176,6 +177,7 @@ module lovell_toe
   logic engine_hold_valid;
   logic [31:0] engine_hold_start;
   logic [31:0] engine_hold_word;
+  logic [6:0] engine_pool_tail;
 
   // from out-of-order engine
   logic list_done;
@@ -186,6 +188,7 @@ module lovell_toe
   logic list_hold_valid;
   logic [31:0] list_hold_start;
   logic [31:0] list_hold_word;
+  logic [6:0] list_pool_tail;
   logic walk_ready;
   logic [7:0] pool_free;
 
@@ -407,6 +410,7 @@ module lovell_toe
     .load_data(load_data),
     .walk_valid(walk_valid),
     .walk_link(walk_link),
+    .walk_tail(walk_tail),
     .walk_ready(walk_ready),
     .event_install(event_install),
     .event_evict(event_evict)
@@ -441,6 +445,7 @@ module lovell_toe
     .engine_hold_valid(engine_hold_valid),
     .engine_hold_start(engine_hold_start),
     .engine_hold_word(engine_hold_word),
+    .engine_pool_tail(engine_pool_tail),
     .list_done(list_done),
     .list_fail(list_fail),
     .list_write_rcv_nxt(list_write_rcv_nxt),
@@ -448,7 +453,8 @@ module lovell_toe
     .list_rcv_nxt(list_rcv_nxt),
     .list_hold_valid(list_hold_valid),
     .list_hold_start(list_hold_start),
-    .list_hold_word(list_hold_word)
+    .list_hold_word(list_hold_word),
+    .list_pool_tail(list_pool_tail)
   );
 
   ooo_engine u_ooo_engine (
@@ -461,6 +467,7 @@ module lovell_toe
     .engine_hold_valid(engine_hold_valid),
     .engine_hold_start(engine_hold_start),
     .engine_hold_word(engine_hold_word),
+    .engine_pool_tail(engine_pool_tail),
     .list_done(list_done),
     .list_fail(list_fail),
     .list_write_rcv_nxt(list_write_rcv_nxt),
@@ -469,8 +476,10 @@ module lovell_toe
     .list_hold_valid(list_hold_valid),
     .list_hold_start(list_hold_start),
     .list_hold_word(list_hold_word),
+    .list_pool_tail(list_pool_tail),
     .walk_valid(walk_valid),
     .walk_link(walk_link),
+    .walk_tail(walk_tail),
     .walk_ready(walk_ready),
     .pool_free(pool_free)
   );

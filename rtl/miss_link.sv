@@ -1,10 +1,10 @@
 // Miss/install link, with the miss queue and the install engine.
-// A complete install or remove probes the table through the lookup pipeline.
-// If a slot holds the way it must change, the engine marks that way as the
-// victim, waits for the slot to write back and probes again. Otherwise it
-// writes the tag, reads out the way's old context, writes the new context and
-// hands the old interval list to the walker. The EVICT message then leaves from
-// the buffer that held the install, unless the install overwrote its own ID.
+// A complete install or remove probes the table through the lookup pipeline. An
+// install whose ID is already in the table is dropped there. Otherwise, if a slot
+// holds the way to be changed, the engine marks it as the victim, waits for the
+// slot to write back and probes again. It then writes the tag, reads out the
+// victim's context, writes the new context, hands the victim's interval list to
+// the walker and sends the EVICT message from the buffer that held the install.
 module miss_link
   import lovell_pkg::*;
 (
@@ -63,6 +63,7 @@ module miss_link
 
   output logic         walk_valid,
   output logic [6:0]   walk_link,
+  output logic [6:0]   walk_tail,
   input  logic         walk_ready,
   output logic         event_install,
   output logic         event_evict
@@ -160,13 +161,14 @@ module miss_link
     end
   end
 
-  // Message buffer. The link bits of a context are never stored, which nulls
-  // the link of an install and of an EVICT alike.
+  // Message buffer. The hold link, its valid bit and the pool tail of a context
+  // are never stored, which nulls them in an install and in an EVICT alike.
   logic         message_install;
   logic         message_way;
   logic [95:0]  message_id;
   logic [127:0] ctx_low;
-  logic [63:0]  ctx_top;
+  logic [32:0]  ctx_top;
+  logic [23:0]  ctx_count;
   logic [55:0]  ctx_mid;
   logic         capture;
   logic         id_clk;
@@ -210,17 +212,19 @@ module miss_link
 
   always_ff @(posedge high_clk) begin
     if (capture) begin
-      ctx_top <= load_data[255:192];
+      ctx_top <= load_data[255:223];
+      ctx_count <= load_data[215:192];
       ctx_mid <= load_data[183:128];
     end else begin
-      ctx_top <= inst_data_q[127:64];
+      ctx_top <= inst_data_q[127:95];
+      ctx_count <= inst_data_q[87:64];
       ctx_mid <= inst_data_q[55:0];
     end
   end
 
   assign inst_id = message_id;
   assign probe_way = message_way;
-  assign install_data = {ctx_top, 8'd0, ctx_mid, ctx_low};
+  assign install_data = {ctx_top, 7'd0, ctx_count, 8'd0, ctx_mid, ctx_low};
 
   // Probe outcome
   logic       first_probe;
@@ -229,18 +233,16 @@ module miss_link
   logic       target_way;
   logic [7:0] target_set;
   logic       evict;
-  logic       read_old;
   logic       evict_seen;
 
   assign probe_back = (engine == ENGINE_PROBE) & s3_valid & s3_probe;
-  assign target_now = (message_install & ~s3_hit) ? message_way : s3_way;
+  assign target_now = message_install ? message_way : s3_way;
 
   always_ff @(posedge clk) begin
     if (probe_back) begin
       target_way <= target_now;
       target_set <= s3_set;
-      evict <= ~message_install | (~s3_hit & s3_occupied[message_way]);
-      read_old <= s3_occupied[target_now];
+      evict <= ~message_install | s3_occupied[message_way];
     end
   end
 
@@ -293,7 +295,8 @@ module miss_link
       end
       ENGINE_PROBE: begin
         if (probe_back) begin
-          if (~message_install & ~s3_hit) begin
+          // a remove that misses, or an install that hits, ends here
+          if (message_install == s3_hit) begin
             engine_next = ENGINE_RECEIVE;
           end else if (set_held[target_now]) begin
             engine_next = ENGINE_WAIT;
@@ -308,7 +311,7 @@ module miss_link
         end
       end
       ENGINE_TAG: begin
-        engine_next = read_old ? ENGINE_READ : ENGINE_WRITE;
+        engine_next = evict ? ENGINE_READ : ENGINE_WRITE;
       end
       ENGINE_READ: begin
         if (install_read_grant) begin
@@ -317,7 +320,7 @@ module miss_link
       end
       ENGINE_WRITE: begin
         if (install_write_grant) begin
-          engine_next = read_old ? ENGINE_CAPTURE : ENGINE_RECEIVE;
+          engine_next = evict ? ENGINE_CAPTURE : ENGINE_RECEIVE;
         end
       end
       ENGINE_CAPTURE: begin
@@ -344,7 +347,7 @@ module miss_link
     end
   end
 
-  // Walker hand-off of the old interval list
+  // Walker hand-off of the victim's interval list
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       walk_valid <= 1'b0;
@@ -358,6 +361,7 @@ module miss_link
   always_ff @(posedge clk) begin
     if (capture) begin
       walk_link <= load_data[190:184];
+      walk_tail <= load_data[222:216];
     end
   end
 
@@ -465,7 +469,7 @@ module miss_link
     end else if (beat_next == 2'd1) begin
       offer_data = ctx_low;
     end else begin
-      offer_data = {ctx_top, 8'd0, ctx_mid};
+      offer_data = {ctx_top, 7'd0, ctx_count, 8'd0, ctx_mid};
     end
   end
 

@@ -46,6 +46,7 @@ module pcore
   output logic         engine_hold_valid,
   output logic [31:0]  engine_hold_start,
   output logic [31:0]  engine_hold_word,
+  output logic [6:0]   engine_pool_tail,
   input  logic         list_done,
   input  logic         list_fail,
   input  logic         list_write_rcv_nxt,
@@ -53,7 +54,8 @@ module pcore
   input  logic [31:0]  list_rcv_nxt,
   input  logic         list_hold_valid,
   input  logic [31:0]  list_hold_start,
-  input  logic [31:0]  list_hold_word
+  input  logic [31:0]  list_hold_word,
+  input  logic [6:0]   list_pool_tail
 );
 
   function automatic logic writable(input logic [5:0] code);
@@ -378,7 +380,7 @@ module pcore
   assign ctx_write_en[3] = (write_enable & dest_word[3]) | (list_done & list_write_hold);
   assign ctx_write_en[4] = (write_enable & dest_word[4]) | (list_done & list_write_hold);
   assign ctx_write_en[5] = (write_enable & dest_word[5]) | (list_done & list_write_hold);
-  assign ctx_write_en[6] = write_enable & dest_word[6];
+  assign ctx_write_en[6] = (write_enable & dest_word[6]) | (list_done & list_write_hold);
   assign ctx_write_en[7] = write_enable & dest_word[7];
 
   assign ctx_write_data[31:0] = list_done ? list_rcv_nxt : result;
@@ -387,7 +389,9 @@ module pcore
   assign ctx_write_data[127:96] = list_done ? {cur_ctx[127:125], list_hold_valid, cur_ctx[123:96]} : word3_data;
   assign ctx_write_data[159:128] = list_done ? list_hold_start : result;
   assign ctx_write_data[191:160] = list_done ? list_hold_word : word5_data;
-  assign ctx_write_data[223:192] = result;
+  assign ctx_write_data[215:192] = list_done ? cur_ctx[215:192] : result[23:0];
+  assign ctx_write_data[222:216] = list_done ? list_pool_tail : cur_ctx[222:216];
+  assign ctx_write_data[223] = cur_ctx[223];
   assign ctx_write_data[255:224] = result;
 
   always_comb begin
@@ -407,6 +411,7 @@ module pcore
   assign engine_hold_valid = cur_ctx[124];
   assign engine_hold_start = cur_ctx[159:128];
   assign engine_hold_word = cur_ctx[191:160];
+  assign engine_pool_tail = cur_ctx[222:216];
 
   assign emit_valid = write_valid & (write_special == SPECIAL_FINISH);
   assign emit_action = write_action;

@@ -4,7 +4,9 @@ module pcore_operand
 (
   input  logic [5:0]   code,
   input  logic [215:0] hdr,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [255:0] ctx,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [255:0] scratch,
   input  logic [31:0]  time_now,
   input  logic [15:0]  immediate,
@@ -29,7 +31,7 @@ module pcore_operand
       OPD_CTX3: value = ctx[127:96];
       OPD_HOLD_START: value = ctx[159:128];
       OPD_CTX5: value = ctx[191:160];
-      OPD_SEG_COUNT: value = ctx[223:192];
+      OPD_SEG_COUNT: value = {8'd0, ctx[215:192]};
       OPD_LAST_TIME: value = ctx[255:224];
       OPD_SND_WND: value = {16'd0, ctx[79:64]};
       OPD_DROP_COUNT: value = {16'd0, ctx[95:80]};
