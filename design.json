@@ -70,7 +70,8 @@
       "+test=parity",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=microcode"
+      "+test=microcode",
+      "+test=host"
     ]
   },
   "spec": "doc/interface.rst",

@@ -30,15 +30,20 @@ its port and takes its work from queues that the runs fill.
        low until a set cycle.
    * - Host table manager
      - Takes MISS and EVICT messages with its own ``miss_ready`` pattern, and sends
-       INSTALL and REMOVE messages. Fields that the block ignores carry random data. In
-       the back-pressure run it installs every connection that misses. It keeps the host
-       rules of the specification, and the model fails the run as a stimulus error if an
-       INSTALL or REMOVE of a connection starts while that connection's EVICT may still
-       come.
+       INSTALL and REMOVE messages. Fields that the block ignores carry random data.
+       ``pool_tail``, which an install must clear, is random in the reinstall with a stale
+       link and in the ``microcode`` run, and zero elsewhere. In the back-pressure run it
+       installs every connection that misses. In the ``host`` run it answers misses as a
+       host would, as described with that run. It keeps the host rules of the
+       specification, and the model fails the run as a stimulus error if an INSTALL or
+       REMOVE of a connection starts while that connection's EVICT may still come.
    * - Ring master
      - Sends one beat per ``ring_clk`` cycle with hop 0, matches every beat that comes
        back, and checks the op, hop, address and status of replies and that beats for
-       other slices pass with the hop one lower.
+       other slices pass with the hop one lower. A command answered BUSY within eight
+       ``ring_clk`` edges of an ``rst_n`` release is written again, because the ring side
+       may still see the core side in reset then. Anywhere else BUSY for a single command
+       fails the run.
 
 ``clk`` runs at the period given by ``+period_ns`` (1.111 ns from the sign-off) and
 ``ring_clk`` at 10 ns, started 0.37 ns late so that the edges never line up. Scan inputs
@@ -66,9 +71,16 @@ Descriptors are matched to headers in acceptance order, field by field. The mode
 processes them in that order against its own table, so a descriptor that leaves early,
 late or twice fails on the first field that differs. A MISS message must follow each
 MISS or PARITY descriptor in the same order. Contexts are seen only when they leave in
-an EVICT message. The model compares every field there, with ``hold_link`` and
-``hold_link_valid`` zero, and ``last_time`` between the ``time_ctx`` stamp of the last
-segment and the cycle its descriptor left.
+an EVICT message. The model compares every field there, with ``hold_link``,
+``hold_link_valid`` and ``pool_tail`` zero, and ``last_time`` between the ``time_ctx``
+stamp of the last segment and the cycle its descriptor left.
+
+The model keeps each interval list as the ordered intervals, without pool indices,
+because no index is seen at the ports. It counts a list's spare entry as taken, as
+``POOL_FREE`` does, so a list with *n* pool entries holds *n* + 1 entries. A store that
+starts the first pool entry of a list needs two free entries and fails with DROP_POOL
+if fewer are free. An INSTALL whose ID the model's table holds is discarded when its
+first beat is taken, and counts in neither INSTALLS nor EVICTIONS.
 
 Where the specification leaves an outcome free, the model accepts each allowed one and
 nothing else:
@@ -80,8 +92,8 @@ nothing else:
   descriptor shows. Once a header has seen the new table, every later one does too, and
   the EVICT message must then carry the context exactly as those headers left it. Each
   op is settled at the latest when the run drains.
-* Pool entries handed to the walker (after an eviction, a remove, an RST or an install
-  over a held ID) are counted as perhaps free. ``POOL_FREE`` must lie between the sure
+* Pool entries handed to the walker (after an eviction, a remove or an RST, each with
+  the list's spare) are counted as perhaps free. ``POOL_FREE`` must lie between the sure
   and the possible free count. A segment whose outcome would depend on the walker fails
   the run as a stimulus error, so the runs that fill the pool start from a known count.
   Once the block has been idle long enough, the walker must be done and ``POOL_FREE``
@@ -118,11 +130,18 @@ Besides the contents, the bench holds the ports to these rules from the specific
 * An eviction under full-rate traffic leaves within ``NUM_SLOTS`` x 48 + 48 cycles of
   the first beat of the install. The extra 48 cycles cover the segment that the first
   slot is running when the install arrives.
+* Around an ``rst_n`` reset, STATUS[3] reads 0 for a read sent 10 ns or more before
+  ``rst_n`` falls, 1 for one sent from 50 ns after the fall until the rise, and 0 for
+  one sent 50 ns or more after the rise. It rises and falls once. The 50 ns cover the
+  two synchronizers (up to three cycles of each clock) and the edge on which the ring
+  side samples the beat.
+* In the ``host`` run, the bench's host never holds ``miss_ready`` low in a cycle in
+  which one of its own install beats is offered and not taken.
 
 Runs
 ----
 
-There are ten runs, chosen with ``+test=NAME``. Every run prints ``FIGURE slots`` with
+There are eleven runs, chosen with ``+test=NAME``. Every run prints ``FIGURE slots`` with
 ``NUM_SLOTS``. ``+seed=N`` changes the random stimulus, and ``+verbose`` prints every
 descriptor and message.
 
@@ -145,12 +164,14 @@ descriptor and message.
        minus ``time_hdr`` over the hits and fails above 6.
      - R5
    * - ``reorder``
-     - The pool filled to 128 entries by one connection, then DROP_POOL for lack of an
-       entry, merges that need none, an absorb of H and P1 with P2 left as H, and the
-       walker returning 125 entries after a remove, and a segment between H and P1 with
-       the pool full. The example of the specification. DROP_POOL beyond P2, between P1
-       and P2, and for unions longer than 2^24 - 1 with H, with P1 when N joins it
-       through H, with P1 alone and with P2. A union of N and H that reaches P1. Three
+     - First, from an empty pool, the absorb example of the specification and the holes
+       kept at the tail (cases V2 and V6 below). The pool filled to 128 entries (127
+       intervals and the spare) by one connection, then DROP_POOL for lack of an entry,
+       merges that need none, an absorb of H and P1 with P2 left as H, and the walker
+       returning 126 entries after a remove, and a segment between H and P1 with the pool
+       full. The store example of the specification. An append after the tail, DROP_POOL
+       between P1 and T, and for unions longer than 2^24 - 1 with H, with P1 when N joins
+       it through H, with P1 alone and with T. A union of N and H that reaches P1. Three
        RST closes in a row while the walker still frees the first list, so that the
        third waits for the release queue. A hole of one segment behind 46 segments of
        1,460 bytes. The receive rules (SYN, RST in and out of place, FIN in order, held
@@ -158,11 +179,13 @@ descriptor and message.
        duplicates, trims, an unknown state, a CLOSED context, ``drop_count`` wrap and
        sequence wrap). Random reordering with overlaps and duplicates on four
        connections.
-     - R4
+     - R4, V2, V6
    * - ``table``
-     - Misses, installs by the host and retransmissions. Eviction by an install, remove
-       of a present and an absent connection, an install over a held ID, two installs of
-       one ID back to back. An install or a remove landing from 6 cycles before to 10
+     - Misses, installs by the host and retransmissions. Two misses of one connection
+       answered by two installs of the same old context (case V1 below). Eviction by an
+       install, remove of a present and an absent connection, an install of a held ID
+       that must be discarded, two installs of one ID back to back of which the second is
+       discarded. An install or a remove landing from 6 cycles before to 10
        cycles after lookups of its set, once with the victim in way 0 and once in way 1
        held by a slot of its own. A header that a full miss queue holds back before its
        lookup, and an install of its ID that arrives after it (the header must miss),
@@ -173,23 +196,26 @@ descriptor and message.
        cycles against three write-backs, so that the victim read, the context write and
        a hit's context load each meet a write-back.
        Evict, reuse of the pool entries by another connection, reinstall with a stale
-       link and retransmission. Installs over a connection that its own slots hold,
-       swept over 200 cycles of its segments. An eviction whose victim absorbs its whole
-       pool list in slots while the install waits, with ``POOL_FREE`` back to 128. An
-       install behind four misses of its own connection with every slot busy. A stray
-       beat, installs cut by a new first beat after one and after two beats and by a
-       first beat of unknown type, and a REMOVE without ``inst_first``. Last, with the
-       table emptied, an install over a connection that holds three pool entries, after
-       which ``POOL_FREE`` must return to 128.
-     - R2, R3, R7, M1, M2, M4
+       link and tail and retransmission. Installs of a connection that its own slots
+       hold, swept over 200 cycles of its segments, each of which must be discarded. An
+       eviction whose victim absorbs its whole pool list in slots while the install
+       waits, with ``POOL_FREE`` back to 128. An install behind four misses of its own
+       connection with every slot busy. A stray beat, installs cut by a new first beat
+       after one and after two beats and by a first beat of unknown type, and a REMOVE
+       without ``inst_first``. Last, with the table emptied, an install of a connection
+       that holds three pool entries, which must leave the list in place for the absorbs
+       that follow.
+     - R2, R3, R7, M1, M2, M4, V1
    * - ``order``
      - A miss right behind a hit that still loads its context, and two headers of one
        connection ahead of another hit, all from idle. Two headers of one connection
        with the second sent 0 to 60 cycles after the first, so that it meets the first
-       one's slot while it runs, at its switch and during its write-back. Then 800
-       headers on six connections with no gaps. Half repeat the previous connection, and
-       they mix in-order, out-of-order, retransmitted and unknown connections.
-     - R1, R6, M3, M6
+       one's slot while it runs, at its switch and during its write-back. The same with
+       the core kept busy by other connections and the gap swept from 0 to 120 cycles
+       (case V3 below). Then 800 headers on six connections with no gaps. Half repeat the
+       previous connection, and they mix in-order, out-of-order, retransmitted and
+       unknown connections.
+     - R1, R6, M3, M6, V3
    * - ``backpressure``
      - ``res_ready`` low for 3,000 cycles, then ``miss_ready`` low for 3,000 cycles under
        misses: ``hdr_ready`` must fall and stay low, and nothing is lost. Both links
@@ -201,7 +227,8 @@ descriptor and message.
      - CTRL parity inject, then an install: the next lookups of that set give PARITY
        and MISS messages with the parity bit, PARITY_ERRORS rises by exactly 2, and CTRL
        still reads 3. Installs treat the bad way as empty. Inject on the invalid tag of
-       a remove and on an install over a held ID.
+       a remove and on an install that evicts, after which an install of the same ID no
+       longer sees it.
      - R11 (only the ID parity can be injected from the ports)
    * - ``reset_core``
      - ``rst_n`` alone during traffic, with ring reads during the reset and a CTRL write
@@ -210,8 +237,9 @@ descriptor and message.
        installed before a reset miss after it, and hit again once the host reinstalls
        them. Inside an EVICT message after its first beat, which must not be finished.
        A header and an install wait through the reset and must be taken in the first
-       cycle that ready is high.
-     - R8
+       cycle that ready is high. Last, STATUS read in every ``ring_clk`` cycle across a
+       reset with a CTRL write inside it (case V5 below).
+     - R8, V5
    * - ``reset_ring``
      - Traffic runs throughout. ID, BAD_ADDRESS reads and writes, beats that pass with a
        hop, done beats that pass unchanged, BUSY for a CS_DATA_HI write and a SNAPSHOT
@@ -222,14 +250,101 @@ descriptor and message.
      -
    * - ``microcode``
      - The check program ``tests/cases/microcode_check.uc`` in place of the receive
-       program. Five connections with states 0 to 3 and 7 and random contexts, 64
-       headers with random flags, lengths and gaps, some back to back on one connection
-       and a few misses, until every slot has carried a segment. The model predicts each
-       descriptor's ``rcv_nxt``, ``state`` and action, and every context field in the
-       EVICT messages at the end, from the microword format.
-     -
+       program, loaded a second time with back-to-back command writes over a scrambled
+       copy (case V5 below). Five connections with states 0 to 3 and 7 and random
+       contexts, 64 headers with random flags, lengths and gaps, some back to back on
+       one connection and a few misses, until every slot has carried a segment. The
+       model predicts each descriptor's ``rcv_nxt``, ``state`` and action, and every
+       context field in the EVICT messages at the end, from the microword format.
+     - V5
+   * - ``host``
+     - 1,500 headers on 640 connections, so that installs evict, with a host that
+       answers misses with installs (case V4 below). The result link is always ready
+       and the miss link half of the cycles.
+     - V4
 
 R9, R10 and R12 concern the layout and are covered by the flow and the sign-off.
+
+Cases of the second plan reading
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second reading of the plan raised six cases (V1 to V6), each settled by a rule of the
+specification. Each one has a directed bench case, and the scoreboard's comparison of
+every descriptor and EVICT message with the model is the main check in all of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 14 40
+
+   * - ID
+     - Case
+     - Run
+     - Bench case
+   * - V1
+     - Two headers of one connection miss, and the host answers both MISS messages with
+       an INSTALL of the same context (``rcv_nxt`` 1000). A segment moves ``rcv_nxt``
+       to 2000 between the two installs.
+     - ``table``
+     - The second INSTALL names the way of another connection as victim. It must be
+       discarded, so the next segment at 2000 is DELIVER, the other connection still
+       hits, INSTALLS counts only the first, and nothing is evicted.
+   * - V2
+     - With ``rcv_nxt`` 1000, segments at 1700, 1500, 1300 and 1100 (100 bytes each) are
+       stored, then a retransmission of [1000, 2000) arrives.
+     - ``reorder``
+     - DELIVER with ``rcv_nxt`` 2000, leaving [1500, 1600) as H with one pool entry. A
+       segment [2000, 2100) absorbs both, and ``POOL_FREE`` returns to 128.
+   * - V3
+     - A header looks up right when the previous slot of its connection writes back,
+       while other connections keep the core busy and take the freed slot.
+     - ``order``
+     - One trial per gap from 0 to 120 cycles. Eight headers of other connections
+       arrive 24 cycles apart, the first header of the connection one cycle after the
+       first of them, and the second one at the gap, between two more headers of other
+       connections. Over the sweep, the second header must have been accepted at every
+       cycle from 8 before to 16 after the first one's descriptor left, or the run fails
+       as a stimulus error.
+   * - V4
+     - Installs that evict wait on ``inst_ready`` for the miss link, while the miss link
+       is full of misses that the host must take.
+     - ``host``
+     - The host keeps two misses and drops a MISS that finds no room, but keeps every
+       EVICT and takes its context as the latest copy. It sends one install at a time,
+       to a free way if its set has one, never for a connection whose EVICT is due, and
+       for a connection it knows to be held (a stale miss) with the other way named as
+       victim. Every header must get its descriptor, every EVICT must arrive and the
+       final removes compare every context. The run fails as a stimulus error unless it
+       saw at least 100 evictions, a dropped MISS and an install of a held connection.
+   * - V5
+     - Ring commands while the core side is in reset, and command writes back to back.
+     - ``reset_core``, ``microcode``
+     - In ``reset_core``, a CTRL write of 3 (enable and parity inject) inside a reset of
+       300 cycles must be answered BUSY, STATUS[3] must follow the timing in the port
+       rules, STATUS[1] must be set, and CTRL must still read 1. After the reset, four
+       segments of a connection installed then must wait 1,500 cycles with no
+       descriptor and be delivered after a CTRL write, with good tag parity. In
+       ``microcode``, the core is disabled and the whole store is written twice, first
+       inverted and then with the check program, sending CS_DATA_LO and CS_DATA_HI in
+       turn with no wait. The bench replays the replies in order to know where each
+       accepted CS_DATA_HI stored its word, compares CS_ADDR with that, and writes every
+       word that is missing or misplaced again with its own CS_ADDR, until the store
+       holds the image. The run needs at least 64 BUSY answers, and its traffic depends
+       on every word of the program that a hit can reach.
+   * - V6
+     - With ``rcv_nxt`` 0, segments 0, 2 and 4 (100 bytes each) are lost and 1, 3 and 5
+       onward arrive in order, then the lost ones are retransmitted.
+     - ``reorder``
+     - Segments 1, 3 and 5 to 17 must all be STORED, with ``POOL_FREE`` 125 (two
+       entries and the spare), and each retransmission DELIVER, ending at 1800 with the
+       pool full again. A second connection loses every other segment up to 39 and then
+       gets 40 to 43, which fills 19 pool entries through appends after the tail and
+       unions with the tail, and its 20 retransmissions end at 4400.
+
+The RTL written before these rules fails V1 (``rcv_nxt 000003e8/00000834 action
+STORED/DELIVER`` on the segment at 2000), V5 in ``reset_core`` (the CTRL write inside
+the reset answered OK) and V6 (``action DROP_POOL/STORED`` on segment 5). It passes V2,
+V3 and the back-to-back load of V5. It fails V4 only through V1's rule, on a stale miss
+that the host answers with an install, and with those installs left out the run passes.
 
 Protocol model counterexamples
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -248,13 +363,14 @@ design review), and each one is repeated by a bench case.
    * - M1
      - An install over a connection in the table leaks its pool list.
      - ``table``
-     - The last case. A connection stores three pool entries and is installed over,
-       and ``POOL_FREE`` must return to 128.
+     - The last case. A connection stores three pool entries and an install of it is
+       discarded, so ``POOL_FREE`` stays at 124 and the absorbs that follow use the
+       list and bring it back to 128.
    * - M2
      - A slot's write-back undoes an install over its own connection.
      - ``table``
-     - Installs over a connection that its slots hold. A header sent 70 cycles after
-       the last install beat must see the installed context.
+     - Installs of a connection that its slots hold. A header sent 70 cycles after the
+       last install beat must see the context that the slots left.
    * - M3
      - A header chains onto a slot in its switch cycle and the pipeline hangs.
      - ``order``
@@ -274,9 +390,8 @@ design review), and each one is repeated by a bench case.
      - ``order``
      - A miss right behind a hit, both sent from idle.
 
-The RTL before the M1 fix fails ``table`` at its last case, with ``POOL_FREE 125 long
-after an install over a connection with three pool entries, expected 128``, and passes
-every other run.
+Both counterexamples came from an install that replaced the context of a connection in
+the table. Such an install is now discarded, and the two cases check that instead.
 
 The bench cases written for the planted faults of the models are in the same runs.
 ``reset_core`` has framing after an ``rst_n`` inside an install and the reinstall after
@@ -313,8 +428,9 @@ uses them.
 Coverage and mutants
 --------------------
 
-The ten runs reach 99.9% of the RTL's lines (1,075 of 1,076) and 99.6% of its branches
-(478 of 480). Two branches stay open:
+Before the ``host`` run and the cases V1 to V6 were added, the ten runs reached 99.9% of
+the RTL's lines (1,075 of 1,076) and 99.6% of its branches
+(478 of 480). Two branches stayed open:
 
 * The default of the test decode in ``pcore`` takes test codes 13 to 15, which the
   microword format does not define.
@@ -344,9 +460,10 @@ core side.
 Run times
 ---------
 
-The ten runs take about 4.6 s of processor time together in Verilator on the RTL with
-six slots, between 0.3 s (latency) and 1.1 s (table) each. Every run spends about
-1,000 ring beats, about 28 us of simulated time, on the microprogram load.
+The eleven runs take about 5.5 s of processor time together in Verilator on the RTL with
+six slots, as the sign-off builds the bench, between 0.3 s (latency) and 0.9 s (table)
+each. Every run spends about 1,000 ring beats, about 28 us of simulated time, on the
+microprogram load, and the two back-to-back loads of ``microcode`` add about 4,100 more.
 
 Open items
 ----------
@@ -357,3 +474,16 @@ failed on it, with ``res_valid`` falling every other cycle while ``res_ready`` w
 and no descriptor or message lost or repeated. The specification was then made
 explicit about the one-cycle offer that a registered ready forces, and the bench
 checks that rule instead.
+
+The bench reads three points of the specification in one way, and would need changing
+if they were settled otherwise:
+
+* A CS_DATA_HI write takes CS_ADDR and CS_DATA_LO as they are at its own beat, and
+  CS_ADDR rises at that beat, because every ring access finishes on the beat. The
+  back-to-back load therefore writes CS_DATA_LO, and in its repair rounds CS_ADDR,
+  while an earlier command is still in flight.
+* STATUS[3] covers the ``rst_n`` reset itself and not the 256-cycle sweep after it, so
+  commands are taken again during the sweep.
+* The microword format names context word 6 as ``seg_count`` (code 16) and reads and
+  writes it whole, so the model lets the check program write ``pool_tail`` through it.
+  The EVICT message must still carry ``pool_tail`` as zero.
