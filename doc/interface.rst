@@ -501,9 +501,10 @@ The host must keep three rules, which the protocol models showed to be needed:
   connection whose EVICT may still come (after a REMOVE of it, or an INSTALL whose
   victim way holds it) until that EVICT has arrived.
 * After an ``rst_n`` it takes back every connection whose INSTALL first beat was
-  taken before the reset, with its own copy. An INSTALL first beat still offered
-  during the reset is carried out after the sweep, and a partly received EVICT is
-  dropped when the next beat has ``miss_first``.
+  taken before the reset, with its own copy, except a connection that has an INSTALL
+  first beat still offered during the reset. That INSTALL is carried out after the
+  sweep, so the connection stays in the table. A partly received EVICT is dropped
+  when the next beat has ``miss_first``.
 * It takes miss-link beats without waiting for its own install beats to be taken,
   because an install that evicts needs the miss link. It may discard a MISS that it
   has no room for, because the next header of that connection misses again, but it

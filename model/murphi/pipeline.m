@@ -18,7 +18,7 @@ const
   FAULT_NO_MARK: 5;
   FAULT_EARLY_WALKER: 6;
   FAULT_NO_OLDER_WAIT: 7;
-  FAULT_OVERWRITE_NO_DRAIN: 8;
+  FAULT_INSTALL_OVERWRITES: 8;
   FAULT_CHAIN_ON_SWITCH: 9;
   FAULT: NO_FAULT;
 
@@ -116,6 +116,10 @@ type
 
     -- connections whose latest context the host keeps
     held: array [conn_t] of boolean;
+
+    -- The host's copy of a connection in the table is behind once a segment
+    -- has run. Only the overwrite fault reads it, so it is kept there alone.
+    copy_behind: array [conn_t] of boolean;
   end;
 
 var
@@ -348,6 +352,7 @@ var
   ready_found: boolean;
   segment: boolean;
   installed: boolean;
+  stale: boolean;
   dest: slot_t;
 begin
   now := s;
@@ -355,6 +360,7 @@ begin
   first_beat := false;
   segment := false;
   installed := false;
+  stale := false;
 
   -- arbiter, install first, then write-back, then lookups
   inst_ctx := now.inst.state = INST_READ | now.inst.state = INST_WRITE;
@@ -375,6 +381,7 @@ begin
     if now.miss_out.msg = MSG_EVICT then
       assert !now.held[now.miss_out.conn] "EVICT of a connection that the host holds";
       s.held[now.miss_out.conn] := true;
+      s.copy_behind[now.miss_out.conn] := false;
     end;
     clear_miss_out();
   end;
@@ -581,23 +588,27 @@ begin
     end;
 
   case INST_LOOKUP:
-    -- an install over its own connection drains that way like a victim
-    s.inst.evict := false;
-    s.inst.state := INST_WAIT;
-    if exists v: way_t do now.tag[v].valid & now.tag[v].conn = now.inst.conn end then
-      for v: way_t do
-        if now.tag[v].valid & now.tag[v].conn = now.inst.conn then
-          s.inst.way := v;
+    -- an install that finds its own ID is discarded
+    if in_table(now, now.inst.conn) & FAULT != FAULT_INSTALL_OVERWRITES then
+      clear_inst();
+    else
+      s.inst.evict := false;
+      s.inst.state := INST_WAIT;
+      if in_table(now, now.inst.conn) then
+        for v: way_t do
+          if now.tag[v].valid & now.tag[v].conn = now.inst.conn then
+            s.inst.way := v;
+          end;
         end;
+        s.inst.mark := true;
+      elsif now.tag[now.inst.way].valid then
+        s.inst.evict := true;
+        s.inst.victim := now.tag[now.inst.way].conn;
+        s.inst.mark := true;
       end;
-      s.inst.mark := FAULT != FAULT_OVERWRITE_NO_DRAIN;
-    elsif now.tag[now.inst.way].valid then
-      s.inst.evict := true;
-      s.inst.victim := now.tag[now.inst.way].conn;
-      s.inst.mark := true;
-    end;
-    if s.inst.evict & FAULT = FAULT_EARLY_WALKER then
-      release_list(s.inst.victim);
+      if s.inst.evict & FAULT = FAULT_EARLY_WALKER then
+        release_list(s.inst.victim);
+      end;
     end;
 
   case INST_WAIT:
@@ -647,6 +658,7 @@ begin
 
     if now.tag[w].valid & now.tag[w].conn = now.inst.conn then
       release_list(now.inst.conn);
+      stale := now.copy_behind[now.inst.conn];
     end;
     installed := true;
     s.tag[w].valid := true;
@@ -692,10 +704,13 @@ begin
   if segment then
     behind_all(now.slot[r].conn);
     s.slot[dest].ctx.behind := false;
+    if FAULT = FAULT_INSTALL_OVERWRITES then
+      s.copy_behind[now.slot[r].conn] := true;
+    end;
   end;
   if installed then
     behind_all(now.inst.conn);
-    s.ctx[now.inst.way].behind := false;
+    s.ctx[now.inst.way].behind := stale;
   end;
 end;
 
@@ -735,6 +750,7 @@ begin
   clear_miss_out();
   for c: conn_t do
     s.held[c] := true;
+    s.copy_behind[c] := false;
   end;
 end;
 
@@ -780,7 +796,8 @@ ruleset core_op: 0..2; miss_ready: boolean do
 end;
 
 
--- host offers a message to an idle install unit
+-- Host offers a message to an idle install unit. An INSTALL of a connection
+-- in the table is a second answer to its misses.
 
 ruleset c: conn_t; w: way_t do
   rule "host offers INSTALL"

@@ -4,6 +4,7 @@ const
   NUM_WAYS: 2;
   POOL_SIZE: 1;
   COUNT_MOD: 2;
+  HOST_QUEUE: 2;
 
   -- Planted faults, each removing one rule of the design or of the host.
   -- make model-faults runs every one and expects an error from each.
@@ -11,9 +12,13 @@ const
   FAULT_FRAME_BY_COUNT: 1;
   FAULT_STALE_LINK: 2;
   FAULT_NO_OWN_LOOKUP: 3;
-  FAULT_OVERWRITE_KEEPS_LIST: 4;
-  FAULT_HOST_IGNORES_EVICT: 5;
-  FAULT_HOST_KEEPS_AFTER_RESET: 6;
+  FAULT_INSTALL_OVERWRITES: 4;
+  FAULT_DISCARD_FREES_LIST: 5;
+  FAULT_HOST_IGNORES_EVICT: 6;
+  FAULT_HOST_KEEPS_AFTER_RESET: 7;
+  FAULT_HOST_WAITS_FOR_INSTALL: 8;
+  FAULT_HOST_DROPS_EVICT: 9;
+  FAULT_HOST_TAKES_BACK_OFFERED: 10;
   FAULT: NO_FAULT;
 
 type
@@ -21,6 +26,7 @@ type
   way_t: 0..NUM_WAYS-1;
   entry_t: 0..POOL_SIZE-1;
   count_t: 0..COUNT_MOD-1;
+  queued_t: 0..HOST_QUEUE;
 
   link_t: record
     valid: boolean;
@@ -74,10 +80,17 @@ var
   end;
   miss_tx: sender_t;
 
-  -- host, where held means that the host keeps the latest context
+  -- Host, with its copy of every context, the MISS messages it keeps, the
+  -- EVICT messages it waits for, and the table as it will be once its own
+  -- messages have been carried out.
   host: array [conn_t] of record
-    held: boolean;
     ctx: context_t;
+    misses: queued_t;
+    expect: boolean;
+  end;
+  host_table: array [way_t] of record
+    valid: boolean;
+    conn: conn_t;
   end;
   inst_tx: sender_t;
   host_rx: record
@@ -87,8 +100,12 @@ var
     conn: conn_t;
   end;
 
-  -- seg_count after the last segment or install of each connection
+  -- seg_count after the last segment of each connection
   latest: array [conn_t] of count_t;
+
+  -- One rst_n per run, so that a state that only a reset could leave fails
+  -- the liveness check.
+  reset_done: boolean;
 
 
 -- lookups
@@ -115,32 +132,38 @@ begin
        | (host_rx.busy & !host_rx.cut & host_rx.conn = c);
 end;
 
--- The host knows which way each of its connections went to, so it knows
--- when one of its own messages is going to evict a connection.
-function evicts(msg: msg_type_t; target: conn_t; way: way_t; c: conn_t): boolean;
+function install_on_link(c: conn_t): boolean;
 begin
-  if msg = TYPE_REMOVE then
-    return target = c;
-  end;
-  return target != c & !in_table(target) & table[way].valid & table[way].conn = c;
+  return (inst_tx.busy & inst_tx.msg = TYPE_INSTALL & inst_tx.conn = c)
+       | (rx.state != RX_HEAD & rx.msg = TYPE_INSTALL & rx.conn = c);
 end;
 
-function evict_coming(c: conn_t): boolean;
+function in_host_table(c: conn_t): boolean;
 begin
-  if evict_in_flight(c) then
-    return true;
+  return exists w: way_t do host_table[w].valid & host_table[w].conn = c end;
+end;
+
+-- the host holds the latest context of a connection it has not installed
+-- and whose EVICT it does not wait for
+function held(c: conn_t): boolean;
+begin
+  return !in_host_table(c) & !host[c].expect;
+end;
+
+function host_queued(): queued_t;
+var
+  n: 0..HOST_QUEUE * 3;
+begin
+  n := 0;
+  for c: conn_t do
+    n := n + host[c].misses;
   end;
-  if inst_tx.busy & inst_tx.next = BEAT_HEAD then
-    if evicts(inst_tx.msg, inst_tx.conn, inst_tx.way, c) then
-      return true;
-    end;
-  end;
-  if rx.state != RX_HEAD then
-    if evicts(rx.msg, rx.conn, rx.way, c) then
-      return true;
-    end;
-  end;
-  return false;
+  return n;
+end;
+
+function host_takes_beats(): boolean;
+begin
+  return !inst_tx.busy | FAULT != FAULT_HOST_WAITS_FOR_INSTALL;
 end;
 
 
@@ -179,9 +202,16 @@ begin
   host_rx.cut := false;
 end;
 
+procedure start_host_message(msg: msg_type_t; c: conn_t);
+begin
+  inst_tx.busy := true;
+  inst_tx.next := BEAT_HEAD;
+  inst_tx.msg := msg;
+  inst_tx.conn := c;
+end;
+
 procedure send_evict(w: way_t);
 begin
-  assert table[w].ctx.count = latest[table[w].conn] "EVICT without the latest context";
   clear_sender(miss_tx);
   miss_tx.busy := true;
   miss_tx.next := BEAT_HEAD;
@@ -208,54 +238,73 @@ begin
   clear_sender(miss_tx);
 end;
 
+procedure clear_host_table();
+begin
+  for w: way_t do
+    undefine host_table[w];
+    host_table[w].valid := false;
+  end;
+end;
+
 
 startstate "after the sweep"
 begin
   clear_block();
   for c: conn_t do
-    host[c].held := true;
     host[c].ctx.count := 0;
     null_link(host[c].ctx.link);
+    host[c].misses := 0;
+    host[c].expect := false;
     latest[c] := 0;
   end;
+  clear_host_table();
   clear_sender(inst_tx);
   clear_host_rx();
+  reset_done := false;
 end;
 
 
 -- host sends
 
+-- The host installs a connection it holds, or answers a MISS with its own
+-- copy even when an earlier INSTALL of that connection is on its way.
 ruleset c: conn_t; w: way_t do
   rule "host starts INSTALL"
-    !inst_tx.busy
-    & (host[c].held
-       | (in_table(c) & (!evict_coming(c) | FAULT = FAULT_HOST_IGNORES_EVICT)))
+    !inst_tx.busy & (held(c) | host[c].misses > 0)
+    & (!host[c].expect | FAULT = FAULT_HOST_IGNORES_EVICT)
   ==>
   begin
-    inst_tx.busy := true;
-    inst_tx.next := BEAT_HEAD;
-    inst_tx.msg := TYPE_INSTALL;
-    inst_tx.conn := c;
+    start_host_message(TYPE_INSTALL, c);
     inst_tx.way := w;
     inst_tx.ctx := host[c].ctx;
-
-    -- an install over a connection in the table sets a context of its own
-    if !host[c].held then
-      inst_tx.ctx.count := (latest[c] + 1) % COUNT_MOD;
+    if host[c].misses > 0 then
+      host[c].misses := host[c].misses - 1;
     end;
-    host[c].held := false;
+
+    -- the block discards it if the connection is already there
+    if !in_host_table(c) then
+      if host_table[w].valid then
+        host[host_table[w].conn].expect := true;
+      end;
+      host_table[w].valid := true;
+      host_table[w].conn := c;
+    end;
   end;
 end;
 
 ruleset c: conn_t do
   rule "host starts REMOVE"
-    !inst_tx.busy & !host[c].held & !evict_coming(c)
+    !inst_tx.busy & in_host_table(c)
   ==>
   begin
-    inst_tx.busy := true;
-    inst_tx.next := BEAT_HEAD;
-    inst_tx.msg := TYPE_REMOVE;
-    inst_tx.conn := c;
+    start_host_message(TYPE_REMOVE, c);
+    host[c].expect := true;
+    for w: way_t do
+      if host_table[w].valid & host_table[w].conn = c then
+        undefine host_table[w];
+        host_table[w].valid := false;
+      end;
+    end;
   end;
 end;
 
@@ -316,25 +365,31 @@ rule "block carries out INSTALL"
 var
   w: way_t;
 begin
-  assert !host[rx.conn].held "INSTALL of a connection that the host has taken back";
+  assert !held(rx.conn) "INSTALL of a connection that the host has taken back";
 
-  if FAULT = FAULT_NO_OWN_LOOKUP | !find_way(rx.conn, w) then
+  if FAULT != FAULT_NO_OWN_LOOKUP & find_way(rx.conn, w) then
+    -- discarded, unless a fault overwrites it or frees its list
+    if FAULT = FAULT_INSTALL_OVERWRITES | FAULT = FAULT_DISCARD_FREES_LIST then
+      to_walker(table[w].ctx.link);
+    end;
+    if FAULT = FAULT_INSTALL_OVERWRITES then
+      table[w].ctx.count := rx.ctx.count;
+      null_link(table[w].ctx.link);
+    end;
+  else
+    assert rx.ctx.count = latest[rx.conn] "INSTALL without the latest context";
     w := rx.way;
     if table[w].valid then
       send_evict(w);
     end;
-  elsif FAULT != FAULT_OVERWRITE_KEEPS_LIST then
-    to_walker(table[w].ctx.link);
-  end;
-
-  latest[rx.conn] := rx.ctx.count;
-  table[w].valid := true;
-  table[w].conn := rx.conn;
-  table[w].ctx.count := rx.ctx.count;
-  if FAULT = FAULT_STALE_LINK then
-    table[w].ctx.link := rx.ctx.link;
-  else
-    null_link(table[w].ctx.link);
+    table[w].valid := true;
+    table[w].conn := rx.conn;
+    table[w].ctx.count := rx.ctx.count;
+    if FAULT = FAULT_STALE_LINK then
+      table[w].ctx.link := rx.ctx.link;
+    else
+      null_link(table[w].ctx.link);
+    end;
   end;
 
   clear_rx();
@@ -359,12 +414,14 @@ end;
 -- host takes a miss-link beat
 
 rule "host takes a miss-link beat"
-  miss_tx.busy
+  miss_tx.busy & host_takes_beats()
 ==>
 var
   kind: beat_kind_t;
+  c: conn_t;
 begin
   kind := miss_tx.next;
+  c := miss_tx.conn;
 
   if kind = BEAT_HEAD then
     if host_rx.busy then
@@ -374,7 +431,9 @@ begin
     if miss_tx.msg = TYPE_EVICT then
       host_rx.busy := true;
       host_rx.next := BEAT_LOW;
-      host_rx.conn := miss_tx.conn;
+      host_rx.conn := c;
+    elsif host_queued() < HOST_QUEUE then
+      host[c].misses := host[c].misses + 1;
     end;
   else
     assert host_rx.busy "miss-link beat without miss_first between messages";
@@ -382,9 +441,9 @@ begin
     if kind = BEAT_LOW then
       host_rx.next := BEAT_HIGH;
     else
-      assert !host[miss_tx.conn].held "EVICT of a connection that the host holds";
-      host[miss_tx.conn].held := true;
-      host[miss_tx.conn].ctx := miss_tx.ctx;
+      assert host[c].expect "EVICT that the host does not wait for";
+      host[c].expect := false;
+      host[c].ctx := miss_tx.ctx;
       clear_host_rx();
     end;
   end;
@@ -399,6 +458,19 @@ begin
   end;
 end;
 
+-- The host's MISS queue is shared with other slices, so it may drop any MISS.
+rule "host drops a miss-link message"
+  miss_tx.busy & miss_tx.next = BEAT_HEAD & host_takes_beats()
+  & (miss_tx.msg = TYPE_MISS | FAULT = FAULT_HOST_DROPS_EVICT)
+==>
+begin
+  if host_rx.busy then
+    assert host_rx.cut "miss_first in the middle of an EVICT";
+  end;
+  clear_host_rx();
+  clear_sender(miss_tx);
+end;
+
 
 -- segments, each one atomic lookup and update
 
@@ -411,7 +483,6 @@ ruleset c: conn_t; op: 0..2 do
   begin
     if find_way(c, w) then
       alias x: table[w].ctx do
-        assert x.count = latest[c] "segment without the latest context";
         if x.link.valid then
           assert pool[x.link.index].state = POOL_OWNED
                & pool[x.link.index].owner = c "segment follows a stale hold_link";
@@ -459,19 +530,36 @@ end;
 -- rst_n of the block alone
 
 rule "rst_n"
-  true
+  !reset_done
 ==>
+var
+  offered: boolean;
+  taken_before: boolean;
 begin
+  offered := inst_tx.busy & inst_tx.next = BEAT_HEAD & inst_tx.msg = TYPE_INSTALL;
+  taken_before := offered
+                  & (in_table(inst_tx.conn)
+                     | (rx.state != RX_HEAD & rx.msg = TYPE_INSTALL & rx.conn = inst_tx.conn));
   clear_block();
+  reset_done := true;
+
+  -- the slice's updates since each install are lost
+  for c: conn_t do
+    latest[c] := host[c].ctx.count;
+  end;
 
   -- The host takes back every connection whose INSTALL head was taken
-  -- before the reset. A head still offered is taken after the sweep.
+  -- before the reset. A head still offered is taken after the sweep, so its
+  -- connection stays installed even when an earlier INSTALL of it was taken.
   host_rx.cut := host_rx.busy;
-  for c: conn_t do
-    if !host[c].held & FAULT != FAULT_HOST_KEEPS_AFTER_RESET
-       & !(inst_tx.busy & inst_tx.conn = c & inst_tx.next = BEAT_HEAD) then
-      host[c].held := true;
-      latest[c] := host[c].ctx.count;
+  if FAULT != FAULT_HOST_KEEPS_AFTER_RESET then
+    clear_host_table();
+    for c: conn_t do
+      host[c].expect := false;
+    end;
+    if offered & !(taken_before & FAULT = FAULT_HOST_TAKES_BACK_OFFERED) then
+      host_table[inst_tx.way].valid := true;
+      host_table[inst_tx.way].conn := inst_tx.conn;
     end;
   end;
 end;
@@ -484,14 +572,24 @@ invariant "one ID in one way"
     (w != v & table[w].valid & table[v].valid) -> table[w].conn != table[v].conn
   end end;
 
+invariant "the table holds the latest context"
+  forall w: way_t do
+    table[w].valid -> table[w].ctx.count = latest[table[w].conn]
+  end;
+
 invariant "a held connection is nowhere else"
   forall c: conn_t do
-    host[c].held -> (!in_table(c) & !evict_in_flight(c))
+    held(c) -> (!in_table(c) & !evict_in_flight(c))
+  end;
+
+invariant "no connection is lost"
+  forall c: conn_t do
+    held(c) | in_table(c) | evict_in_flight(c) | install_on_link(c)
   end;
 
 invariant "the host holds the latest context"
   forall c: conn_t do
-    host[c].held -> host[c].ctx.count = latest[c]
+    held(c) -> host[c].ctx.count = latest[c]
   end;
 
 invariant "every table link is owned by its connection"
@@ -511,4 +609,4 @@ invariant "every owned entry is linked from its connection"
   end;
 
 liveness "every connection can return to the host"
-  forall c: conn_t do host[c].held end & !miss_tx.busy & !inst_tx.busy;
+  forall c: conn_t do held(c) end & !miss_tx.busy & !inst_tx.busy;
