@@ -73,8 +73,9 @@ Plan review
        slot of H1 holds A in cycle 5. Both load ``rcv_nxt`` = 1000, and the write-back of
        H2 undoes the update of H1.
      - serious
-     - Slots are allocated with ``{way, set}`` in cycle 3, matched as soon as they are
-       allocated, and stay busy until their write-back reaches the macros.
+     - Slots are allocated with ``{way, set}`` in cycle 3 and matched as soon as they
+       are allocated. A slot is busy until its segment ends, and its write-back then has
+       the context port in the next cycle, ahead of any read (see V3).
      - ``+test=order`` (back-to-back headers of one connection), ``pipeline`` model
    * - R7
      - An install or remove races lookups in flight. An install of Z over victim X goes
@@ -82,7 +83,8 @@ Plan review
        overwrites it. Two installs of one ID can also fill both ways.
      - serious
      - An install or remove claims its set, and lookups of that set in cycles 1 to 3
-       replay. An install first looks up its own ID and overwrites that way.
+       replay. An install first looks up its own ID (since V1, it is discarded when
+       found).
      - ``table_messages`` and ``pipeline`` models, ``+test=table`` (installs meeting
        lookups of the same set)
    * - R8
@@ -166,13 +168,13 @@ the fix and the test that repeats its counterexample.
      - ``both``
      - An INSTALL over a connection that is in the table drops the old context without reading it, so its pool list never reaches the walker and its entries leak. This was in the RTL.
      - serious
-     - The overwrite reads the old context after the last write-back and hands its list to the walker.
-     - ``+test=table`` (overwrite, then POOL_FREE back to 128)
+     - The overwrite reads the old context after the last write-back and hands its list to the walker. Since V1 such an install is discarded, so nothing is overwritten.
+     - ``+test=table`` (the same install, now discarded, then POOL_FREE back to 128)
    * - M2
      - ``pipeline``
      - An INSTALL over its own connection while a slot holds it: the slot's later write-back undoes the install.
      - serious
-     - The install drains its own way like a victim before it writes.
+     - The install drained its own way like a victim before it wrote. Since V1 it is discarded at its probe instead.
      - ``+test=table``
    * - M3
      - ``pipeline``
@@ -198,3 +200,80 @@ the fix and the test that repeats its counterexample.
      - serious
      - The core runs slots strictly in allocation order.
      - ``+test=order``
+
+Second reading of the plan
+--------------------------
+
+A second reading of the plan against the requirements, after the RTL freeze, worked
+six more cases through it. Three of them (V1, V5 and V6) failed on the design as it
+stood and were fixed in the specification and the RTL. The other three were already
+handled by rules that the plan's text did not show, and the text now does. The table
+gives the case, the fix and the bench case that repeats it (described in
+``verification.rst``). Every bench case was run on the RTL before and after the
+change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Connection X misses twice and the host answers both misses with an INSTALL of
+       ``rcv_nxt`` 1000. The first lands, a segment moves ``rcv_nxt`` to 2000 and is
+       acknowledged, and the second INSTALL overwrites the context with 1000 again. The
+       connection hangs.
+     - serious
+     - An INSTALL whose ID is in the table is discarded. The host may answer every
+       MISS, and the overwrite path is gone from the RTL. The previous RTL failed the
+       case (``rcv_nxt 000003e8/00000834``).
+     - ``+test=table``, ``table_messages`` and ``pipeline`` models (planted fault
+       ``FAULT_INSTALL_OVERWRITES`` caught)
+   * - V2
+     - A retransmission ``[1000, 2000)`` over H and three pool entries would need a third
+       read, and a rule that drops it drops every identical retransmission too.
+     - serious
+     - Already handled: the absorb rules never drop an in-order segment. The third entry
+       becomes H even when it is reached, and the next in-order segment absorbs it. The
+       specification now gives this as its example.
+     - ``+test=reorder``
+   * - V3
+     - A header of X reaches the slot match just after X's slot finished and was freed,
+       and the slot is reused by Y. Waiting for "the earlier segment" never ends, or the
+       header copies Y's context.
+     - serious
+     - Already handled: the slot is freed when its segment ends, and its write-back has
+       the context port in the next cycle ahead of every read. A header matching in the
+       ending cycle takes the final context directly, and a later one reads the memory
+       after the write. The plan's text now says so.
+     - ``+test=order`` (second header swept over 0 to 120 cycles with the core busy)
+   * - V4
+     - The host blocks on its next INSTALL while ``inst_ready`` is low and stops taking
+       misses, and the install in the block waits for its EVICT to leave. Deadlock.
+     - serious
+     - Already a host rule: miss-link beats are taken without waiting for install
+       beats. The specification now adds that the host may discard a MISS it has no room
+       for, but never an EVICT.
+     - ``+test=host`` (two-entry host queue, 640 connections), ``table_messages`` model
+       (planted fault ``FAULT_HOST_WAITS_FOR_INSTALL`` caught)
+   * - V5
+     - A CTRL write during ``rst_n`` is answered OK while the register behind it is in
+       reset, and back-to-back command writes outrun the crossing.
+     - serious
+     - Command writes are refused with BUSY while the ring side sees the core side in
+       reset (new STATUS[3]), as they already were while another command was in
+       flight. The previous RTL answered the CTRL write OK.
+     - ``+test=reset_core`` (CTRL write inside a reset), ``+test=microcode`` (whole
+       microprogram loaded with back-to-back beats, 834 BUSY answers, no lost word)
+   * - V6
+     - Segments 0, 2 and 4 are lost and the rest arrive in order. Segment 5 lies past the
+       last pool entry, needs a new entry and a changed link, and is dropped, and so is
+       every later segment.
+     - serious
+     - The context keeps the index of the last pool entry (``pool_tail``), and that
+       entry links to a spare, so an append writes only the spare. A store reads P1 and
+       then the tail. The previous RTL dropped segment 5 (``DROP_POOL/STORED``).
+     - ``+test=reorder``
