@@ -342,9 +342,6 @@ specification must state, and the fault named with it shows what breaks without 
    missing and waiting for the miss queue. The bound of 64 cycles after an install that
    evicts nothing therefore holds only while ``miss_ready`` stays high.
 
-Rule 3 needs a sentence in the interface specification, which says only that an
-offered head is carried out after the sweep.
-
 Test cases from the counterexamples
 -----------------------------------
 
