@@ -300,11 +300,14 @@ SIGNOFF_FULL := $(BUILD)/signoff_full
 SIGNOFF_OWN := $(BUILD)/own_final
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 
+# --record here writes runs/signoff.csv from the run
+SIGNOFF_FLAGS ?=
+
 # The ECO stage, once there is one
 ECO := $(if $(wildcard flow/eco.tcl),eco)
 
 signoff: $(FINAL).gds $(FINAL).v $(NETLIST) $(ECO)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log || true
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log || true
 	$(MAKE) --no-print-directory own-checks OWN=$(SIGNOFF_OWN) \
 	  OWN_NETLIST=$(FINAL).v OWN_DATABASE=$(FINAL).odb OWN_CLOCK_DATABASE=$(FINAL).odb \
 	  OWN_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
