@@ -7,32 +7,6 @@ hook cts
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-  }
-  return NULL
-}
-
-# scan_en tree
-# Functional mode holds scan_en at 0, so repair would take the tree's buffers for spare
-# and remove them. Shift mode times the tree, so it is kept, and only the shift-mode hold
-# repair at the end of this stage may add to it.
-proc scan_enable_tree {} {
-  global block
-  set nets [list [[$block findBTerm scan_en] getNet]]
-  set cells {}
-  for {set index 0} {$index < [llength $nets]} {incr index} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend cells [$inst getName]
-        lappend nets [output_net $inst]
-      }
-    }
-  }
-  list [get_cells $cells] [get_nets [lmap net $nets { $net getName }]]
-}
 
 lassign [scan_enable_tree] scan_cells scan_nets
 set_dont_touch $scan_cells
@@ -53,12 +27,15 @@ connect_pin [$clock_net getName] clkbuf_trunk_root/A
 connect_pin clknet_trunk_root clkbuf_trunk_root/Y
 place_inst -name clkbuf_trunk_root -location [list [expr {[um [$core xMin]] + 2.0}] $middle] -status PLACED
 
+# Mid-height lies on the top edge of the context row, so the centre buffer goes to the
+# first rows above that row, where it stays out of the memory channels.
+set context_top [um [[[macro_named fakeram_256x64 u_ctx_w0_b0] getBBox] yMax]]
 make_instance clkbuf_trunk_centre BUFx12f_ASAP7_75t_L
 make_net clknet_trunk_centre
 connect_pin clknet_trunk_root clkbuf_trunk_centre/A
 connect_pin clknet_trunk_centre clkbuf_trunk_centre/Y
-place_inst -name clkbuf_trunk_centre -location [list [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}] $middle] \
-  -status PLACED
+place_inst -name clkbuf_trunk_centre -location [list [expr {([um [$core xMin]] + [um [$core xMax]]) / 2}] \
+  [expr {$context_top + 2.5}]] -status PLACED
 
 set centre_net [$block findNet clknet_trunk_centre]
 foreach iterm $sinks {
@@ -82,7 +59,10 @@ foreach inst [$block getInsts] {
   }
 }
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $gated_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells -max_skew 40
+# The gated branches are short and sit among the slot file's registers, where a
+# double-spaced rule on their upper nets would take tracks that the band can't spare.
+clock_tree_synthesis -clk_nets $gated_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells -max_skew 40 \
+  -apply_ndr none
 clock_tree_synthesis -clk_nets [list clknet_trunk_centre [[[$block findBTerm ring_clk] getNet] getName]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells -max_skew 40
 
@@ -241,6 +221,10 @@ report_design_area >> $reports/4_1_summary.rpt
 read_sdc -mode shift $constraints/shift.sdc
 unset_dont_touch $scan_cells
 unset_dont_touch $scan_nets
+repair_timing -hold -hold_margin 5
+# A hold buffer can land at the root of scan_en and drive the whole tree, so the tree's
+# slew is repaired under the same constraints before it is locked again.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5
 lassign [scan_enable_tree] scan_cells scan_nets
 set_dont_touch $scan_cells

@@ -22,15 +22,34 @@ switch $::env(ROUTE_STEP) {
     # (the tag compare and the context write data). Its capacity is left whole; at 0.25 the
     # west tag pair overflowed.
     set_global_routing_layer_adjustment M6 0.0
+    # The slot file fills the half-height band above the contexts, where the wires along
+    # the strip need nearly every horizontal track, and the rail vias under each M5 strap
+    # take some of M4's. M4 keeps half the usual reserve; at 0.2 four to six gcell edges
+    # in the band overflowed by one track.
+    set_global_routing_layer_adjustment M4 0.1
     file delete $congestion
     global_route -congestion_report_file $congestion
 
     # Repair on global routes
     global_route -start_incremental
     estimate_parasitics -global_routing
-    repair_design -slew_margin 10 -cap_margin 10
+
+    # The scan_en tree stays locked against timing repair, which would strip it in func.
+    # Its slew is repaired here first, because global routes are longer than the
+    # estimates that the clock tree stage buffered it to.
+    lassign [scan_enable_tree] scan_cells scan_nets
+    unset_dont_touch $scan_cells
+    unset_dont_touch $scan_nets
+    repair_design -case_ports -slew_margin 10 -cap_margin 10
+    lassign [scan_enable_tree] scan_cells scan_nets
+    set_dont_touch $scan_cells
+    set_dont_touch $scan_nets
+    puts "route: scan_en tree of [llength $scan_cells] cells locked"
+
     repair_timing -setup -setup_margin 0
     repair_timing -hold -hold_margin 5
+    # Hold buffers land where there is room, sometimes far from their loads
+    repair_design -slew_margin 10 -cap_margin 10
     detailed_placement
     global_route -end_incremental
 

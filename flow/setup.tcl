@@ -119,3 +119,29 @@ proc macro_named {master name} {
 
 proc um {dbu} { expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]} }
 proc dbu {um} { expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])} }
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# scan_en tree
+# Functional mode holds scan_en at 0, so timing repair would take the tree's buffers for
+# spare and remove them. Shift mode times the tree, so it is locked against that repair.
+# Electrical repair builds it of inverter pairs as well as buffers.
+proc scan_enable_tree {} {
+  set nets [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  set cells {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+        lappend cells [$inst getName]
+        lappend nets [output_net $inst]
+      }
+    }
+  }
+  list [get_cells $cells] [get_nets [lmap net $nets { $net getName }]]
+}
