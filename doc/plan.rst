@@ -360,10 +360,10 @@ result (184 against 93 ps), so the select register starts the critical path.
      -
      - 759
 
-The chain uses 759 of 975 ps and leaves 216 ps for wires. The longest of them is the
-run of about 40 um between the slot fields in the north half and the ALU bits in the
-south half, about 5 ps of RC plus its load on the driver. At RVT the same chain takes
-1028 ps before any wire, so the ALU and its operand select must be LVT.
+The chain uses 759 of 975 ps and leaves 216 ps for wires. The longest of them brings
+the slot fields along the slot file's band above the contexts, up to about 140 um from
+the ALU at the band's west end, which is about 100 ps with a repeater. At RVT the same
+chain takes 1028 ps before any wire, so the ALU and its operand select must be LVT.
 
 The core's RTL registers the selected operands at the end of its read stage, so the
 chain is split in two cycles, and each fits with more room than the chain. The execute
@@ -375,12 +375,14 @@ write forward to the operand register, about 555 ps in all.
 Other cycles
 ~~~~~~~~~~~~
 
-Cycle 3 carries the longest wires, from the tag channels (x about 280 to 320 um) west
-to the slot match at the east end of the slot file (about 170 um) and back east to the
-context channels. That is about 300 um, or about 210 ps on M7 with a BUFx4 every
-100 um, next to a few levels of compare and allocation logic, so the cycle stays well
-inside 975 ps. Cycle 4 has the macro clock-to-output, the way mux in the channel and up
-to 150 um of wire to the registers by the slot file.
+Cycle 3 carries the longest wires, from the hit registers below the tag channels
+(x about 240 to 300 um) west through the column between the macro rows to the slot
+match at the east end of the slot file (about 215 um), and on to the address pins of
+the context channels, up to 150 um further west. That is about 230 um, or about 160 ps
+on M7 with a BUFx4 every 100 um, next to a few levels of compare and allocation logic,
+so the cycle stays well inside 975 ps. Cycle 4 has the macro clock-to-output, the way
+mux in the channel and the run north out of the channel to the registers in the slot
+file.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -435,10 +437,11 @@ register that sits half the skew window from the mean, and 19 ps of OCV on about
      - 6855
      - 6790
 
-The tightest is the miss/install output at 291 ps, so its registers sit in the east
-strip within a few um of the pins. The header figure also binds ``hdr_ready`` and the
-result figure ``res_ready``. The external minimum is 0 on every port, so hold at FF is
-fixed with buffers between the pin buffer and the input flop.
+The tightest is the miss/install output at 291 ps, so its registers sit at the east end
+under the tags, most of them within 35 um of the pins (about 25 ps of wire). The header
+figure also binds ``hdr_ready`` and the result figure ``res_ready``. The external
+minimum is 0 on every port, so hold at FF is fixed with buffers between the pin buffer
+and the input flop.
 
 Floorplan
 ---------
@@ -478,27 +481,31 @@ take 7,000 um². The macro areas come from the LEF sizes:
      - 9,410.0
 
 The core area is (7,000 + 9,410) / 0.53 = 30,962 um², and at 4:1 that is 351.9 by
-88.0 um. We plan on a core of 352 by 88 um. The floorplan script rounds it to whole
-rows and sites (326 rows of 0.27 um give 88.02 um), and it never lets the height drop
-below 88 um, which is two macro rows and the gap between them. This outline was an
-estimate, and it was fixed at RTL freeze from the real netlist with the same formula.
+88.0 um. That was the planning estimate. The floorplan script applies the same formula
+to the synthesized netlist, takes the height from the 4:1 aspect and rounds it up to
+whole rows of 0.27 um, and then rounds the width up to whole sites of 0.054 um.
 
-The frozen netlist has 25,955 cells in 4,477 um² at six slots, about half the
-planned 50,000. With the macros that is (4,477 + 9,410) / 0.53 = 26,202 um² of core.
-The height cannot drop below the two macro rows, so the core is 5,513 sites by 326 rows,
-297.702 by 88.020 um (26,204 um², 53.0%), and the die with its 1.08 um margin is
-299.862 by 90.180 um (27,042 um²). The strip is therefore 3.38:1 and not 4:1. A 4:1
-strip of 352 by 88 um would start at 42.7%. We kept the specification's starting
-utilization, from which the outline is fixed, and the aspect stays an open item.
+The outline was fixed from the netlist of 26,594 cells at six slots, about half the
+planned 50,000. In the LEF sizes they take 4,548 um², and with the macros that is
+(4,548 + 9,410) / 0.53 = 26,336 um² of core, or 81.1 um of height at 4:1. The core is
+therefore 6,001 sites by 301 rows, 324.054 by 81.270 um (26,336 um², 53.0%, 3.99:1),
+and the die with its 1.08 um margin is 326.214 by 83.430 um. The script keeps these
+figures as constants, so a later netlist only changes the reported utilization.
+
+The strip is lower than two memories stacked (84 um), so no two macros share an x
+range. All 14 stand side by side along the long axis, the eight context memories on
+the south edge and the four tag memories on the north edge east of them. The macros
+and their channels take 262 um of the 324 um.
 
 Macro pairs
 ~~~~~~~~~~~
 
-A ``fakeram_256x64`` has all its signal pins on one 42 um side edge, on M4. Each half of
-the 88 um height holds one row of upright macros, so the macros sit against the north
-and south core edges with 4 um between the rows. The macros stand in facing pairs, with
-their pins turned into one shared channel. The channel holds the logic that belongs
-there (the compare or the way mux) and the hold buffers at the macro inputs.
+A ``fakeram_256x64`` has all its signal pins on one 42 um side edge, on M4. The macros
+stand in facing pairs, with their pins turned into one shared channel. The channel holds
+the logic that belongs there (the compare or the way mux) and the hold buffers at the
+macro inputs. A context channel is closed by the south edge and opens north onto the
+slot file. A tag channel is closed by the north edge and opens south onto the header
+registers and the hash.
 
 The hold buffers set the channel's width. At FF, a macro input needs about 55 ps of
 delay, which is the macro's hold time of 50 ps and the 8 ps hold uncertainty, plus up
@@ -516,157 +523,184 @@ tag and context channels fill 56% and 38% of it. A pair then spans
 
 and with 2.06 um between the backs of neighbouring pairs (a 1 um halo on each back and
 the rest to the site grid), it takes 41.5 um of the long axis. The four context pairs
-take 166 um along the north edge and the two tag pairs 83 um along the south edge,
-under the east end of the context row. The 4 um between the rows and the gaps between
-the backs of two pairs carry only wires and get hard placement blockages.
+take 166 um along the south edge and the two tag pairs 83 um along the north edge. The
+gaps between the backs of two pairs carry only wires and get hard placement blockages.
+
+The two rows overlap by 2.8 um in height (the contexts reach 42.0 um and the tags start
+at 39.2 um), so the cells under the tags and the slot file above the contexts meet only
+in the gap between the two rows. The backs of the last context pair and the first tag
+pair therefore stand 8 um apart, and the column of rows between them carries the header
+fields, the hit and the install data on every layer. With the usual 2.06 um there,
+global routing overflowed at that corner.
 
 Zones
 ~~~~~
 
-The floorplan script places the pairs from the east edge, 10 um in, and the control
-store and the pool 30 um from the west edge. The slot file and ALU zone in the middle
-takes up any change of width when the outline is fixed.
+The floorplan script places the tag pairs from the east edge, 10 um in, and the context
+pairs 8 um west of them. The control store starts 14 um from the west edge and the pool
+about 2 um east of it. The column between the pool and the contexts takes up any change
+of width.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
    * - x (um)
-     - North half (y 44 to 88 um)
-     - South half (y 0 to 44 um)
-   * - 0 to 30
+     - North half
+     - South half
+   * - 0 to 14
      - ring node, reset synchronizers, clock and scan entry
      - as north
-   * - 30 to 75
-     - ``u_cstore``, sequencer and select decode
-     - ``u_pool`` and the out-of-order engine
-   * - 75 to 176
-     - slot file and result assembly, result pins on the north edge
-     - ALU and operand select, slot file bit slices
-   * - 176 to 259
-     - context pairs for banks 0 and 1
-     - header pins on the south edge, ingress and hash, table and context control
-   * - 259 to 342
-     - context pairs for banks 2 and 3
-     - tag pairs for way 0 and way 1, compare in their channels
-   * - 342 to 352
-     - miss/install registers and the east pins
+   * - 14 to 61
+     - ``u_cstore`` (14 to 31), then the sequencer at its pins and the out-of-order
+       engine
+     - ring node under the control store, ``u_pool`` (33 to 41) and the out-of-order
+       engine at its pins
+   * - 61 to 225
+     - slot file, operand select and ALU at its west end, result assembly, result pins
+       on the north edge
+     - context pairs for banks 0 to 3, way mux and hold buffers in their channels
+   * - 225 to 233
+     - column between the rows
+     - as north
+   * - 233 to 314
+     - tag pairs for way 0 and way 1
+     - header pins on the south edge, ingress and hash, the tag compare below the
+       channels, the miss/install link and part of the slots' header registers
+   * - 314 to 324
+     - miss/install pins on the east edge
      - as north
 
-The west end is 30 um because the ring node, the clock entry and 151 pins on the west
-edge need room more than area. The control store macro takes 18.72 um with its halos,
-and with the sequencer beside it the next zone is 45 um wide. The slot file and the ALU
-take the 101 um left in the middle. The slot fields are split by bit number and
-arranged in 32 bit slices of about 2.75 um across both halves, each beside the ALU bits
-it feeds, as the ISSCC paper above does for its working register (its paragraph on the
-execution unit). The local utilization shows the room left.
+The slot file's context registers spread along the band above the four channels, and a
+context load runs north out of its channel into them. The core's ALU and operand
+registers sit at the west end of the slot file (x about 80 to 120 um), beside the
+sequencer. The placed design (stage ``3_4_placed``) fills the zones as follows, with
+every buffer that placement added.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 16 16 14 14
+   :widths: 40 20 20 20
 
    * - Region
      - Free area (um²)
-     - Planned cells
      - Cell area (um²)
      - Utilization
-   * - 0 to 30 um
-     - 2,640
-     - 2,000
-     - 280
-     - 11%
-   * - 30 to 75 um, less the two macros and halos
-     - 2,768
-     - 7,000
-     - 980
-     - 35%
-   * - 75 to 176 um
-     - 8,888
-     - 27,000
-     - 3,780
-     - 43%
-   * - 176 to 259 um, south half
-     - 3,652
-     - 10,900
-     - 1,526
-     - 42%
-   * - six channels
-     - 1,008
-     - 1,100 and 4,400 hold buffers
-     - 440
-     - 44%
-   * - 342 to 352 um
-     - 880
-     - 3,000
-     - 420
-     - 48%
+   * - 0 to 14 um
+     - 1,092
+     - 176
+     - 16%
+   * - 14 to 61 um, north half
+     - 1,189
+     - 151
+     - 13%
+   * - 14 to 61 um, south half
+     - 1,433
+     - 401
+     - 28%
+   * - 61 to 225 um, north half
+     - 6,142
+     - 3,056
+     - 50%
+   * - four context channels
+     - 630
+     - 297
+     - 47%
+   * - column between the rows
+     - 549
+     - 261
+     - 47%
+   * - two tag channels
+     - 326
+     - 63
+     - 19%
+   * - 233 to 314 um, south half
+     - 3,023
+     - 1,129
+     - 37%
+   * - 314 to 324 um
+     - 765
+     - 1
+     - 0%
 
-The planned cells add up to the unit table's 51,000. These zones are the first
-floorplan, and the first synthesis sets their real widths.
+The slot file's band above the contexts is the crowded region. It holds over half the
+cells in 37 um of height, and nearly every wire along the strip passes through it, so
+its horizontal tracks are the ones that run short. Placement aims at 55% density and
+widens cells where its route estimate passes 90% of the tracks, the clock gates of the
+slot file build their short trees without the double-spaced clock rule, and global
+routing keeps no reserve on M4 and M6. The placer keeps the miss/install registers with
+the rest of the link under the tags, most of them within 35 um of the east pins, and
+leaves the east zone to the pins.
 
 Macro placement
 ~~~~~~~~~~~~~~~
 
 Macros stand upright, in R0 or MY only, so that their pins face west (R0) or east (MY)
-on M4. In each pair the west macro is MY and the east macro R0. The x figures below are
-the pair slots of 41.5 um on a 352 um core.
+on M4. In each pair the west macro is MY and the east macro R0. The x figures below
+count from the core's west edge, and y from its south edge.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 42 18 18
+   :widths: 22 42 20 16
 
    * - Pair
      - Macros, west then east
      - x (um)
-     - Edge
+     - y (um)
    * - context bank 0
      - ``u_ctx_w0_b0`` (MY), ``u_ctx_w1_b0`` (R0)
-     - 176 to 217.5
-     - north
+     - 61.1 to 100.6
+     - 0 to 42.0
    * - context bank 1
      - ``u_ctx_w0_b1``, ``u_ctx_w1_b1``
-     - 217.5 to 259
-     - north
+     - 102.7 to 142.1
+     - 0 to 42.0
    * - context bank 2
      - ``u_ctx_w0_b2``, ``u_ctx_w1_b2``
-     - 259 to 300.5
-     - north
+     - 144.1 to 183.6
+     - 0 to 42.0
    * - context bank 3
      - ``u_ctx_w0_b3``, ``u_ctx_w1_b3``
-     - 300.5 to 342
-     - north
+     - 185.7 to 225.1
+     - 0 to 42.0
    * - tag way 0
      - ``u_tag_w0_lo`` (MY), ``u_tag_w0_hi`` (R0)
-     - 259 to 300.5
-     - south
+     - 233.1 to 272.5
+     - 39.2 to 81.2
    * - tag way 1
      - ``u_tag_w1_lo``, ``u_tag_w1_hi``
-     - 300.5 to 342
-     - south
+     - 274.6 to 314.0
+     - 39.2 to 81.2
    * - control store
      - ``u_cstore`` (MY), pins east to the sequencer
-     - 30 to 46.7
-     - north
+     - 14.0 to 30.7
+     - 39.2 to 81.2
    * - pool
      - ``u_pool`` (MY), pins east to the engine
-     - 30 to 38.4
-     - south
+     - 33.0 to 41.4
+     - 0 to 33.6
 
 A context pair holds the same bank of both ways, so the way mux and the write data stay
 inside one channel. A tag pair holds one way, so its 96-bit compare stays inside one
 channel. Rows stop 1 um beside and 2 um above and below every macro. Tap cells go every
 25 um and at both ends of every row, the short rows in the channels included.
 
+The pool's abstract leaves M4 open just inside its pin edge, where its supply stripes
+end 24 nm short of the pins. Where an M5 track crosses the pins, the router lands vias
+on them and runs M4 into that gap, and at x = 32.7 um it left 314 spacing faults there.
+The script therefore moves the pool east by whole sites until its pins lie midway
+between two M5 tracks, which puts it at 33.0 um.
+
 Pins
 ~~~~
 
-Headers enter on the south edge between about 173 and 257 um (258 pins in 84 um),
-results leave on the north edge between 75 and 174 um (258 pins in 99 um), the
-miss/install link uses the east edge (262 pins in 88 um), and the ring, clocks, resets
-and scan use the west edge (151 pins). ``clk`` and ``ring_clk`` sit within 3 um of
-mid-height on the west edge, where the clock trunk starts. North and south pins are on
-M5 and east and west pins on M4. The die adds a 1.08 um margin around the core for the
-pins. Signals and clocks route on M1 to M7, and M8 and M9 carry only power.
+Headers enter on the south edge under the tags, between 234 and 313 um (258 pins in 79
+um). Results leave on the north edge above the slot file, between 63 and 223 um (258
+pins in 160 um). The miss/install link uses the east edge (262 pins), and the ring,
+clocks, resets and scan use the west edge (151 pins). ``clk`` and ``ring_clk`` sit
+within 3 um of mid-height on the west edge, where the clock trunk starts. North and
+south pins are on M5 and east and west pins on M4. The die adds a 1.08 um margin around
+the core for the pins. Signals and clocks route on M1 to M7, and M8 and M9 carry only
+power.
 
 Power grid
 ~~~~~~~~~~
@@ -743,22 +777,22 @@ specification's 3% is the block's share.
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters at the west pin at mid-height and runs east on a buffered trunk along the
-middle of the strip, on M6 with double width and spacing. At x = 176 um the trunk splits
-into a balanced spine, two branches to 88 and 264 um, and from each of them two more to
-44, 132, 220 and 308 um. Each of the eight taps feeds a region 44 by 88 um, whose leaf
-tree CTS builds and balances. The clock script places the trunk and spine buffers before
-CTS runs. Because the spine is symmetric, the skew between regions is what the leaf
-trees add, and we hold skew within ``clk`` to 80 ps. Our estimate of the insertion
-delay is about 380 ps (150 in the trunk, 110 in the spine, 120 in the leaf trees), and
-about 230 ps of it lies below the split.
+``clk`` enters at the west pin at mid-height. A root buffer beside the pin drives a
+trunk along the strip to a buffer at its centre (x = 162 um). Mid-height there is the
+top edge of the context row, so the centre buffer stands in the first rows above that
+row, out of the channels. The clock script places both buffers before CTS runs. CTS
+first builds the short trees behind the clock gates and then one balanced tree from the
+centre buffer over the whole core, so that the main tree sees the delay behind each
+gate. The gated trees take no double-spaced rule, because most of them lie in the slot
+file's crowded band, and the main tree's upper levels keep it. We hold skew within
+``clk`` to 80 ps, and the insertion delay is about 400 ps at SS.
 
-CTS leaves the 14 memory clock pins out. Each is 25 fF, about fifty flop clock pins,
-and the macro's internal clock delay is already in its clock-to-output. After the
-register tree is built, the clock script hangs each macro clock pin through its own
-clock buffer on the nearest leaf driver of its region, chosen so that the pin lands
-inside the 80 ps window. The sign-off's skew figure leaves the memory clock pins out,
-so a project script measures skew over every ``clk`` sink, macros included.
+The tree is built from the trunk's net rather than the port, so the 14 memory clock
+pins become leaves of the register tree. Each is 25 fF, about fifty flop clock pins,
+and the macro's internal clock delay is already in its clock-to-output. A tree of their
+own would clock the memories well ahead of their flops. The sign-off's skew figure
+leaves the memory clock pins out, so a project script measures skew over every ``clk``
+sink, macros included.
 
 ``ring_clk`` enters beside ``clk`` and gets its own small tree in the west zone, for
 about 300 flops.
@@ -841,14 +875,21 @@ sign-off outside CI.
 RTL freeze
 ----------
 
-The RTL was frozen with NUM_SLOTS at 6, at the commit that records this section (see
-the README for its hash). The bench then passed all ten runs with 99.9% of lines and
-99.6% of branches covered, and the first whole sign-off had passed timing at every
-corner in both modes. The outline above is fixed from that netlist. From here on,
-every RTL change needs a reason from a report, a review or a failing test, stated in
-its commit.
+The RTL was first frozen with NUM_SLOTS at 6 (commit ``6425988``). The bench then
+passed all ten runs with 99.9% of lines and 99.6% of branches covered, and the first
+whole sign-off had passed timing at every corner in both modes. The outline fixed from
+that netlist kept two stacked macro rows and came out at 3.38:1, which missed the 4:1
+strip. From the freeze on, every RTL change needs a reason from a report, a review or
+a failing test, stated in its commit.
 
-One change came after the freeze. The protocol models found that an install over a
-connection already in the table never handed its old interval list to the walker, and
-the bench's table run then failed on it (POOL_FREE 125 where 128 was due). The install
-now reads the old context as it does for a victim. The outline stayed as frozen.
+Two changes came after that freeze. The protocol models found that an install over a
+connection already in the table never handed its old interval list to the walker
+(commit ``0d2395a``). A second reading of the plan then found the cases V1, V5 and V6
+of the design review, and the install discard, the command refusal in the core reset
+and the list tail went into the RTL (commits ``bc0087d`` and ``cc53dcb``). The first of
+these changes was later made moot by the install discard.
+
+The RTL was frozen again after those changes, at 26,594 cells, and the outline was
+fixed from that netlist with the single macro row per x range described above
+(6,001 sites by 301 rows, 3.99:1 at 53.0%). It replaces the first outline, which no
+longer met a target of the specification.

@@ -12,21 +12,14 @@ read_func_sdc
 hook floorplan
 
 # Outline
-# Cells and macros take 53% of the core. One memory row fits in each half, so the
-# core is at least two macro rows and the wiring gap between them tall. It is a 4:1
-# strip where the cells allow; a smaller netlist keeps the height and shortens the
-# strip, down to the width that the zones of the data flow need.
+# Cells and macros take 53% of a 4:1 core. The strip is lower than two memories, so no
+# two macros share an x range: the contexts stand in one row and the tags in the other,
+# side by side along the strip.
 set utilization 0.53
 set aspect 4.0
 set row_height 0.270
 set site_width 0.054
 set margin 1.08
-set macro_height 42.0
-set row_gap 4.0
-set pair_pitch 41.5
-set memory_zone 30.0
-set east_zone 10.0
-set least_width [expr {$memory_zone + 45.0 + 20.0 + 4 * $pair_pitch + $east_zone}]
 
 set cell_area 0.0
 set macro_area 0.0
@@ -40,17 +33,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {max(sqrt($core_area / $aspect), 2 * $macro_height + $row_gap)}]
-set rows [expr {int(ceil($core_height / $row_height))}]
+set rows [expr {int(ceil(sqrt($core_area / $aspect) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {max($core_area / $core_height, $least_width)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
+set sites [expr {int(ceil($core_area / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
+puts [format "floorplan: 53%% of this netlist gives %d sites by %d rows" $sites $rows]
 
-# Outline frozen with the RTL: 5,513 sites by 326 rows, which 53% gave for the frozen
-# netlist. Later netlists keep it, and their utilization is only reported.
-set core_width [expr {5513 * $site_width}]
-set core_height [expr {326 * $row_height}]
+# Outline fixed at 6,001 sites by 301 rows, which 53% and 4:1 gave for the netlist of
+# 26,594 cells. Later netlists keep it, and their utilization is only reported.
+set core_width [expr {6001 * $site_width}]
+set core_height [expr {301 * $row_height}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
@@ -65,15 +57,24 @@ puts $outline [format "utilization_pct %.2f" [expr {100.0 * ($cell_area + $macro
 close $outline
 
 # Macro zones
-# Positions count from the core's west and east edges, so the slot file and ALU zone in
-# the middle takes up any change of width. A facing pair is two macros with their pins
-# in a shared channel: the west one mirrored (MY, pins east), the east one upright (R0).
+# West to east: the ring zone, the control store (north) and the pool (south) with the
+# core between them and the contexts, the four context pairs along the south edge, the
+# two tag pairs along the north edge, and the miss/install zone. A facing pair is two
+# macros with their pins in a shared channel: the west one mirrored (MY, pins east), the
+# east one upright (R0). Both ends are measured from the core edges, so the core column
+# in the middle takes up any change of width.
 set west [expr {$margin}]
 set east [expr {$margin + $core_width}]
 set south [expr {$margin}]
 set north [expr {$margin + $core_height}]
 set macro_width 16.72
+set macro_height 42.0
+set pool_width 8.36
 set channel 6.0
+set pair_width [expr {2 * $macro_width + $channel}]
+set pair_pitch 41.5
+set ring_zone 14.0
+set miss_zone 10.0
 
 proc snap {value step origin} {
   expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
@@ -100,43 +101,56 @@ proc place_pair {west_inst east_inst x y} {
   place_memory $east_inst [expr {$x + $macro_width + $channel}] $y R0
 }
 
-# Context pairs along the north edge: pair k holds bank k of both ways, so the way
-# select and the write data stay in one channel.
+# Tag pairs along the north edge at the east end, one way to a pair, so the 96-bit
+# compare of a way stays in one channel. The channels open south onto the header
+# registers and the hash below them.
 set north_row [expr {$north - $macro_height}]
-set context_start [expr {$east - $east_zone - 4 * $pair_pitch}]
-for {set bank 0} {$bank < 4} {incr bank} {
-  place_pair [macro_named fakeram_256x64 u_ctx_w0_b$bank] [macro_named fakeram_256x64 u_ctx_w1_b$bank] \
-    [expr {$context_start + $bank * $pair_pitch}] $north_row
-}
-
-# Tag pairs along the south edge under the east end: one way to a pair, so the
-# 96-bit compare of a way stays in one channel.
-set tag_start [expr {$east - $east_zone - 2 * $pair_pitch}]
+set tag_start [expr {$east - $miss_zone - $pair_pitch - $pair_width}]
 foreach way {0 1} {
   place_pair [macro_named fakeram_256x64 u_tag_w${way}_lo] [macro_named fakeram_256x64 u_tag_w${way}_hi] \
-    [expr {$tag_start + $way * $pair_pitch}] $south
+    [expr {$tag_start + $way * $pair_pitch}] $north_row
 }
 
-# Control store north and interval pool south at the west, pins east toward the
+# Context pairs along the south edge west of the tags. Pair k holds bank k of both ways,
+# so the way select and the write data stay in one channel, and each channel opens north
+# onto the slot file. The two macro rows overlap in height, so the header, hit and
+# install wires pass from the cells under the tags to the slot file through a column of
+# rows between the rows, 8 um from the back of one pair to the next.
+set junction 8.0
+set context_start [expr {$tag_start - $junction - 3 * $pair_pitch - $pair_width}]
+for {set bank 0} {$bank < 4} {incr bank} {
+  place_pair [macro_named fakeram_256x64 u_ctx_w0_b$bank] [macro_named fakeram_256x64 u_ctx_w1_b$bank] \
+    [expr {$context_start + $bank * $pair_pitch}] $south
+}
+
+# Control store north and interval pool south of the core column, pins east toward the
 # sequencer and the out-of-order engine.
-place_memory [macro_named fakeram_256x64 u_cstore] [expr {$west + $memory_zone}] $north_row MY
-place_memory [macro_named fakeregfile_128x64 u_pool] [expr {$west + $memory_zone}] $south MY
+set cstore_x [expr {$west + $ring_zone}]
+place_memory [macro_named fakeram_256x64 u_cstore] $cstore_x $north_row MY
+
+# The pool's abstract leaves M4 open just inside its pin edge, where its supply stripes
+# end 24 nm short of the pins. Where an M5 track crosses the pins, the router lands vias
+# on them and runs M4 into that gap against the stripes (314 spacing faults at one
+# position). The pool therefore moves east by whole sites until its pins lie midway
+# between two M5 tracks (pitch 48 nm, offset 12 nm).
+set pool_x [snap [expr {$cstore_x + $macro_width + 2.0}] $site_width $margin]
+while {abs((round(($pool_x + $pool_width) * 1000) - 24) % 48 - 24) > 3} {
+  set pool_x [expr {$pool_x + $site_width}]
+}
+place_memory [macro_named fakeregfile_128x64 u_pool] $pool_x $south MY
+
+set core_column [expr {$context_start - $pool_x - $pool_width}]
+puts [format "floorplan: core column %.1f um between the pool and the contexts" $core_column]
+if {$core_column < 10.0} {
+  error "floorplan: the macros leave a core column of only [format %.1f $core_column] um"
+}
 
 # Keep-outs
-# Rows stop 1 um beside and 2 um above and below every macro. That leaves no rows in
-# the 4 um between the context and tag rows or between the backs of two pairs, and
-# hard blockages over these gaps keep the placer and the repairs out of them too.
-# The pin channels of the context and tag pairs line up, so each forms one column of
-# rows from edge to edge for the compare, the way select and the hold buffers.
+# Rows stop 1 um beside and 2 um above and below every macro. The gaps between the backs
+# of two pairs get no rows, and hard blockages over them keep the placer and the repairs
+# out of them too.
 set halo_x 1.0
 set halo_y 2.0
-foreach way {0 1} {
-  foreach half {lo hi} {
-    set box [[macro_named fakeram_256x64 u_tag_w${way}_$half] getBBox]
-    create_blockage -region [list [expr {[um [$box xMin]] - $halo_x}] [um [$box yMax]] \
-      [expr {[um [$box xMax]] + $halo_x}] $north_row]
-  }
-}
 
 proc back_gaps {row} {
   set placed {}
@@ -155,10 +169,12 @@ proc back_gaps {row} {
   }
   return $gaps
 }
+set south_row [um [[[macro_named fakeram_256x64 u_ctx_w0_b0] getBBox] yMin]]
+set north_row [um [[[macro_named fakeram_256x64 u_tag_w0_lo] getBBox] yMin]]
 foreach gap [back_gaps $north_row] {
   create_blockage -region [list [lindex $gap 0] $north_row [lindex $gap 1] $north]
 }
-foreach gap [back_gaps $south] {
+foreach gap [back_gaps $south_row] {
   create_blockage -region [list [lindex $gap 0] $south [lindex $gap 1] [expr {$south + $macro_height}]]
 }
 

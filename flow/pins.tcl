@@ -19,24 +19,37 @@ proc ports {args} {
 }
 
 # Zone edges from the placed memories
-proc left_edge {insts} {
-  set x {}
+proc span {insts} {
+  set x0 {}
+  set x1 {}
   foreach inst $insts {
-    lappend x [um [[$inst getBBox] xMin]]
+    lappend x0 [um [[$inst getBBox] xMin]]
+    lappend x1 [um [[$inst getBBox] xMax]]
   }
-  tcl::mathfunc::min {*}$x
+  list [tcl::mathfunc::min {*}$x0] [tcl::mathfunc::max {*}$x1]
 }
-set context_west [left_edge [lmap bank {0 1 2 3} { macro_named fakeram_256x64 u_ctx_w0_b$bank }]]
-set tag_west [left_edge [list [macro_named fakeram_256x64 u_tag_w0_lo] [macro_named fakeram_256x64 u_tag_w1_lo]]]
-set slot_west [expr {[um [[[macro_named fakeram_256x64 u_cstore] getBBox] xMax]] + 2}]
+set contexts {}
+foreach way {0 1} {
+  foreach bank {0 1 2 3} {
+    lappend contexts [macro_named fakeram_256x64 u_ctx_w${way}_b$bank]
+  }
+}
+lassign [span $contexts] context_west context_east
+set tags {}
+foreach way {0 1} {
+  foreach half {lo hi} {
+    lappend tags [macro_named fakeram_256x64 u_tag_w${way}_$half]
+  }
+}
+lassign [span $tags] tag_west tag_east
 
-# Result link on the north edge above the slot file and result assembly
+# Result link on the north edge above the slot file, which lies over the contexts
 set_io_pin_constraint -pin_names [ports res_valid res_data* res_ready] \
-  -region top:$slot_west-[expr {$context_west - 2}]
+  -region top:[expr {$context_west + 2}]-[expr {$context_east - 2}]
 
-# Header link on the south edge under the ingress and hash, west of the tags
+# Header link on the south edge under the tags, beside the hash and the tag channels
 set_io_pin_constraint -pin_names [ports hdr_valid hdr_data* hdr_ready] \
-  -region bottom:[expr {$context_west - 3}]-[expr {$tag_west - 2}]
+  -region bottom:[expr {$tag_west + 1}]-[expr {$tag_east - 1}]
 
 # Miss/install link on the east edge
 set_io_pin_constraint -pin_names [ports miss_* inst_*] -region right:*

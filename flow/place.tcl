@@ -2,9 +2,10 @@
 # timing-driven placement and repair on the stitched netlist
 source $::env(FLOW_DIR)/setup.tcl
 
-# Cells take 53% of the core with the macros; their own share of the free rows is
-# lower, and 0.6 keeps them near their drivers while leaving room for repair.
-set density 0.60
+# Cells take 53% of the core with the macros but about 37% of the free rows. At 0.6 the
+# slot file packed its half-height band so tightly that global routing overflowed there,
+# and 0.55 leaves room for the routes and the repairs.
+set density 0.55
 
 switch $::env(PLACE_STEP) {
   global {
@@ -27,7 +28,11 @@ switch $::env(PLACE_STEP) {
     # first or last cell behind it.
     buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 
-    global_placement -timing_driven -incremental -density $density
+    # The slot file fills the half above the contexts, where the wires along the strip
+    # need nearly every horizontal track. The placer therefore swells cells wherever the
+    # routes it estimates pass 90% of the tracks.
+    global_placement -timing_driven -routability_driven -routability_target_rc_metric 0.9 -incremental \
+      -density $density
     estimate_parasitics -placement
 
     # Electrical repair, including the scan_en tree, which the functional mode holds

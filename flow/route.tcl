@@ -24,9 +24,9 @@ switch $::env(ROUTE_STEP) {
     set_global_routing_layer_adjustment M6 0.0
     # The slot file fills the half-height band above the contexts, where the wires along
     # the strip need nearly every horizontal track, and the rail vias under each M5 strap
-    # take some of M4's. M4 keeps half the usual reserve; at 0.2 four to six gcell edges
-    # in the band overflowed by one track.
-    set_global_routing_layer_adjustment M4 0.1
+    # take some of M4's. M4 is therefore left whole as well. At 0.2, four to six gcell
+    # edges in the band overflowed by one track, and at 0.1 one or two.
+    set_global_routing_layer_adjustment M4 0.0
     file delete $congestion
     global_route -congestion_report_file $congestion
 
