@@ -348,90 +348,92 @@ Test cases from the counterexamples
 Each counterexample is written here as a bench case. A, B and C are connections of
 one set, and "installed" means that the host installed them earlier in the run.
 
-**rst_n inside an install** (R8, ``FAULT_FRAME_BY_COUNT``). The host sends the head of
-INSTALL B and the bits [127:0] beat, then ``rst_n`` is pulsed while the bits
-[255:128] beat is offered and held. Without framing by ``inst_first`` that beat is
-taken as the head of a new message. The bench checks that the beat is dropped, that a
+**rst_n inside an install** (R8, ``FAULT_FRAME_BY_COUNT``, run ``reset_core``). The host
+sends the head of INSTALL B and the bits [127:0] beat, then ``rst_n`` is pulsed while
+the bits [255:128] beat is offered and held. Without framing by ``inst_first`` that beat
+is taken as the head of a new message. The bench checks that the beat is dropped, that a
 header of B then misses, and that the next INSTALL of B works.
 
-**Stale pool link** (R3, ``FAULT_STALE_LINK``). A is installed and an out-of-order
-segment stores an interval into a pool entry. REMOVE A sends an EVICT, the walker frees
-the entry, and an out-of-order segment of B takes it. The host reinstalls A with
-``hold_link_valid`` 1 and that index. The EVICT must carry a zero link, and the next
-in-order segment of A must deliver without absorbing B's interval.
+**Stale pool link** (R3, ``FAULT_STALE_LINK``, run ``table``). A is installed and an
+out-of-order segment stores an interval into a pool entry. REMOVE A sends an EVICT, the
+walker frees the entry, and an out-of-order segment of B takes it. The host reinstalls A
+with ``hold_link_valid`` 1 and that index. The EVICT must carry a zero link, and the
+next in-order segment of A must deliver without absorbing B's interval.
 
-**Two installs of one ID** (R7, ``FAULT_NO_OWN_LOOKUP``). INSTALL A with victim way 0,
-then INSTALL A with victim way 1. The second is discarded, nothing is evicted and
-INSTALLS counts one. Headers of A hit with index ``{0, set}`` and whatever sat in way 1
-still hits.
+**Two installs of one ID** (R7, ``FAULT_NO_OWN_LOOKUP``, run ``table``). INSTALL A with
+victim way 0, then INSTALL A with victim way 1. The second is discarded, nothing is
+evicted and INSTALLS counts one. Headers of A hit with index ``{0, set}`` and whatever
+sat in way 1 still hits.
 
-**Second answer to a miss** (``FAULT_INSTALL_OVERWRITES``, both models). The host sends
-INSTALL A, and a header of A arrives before the install is carried out and misses. The
-host answers that MISS with a second INSTALL A carrying the same context, and a header
-of A hits before it arrives. The second install must be discarded: the next header of
-A sees ``seg_count`` raised by the hit, INSTALLS counts one and no EVICT leaves. The
-pipeline version holds a segment of A in a slot while the second install arrives.
+**Second answer to a miss** (``FAULT_INSTALL_OVERWRITES``, both models, run ``table``).
+The host sends INSTALL A, and a header of A arrives before the install is carried out
+and misses. The host answers that MISS with a second INSTALL A carrying the same
+context, and a header of A hits before it arrives. The second install must be discarded:
+the next header of A sees ``seg_count`` raised by the hit, INSTALLS counts one and no
+EVICT leaves. The pipeline version holds a segment of A in a slot while the second
+install arrives.
 
-**Second install with a stored interval** (``FAULT_DISCARD_FREES_LIST``). A is
-installed and out-of-order segments leave a pool entry in its list. The host sends
-INSTALL A again. ``POOL_FREE`` must not change, and the in-order segment that fills
-the holes must absorb every interval.
+**Second install with a stored interval** (``FAULT_DISCARD_FREES_LIST``, run ``table``).
+A is installed and out-of-order segments leave a pool entry in its list. The host sends
+INSTALL A again. ``POOL_FREE`` must not change, and the in-order segment that fills the
+holes must absorb every interval.
 
-**Install crossing an EVICT** (host rule 1, ``FAULT_HOST_IGNORES_EVICT``). The host
-sends REMOVE A and, before A's EVICT arrives, INSTALL A over it. A ends up in the table
-while the host thinks it holds A. The bench's host must never do this, and checks
-that it doesn't.
+**Install crossing an EVICT** (host rule 1, ``FAULT_HOST_IGNORES_EVICT``, every run).
+The host sends REMOVE A and, before A's EVICT arrives, INSTALL A over it. A ends up in
+the table while the host thinks it holds A. The bench's host must never do this, and
+checks that it doesn't.
 
-**rst_n with installed connections** (host rule 3,
-``FAULT_HOST_KEEPS_AFTER_RESET``). A is installed, ``rst_n`` is pulsed, and a header
-of A then misses. The host reinstalls A from its copy and the next header of A hits.
+**rst_n with installed connections** (host rule 3, ``FAULT_HOST_KEEPS_AFTER_RESET``, run
+``reset_core``). A is installed, ``rst_n`` is pulsed, and a header of A then misses. The
+host reinstalls A from its copy and the next header of A hits.
 
-**rst_n under a second install** (host rule 3, ``FAULT_HOST_TAKES_BACK_OFFERED``). A
-is installed and a header of A has missed. The host offers the head of a second
-INSTALL A and holds it through ``rst_n``. After the sweep the install is carried out,
-and the next header of A must hit with the host's copy. The bench's host counts A as
-installed.
+**rst_n under a second install** (host rule 3, ``FAULT_HOST_TAKES_BACK_OFFERED``, run
+``reset_core``). A is installed and a header of A has missed. The host offers the head
+of a second INSTALL A and holds it through ``rst_n``. After the sweep the install is
+carried out, and the next header of A must hit with the host's copy. The bench's host
+counts A as installed.
 
 **Host takes the miss link while it installs** (host rule 4,
-``FAULT_HOST_WAITS_FOR_INSTALL``). B is installed in way 0. The host holds
-``miss_ready`` low until a MISS of C waits on the link, then offers INSTALL A with
+``FAULT_HOST_WAITS_FOR_INSTALL``, run ``table``). B is installed in way 0. The host
+holds ``miss_ready`` low until a MISS of C waits on the link, then offers INSTALL A with
 victim way 0, and raises ``miss_ready`` while its install beats still wait. B's EVICT
 must follow the MISS, and the install must finish.
 
-**Miss passes a loading hit** (R1, ``FAULT_ORDER``). B is installed. Headers B1 and C1
-arrive back to back. B1 loads its context and C1 misses with its slot ready at once.
-Descriptors must leave as B1, C1. The same run covers A1, A2, B1 with A2 chained onto
-A1, where the descriptors must leave as A1, A2, B1.
+**Miss passes a loading hit** (R1, ``FAULT_ORDER``, run ``order``). B is installed.
+Headers B1 and C1 arrive back to back. B1 loads its context and C1 misses with its slot
+ready at once. Descriptors must leave as B1, C1. The same run covers A1, A2, B1 with A2
+chained onto A1, where the descriptors must leave as A1, A2, B1.
 
-**Header one cycle behind** (R6, ``FAULT_MATCH_LOADED``). A is installed. A1 and A2
-arrive in consecutive cycles. A2 must see A1's update (``seg_count`` two above the
-installed value after A2).
+**Header one cycle behind** (R6, ``FAULT_MATCH_LOADED``, run ``order``). A is installed.
+A1 and A2 arrive in consecutive cycles. A2 must see A1's update (``seg_count`` two above
+the installed value after A2).
 
-**Header behind a write-back** (``FAULT_LOOKUP_BEFORE_WB``, ``FAULT_CHAIN_ON_SWITCH``).
-A is installed. A2 follows A1 with a gap that the bench sweeps from 0 to 60 cycles, so
-that A2 reaches cycle 3 before, at and after the cycle in which A1 ends. Every A2 must
-see A1's update, and the run must not hang.
+**Header behind a write-back** (``FAULT_LOOKUP_BEFORE_WB``, ``FAULT_CHAIN_ON_SWITCH``,
+run ``order``). A is installed. A2 follows A1 with a gap that the bench sweeps from 0 to
+60 cycles, so that A2 reaches cycle 3 before, at and after the cycle in which A1 ends.
+Every A2 must see A1's update, and the run must not hang.
 
-**Lookups racing an install** (R7, ``FAULT_NO_REPLAY``). B is installed in way 0 and
-headers of B stream at full rate. INSTALL A with victim way 0 arrives. Every B
-descriptor is either a hit with B's context or a MISS, never a hit on A's context.
+**Lookups racing an install** (R7, ``FAULT_NO_REPLAY``, run ``table``). B is installed
+in way 0 and headers of B stream at full rate. INSTALL A with victim way 0 arrives.
+Every B descriptor is either a hit with B's context or a MISS, never a hit on A's
+context.
 
-**Victim under traffic** (R2, ``FAULT_NO_MARK``). The same run: the install must
-finish, B's EVICT must carry B's ``seg_count`` as B's last hit left it, and later B
-headers miss.
+**Victim under traffic** (R2, ``FAULT_NO_MARK``, run ``table``). The same run: the
+install must finish, B's EVICT must carry B's ``seg_count`` as B's last hit left it, and
+later B headers miss.
 
-**Victim with a stored interval** (``FAULT_EARLY_WALKER``). B has stored an interval and
-B1, B2 are in slots when INSTALL A names B's way. B1 fills the hole and absorbs the
-interval. Its descriptor must show DELIVER with ``rcv_nxt`` past the interval, and
-``POOL_FREE`` must come back to 128.
+**Victim with a stored interval** (``FAULT_EARLY_WALKER``, run ``table``). B has stored
+an interval and B1, B2 are in slots when INSTALL A names B's way. B1 fills the hole and
+absorbs the interval. Its descriptor must show DELIVER with ``rcv_nxt`` past the
+interval, and ``POOL_FREE`` must come back to 128.
 
-**Older header held on the miss queue** (``FAULT_NO_OLDER_WAIT``). ``miss_ready`` is
-held low until the miss queue is full and header C waits behind it. INSTALL C then
-arrives, and ``miss_ready`` is released. C's descriptor must be MISS.
+**Older header held on the miss queue** (``FAULT_NO_OLDER_WAIT``, run ``table``).
+``miss_ready`` is held low until the miss queue is full and header C waits behind it.
+INSTALL C then arrives, and ``miss_ready`` is released. C's descriptor must be MISS.
 
-**Install wait** (``WAIT_LIMIT`` at 4). Both slots are busy, four headers of a
-connection that is not installed arrive, and INSTALL of that connection follows. The
-install must complete, and the bench prints the number of descriptors that left
+**Install wait** (``WAIT_LIMIT`` at 4, run ``table``). Both slots are busy, four headers
+of a connection that is not installed arrive, and INSTALL of that connection follows.
+The install must complete, and the bench prints the number of descriptors that left
 between its last beat and its table change as a figure.
 
 What the models leave out

@@ -73,7 +73,8 @@ late or twice fails on the first field that differs. A MISS message must follow 
 MISS or PARITY descriptor in the same order. Contexts are seen only when they leave in
 an EVICT message. The model compares every field there, with ``hold_link``,
 ``hold_link_valid`` and ``pool_tail`` zero, and ``last_time`` between the ``time_ctx``
-stamp of the last segment and the cycle its descriptor left.
+stamp of the last segment and the cycle its descriptor left. Words 4 and 5 are compared
+in full, so they must read zero once an absorb or an RST has emptied the list.
 
 The model keeps each interval list as the ordered intervals, without pool indices,
 because no index is seen at the ports. It counts a list's spare entry as taken, as
@@ -99,11 +100,10 @@ nothing else:
   Once the block has been idle long enough, the walker must be done and ``POOL_FREE``
   must equal the possible count exactly. The specification gives the walker no bound, so
   the bench reads a snapshot every 400 cycles and fails after 40 readings.
-* ``hold_start`` and ``hold_len`` are not compared once an absorb has emptied the list,
-  because the specification does not say what they hold then.
-* ``PARITY_ERRORS`` may count lookups that meet a bad tag and still hit, and install
-  lookups. It must be at least the number of PARITY descriptors, and the parity run
-  checks it exactly where only two lookups can have met the bad tag.
+* ``PARITY_ERRORS`` may count lookups that meet a bad tag and still hit. It must be at
+  least the number of PARITY descriptors. The parity run checks it exactly where only
+  its 20 lookups can have met the bad tag, and again after two installs whose probes
+  meet it, which must not count.
 
 Counters are read after a SNAPSHOT at points where nothing is in flight, so SEGMENTS,
 MISSES, DROPS, INSTALLS and EVICTIONS must match the model exactly. TIME from a
@@ -177,7 +177,11 @@ descriptor and message.
        1,460 bytes. The receive rules (SYN, RST in and out of place, FIN in order, held
        behind a hole and bare, data after FIN, windows at and one past ``rcv_wnd``,
        duplicates, trims, an unknown state, a CLOSED context, ``drop_count`` wrap and
-       sequence wrap). Random reordering with overlaps and duplicates on four
+       sequence wrap). With the pool full, stores after the tail, ahead of H with and
+       without pool entries, and a first pool entry after H, all DROP_POOL, and
+       retransmissions that show H unchanged. Unions with the tail that start before it
+       while an unread entry lies between P1 and the tail (DROP_POOL) and one that starts
+       inside it (STORED). Random reordering with overlaps and duplicates on four
        connections.
      - R4, V2, V6
    * - ``table``
@@ -191,8 +195,11 @@ descriptor and message.
        lookup, and an install of its ID that arrives after it (the header must miss),
        with segments parked by the halted core so that the header waits in each slot in
        turn. A header of the victim swept over 28 cycles around the install's second
-       probe. A remove while slots hold the connection. An install over a connection
-       under full-rate traffic, with the bound on the wait. Installs swept over 48
+       probe. A MISS held on the miss link, then an install that must evict through it,
+       with ``miss_ready`` raised only once the host's own install beats wait on
+       ``inst_ready``. The EVICT must follow the MISS and the install must finish. A
+       remove while slots hold the connection. An install over a connection under
+       full-rate traffic, with the bound on the wait. Installs swept over 48
        cycles against three write-backs, so that the victim read, the context write and
        a hit's context load each meet a write-back.
        Evict, reuse of the pool entries by another connection, reinstall with a stale
@@ -204,7 +211,8 @@ descriptor and message.
        after one and after two beats and by a first beat of unknown type, and a REMOVE
        without ``inst_first``. Last, with the table emptied, an install of a connection
        that holds three pool entries, which must leave the list in place for the absorbs
-       that follow.
+       that follow, and the same with H and one pool entry, where ``POOL_FREE`` must not
+       change and one segment over both holes must empty the list.
      - R2, R3, R7, M1, M2, M4, V1
    * - ``order``
      - A miss right behind a hit that still loads its context, and two headers of one
@@ -224,10 +232,11 @@ descriptor and message.
        stop and ``hdr_ready`` falls, and all is delivered after the enable.
      -
    * - ``parity``
-     - CTRL parity inject, then an install: the next lookups of that set give PARITY
-       and MISS messages with the parity bit, PARITY_ERRORS rises by exactly 2, and CTRL
-       still reads 3. Installs treat the bad way as empty. Inject on the invalid tag of
-       a remove and on an install that evicts, after which an install of the same ID no
+     - CTRL parity inject, then an install: the next 20 lookups of that set give
+       PARITY and MISS messages with the parity bit, PARITY_ERRORS rises by exactly 20,
+       every counter is compared, and CTRL still reads 3. Installs treat the bad way as
+       empty, and their probes leave PARITY_ERRORS alone. Inject on the invalid tag of a
+       remove and on an install that evicts, after which an install of the same ID no
        longer sees it.
      - R11 (only the ID parity can be injected from the ports)
    * - ``reset_core``
@@ -237,8 +246,12 @@ descriptor and message.
        installed before a reset miss after it, and hit again once the host reinstalls
        them. Inside an EVICT message after its first beat, which must not be finished.
        A header and an install wait through the reset and must be taken in the first
-       cycle that ready is high. Last, STATUS read in every ``ring_clk`` cycle across a
-       reset with a CTRL write inside it (case V5 below).
+       cycle that ready is high. STATUS read in every ``ring_clk`` cycle across a
+       reset with a CTRL write inside it (case V5 below). Last, a second INSTALL A offered
+       behind an install that waits for its eviction and held through a reset. It must
+       be taken in the first cycle that ``inst_ready`` is high and carried out with the
+       host's copy, while B, whose install was taken before the reset, misses until the
+       host installs it again.
      - R8, V5
    * - ``reset_ring``
      - Traffic runs throughout. ID, BAD_ADDRESS reads and writes, beats that pass with a
@@ -393,11 +406,21 @@ design review), and each one is repeated by a bench case.
 Both counterexamples came from an install that replaced the context of a connection in
 the table. Such an install is now discarded, and the two cases check that instead.
 
-The bench cases written for the planted faults of the models are in the same runs.
-``reset_core`` has framing after an ``rst_n`` inside an install and the reinstall after
-a reset. ``table`` has the stale pool link, two installs of one ID, lookups racing an
-install, a victim under traffic and a victim whose slots empty its list while the
-install waits. ``order`` has headers one cycle apart.
+The bench cases written for the planted faults of the models are in the same runs, and
+the protocol models page names the run of each. ``reset_core`` has framing after an
+``rst_n`` inside an install, the reinstall after a reset, and a second INSTALL held
+through a reset (``FAULT_HOST_TAKES_BACK_OFFERED``). ``table`` has the stale pool link,
+two installs of one ID, lookups racing an install, a victim under traffic, a victim
+whose slots empty its list while the install waits, a second install over a list of H
+and one pool entry (``FAULT_DISCARD_FREES_LIST``), and an install that evicts while a
+MISS waits on the held miss link (``FAULT_HOST_WAITS_FOR_INSTALL``). ``order`` has
+headers one cycle apart.
+
+The install behind four misses of its own connection prints how many descriptors left
+between its last beat and the first header of that connection that hit. Bare ACKs of the
+connection, sent after the last beat, find that point. The four misses have all been
+accepted when the install arrives, so none of them still waits for a slot, and the count
+is 0 on seeds 1 to 8.
 
 Control-store check
 ~~~~~~~~~~~~~~~~~~~
@@ -428,40 +451,84 @@ uses them.
 Coverage and mutants
 --------------------
 
-Before the ``host`` run and the cases V1 to V6 were added, the ten runs reached 99.9% of
-the RTL's lines (1,075 of 1,076) and 99.6% of its branches
-(478 of 480). Two branches stayed open:
+The last sign-off run of the bench, coverage and mutants (``signoff run
+signoff/lovell_toe.toml --only bench,coverage,mutants -j 4 --out build/bench_more/so3``)
+passed all eleven runs and gave these figures.
 
-* The default of the test decode in ``pcore`` takes test codes 13 to 15, which the
-  microword format does not define.
-* The ``else`` of the load-grant test in ``slot_file``: a slot waits for its context
-  load only while a write-back holds the memory, and that lasts one cycle. An install's
-  victim read or context write cannot come in the next cycle either, because an install
-  claims the table from its probe on and a header lookup cannot be that close behind it.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The runs catch 29 of the 30 mutants drawn over all modules and 20 of the 20 in control
-logic. The survivor inverts the clock of the gate on context word 2 of slot 4. That
-register then loads at the falling edge in the middle of the write-stage cycle, with the
-enable and data of that cycle, instead of at the rising edge that ends it. The new value
-shows half a cycle early, and the only word that could notice is the one two behind the
-write when it reads a different view of word 2 (``drop_count`` after a write of
-``snd_wnd``, say). The assembler refuses that read and the microword format leaves its
-result open. Context loads, forwards to a newer slot and write-backs all sample the
-register in later cycles, so no test at the ports can tell the mutant from the design.
+   * - Figure
+     - ``build/bench_more/so``
+     - ``build/bench_more/so3``
+   * - Lines
+     - 99.8% (1,132 of 1,134)
+     - 100% (1,134 of 1,134)
+   * - Branches
+     - 99.6% (505 of 507)
+     - 99.8% (506 of 507)
+   * - Mutants, all modules
+     - 28 of 30
+     - 29 of 30 (96.7%)
+   * - Mutants, control logic
+     - 18 of 20
+     - 19 of 20 (95%)
 
-A second draw (``--seed 2``) catches 28 of 30 and 18 of 20. Its survivors are the ID
-written into the tag of a removed connection, which no lookup reads back, and
-PARITY_ERRORS counting install probes, which the bench allows. The other two keep the
-install barrier for every probe of an install, where only the first probe can find it
-set, and stop the core inside a segment when the enable clears. The bench cannot see
-the last one, because the specification gives no bound on when a CTRL write reaches the
-core side.
+The first column is an earlier run of the same command, with the counterexample cases
+already in the bench but not yet the stores into a full pool, the tail unions and the
+longer parity case. Three of its survivors fell to those cases:
+
+* Bit 4 of MISSES stuck at 0 in the snapshot. No run read MISSES at a value with that
+  bit set, so the parity run now sends 20 lookups into the set with the bad tag and
+  compares every counter, which puts MISSES and PARITY_ERRORS at 20.
+* A union of N with the tail that starts before the tail while an unread entry lies
+  between P1 and the tail, taken instead of dropped. ``reorder`` now builds H, P1, P2 and
+  a tail and sends two such unions.
+* The open branch of the append after the tail with no free entry, which the stores
+  into a full pool now reach.
+
+One branch stays open, the ``else`` of the load-grant test in ``slot_file``. A slot waits
+for its context load only while a write-back holds the memory, and that lasts one
+cycle. An install's victim read or context write cannot come in the next cycle either,
+because an install claims the table from its probe on and a header lookup cannot be
+that close behind it.
+
+Two mutants survive, and neither can be seen at the ports:
+
+* The clock of the gate on context word 2 of slot 4, inverted. That register then loads
+  at the falling edge in the middle of the write-stage cycle, with the enable and data
+  of that cycle, instead of at the rising edge that ends it. The new value shows half a
+  cycle early, and the only word that could notice is the one two behind the write when
+  it reads a different view of word 2 (``drop_count`` after a write of ``snd_wnd``,
+  say). The assembler refuses that read and the microword format leaves its result
+  open. Context loads, forwards to a newer slot and write-backs all sample the register
+  in later cycles.
+* The pool check of a store ahead of H (store rule 2), stuck at "enough entries" in the
+  logic of the engine's held length only. With the pool short of entries the segment is
+  still dropped, and the engine's held length takes N's length, but a DROP_POOL writes
+  no list field back into the context, so the wrong length is never seen. The stores
+  into a full pool in ``reorder`` reach this case with lengths that differ from H's, and
+  a retransmission that ends past H but short of the end that N's length would give
+  shows that H kept its length.
+
+The last figures recorded before these runs (29 of 30 and 20 of 20) came from a draw
+over the RTL before the install discard and the tail appends. The draw follows the text
+of each expression, so that change moved it, and 19 of 20 is the best the ports allow
+on the new draw.
+
+A second draw (``--seed 2``, run in ``build/bench_more/so_seed2``) catches 29 of 30 and
+18 of 20. Its survivors are the ID written into the tag of a removed connection, which
+no lookup reads back, the install barrier kept for every probe of an install, where only
+the first probe can find it set, and a core that stops inside a segment when the enable
+clears. The bench cannot see the last one, because the specification gives no bound on
+when a CTRL write reaches the core side.
 
 Run times
 ---------
 
-The eleven runs take about 5.5 s of processor time together in Verilator on the RTL with
-six slots, as the sign-off builds the bench, between 0.3 s (latency) and 0.9 s (table)
+The eleven runs take about 6 s of processor time together in Verilator on the RTL with
+six slots, as the sign-off builds the bench, between 0.2 s (parity) and 1.3 s (table)
 each. Every run spends about 1,000 ring beats, about 28 us of simulated time, on the
 microprogram load, and the two back-to-back loads of ``microcode`` add about 4,100 more.
 
