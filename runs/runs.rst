@@ -23,6 +23,13 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        sign-off (15 checks)
 12     whole sign-off, clean       6 slots, 26,376   0 (+67)  0       +2.9      0         0      5,897       10_make_signoff
        checkout (make signoff)
+13     whole sign-off, clean       6 slots, 26,580   0 (+96)  0       +4.8      0         0      5,968       11_scan_enable_slew
+       checkout, list tail RTL
+14     final, sign-off timing      6 slots, 26,580   0 (+57)  0       +7.0      0         0      15,515 (a)  11_scan_enable_slew
+       (3 checks), tree locked
+15     12 floorplan runs at 4:1    6 slots, 26,594   0 (+79)  0       +3.8      12 to 0   0      n/a         12_floorplan_4_to_1
+16     whole sign-off, clean       6 slots, 26,580   0 (+89)  0       +4.4      0         0      6,130       13_signoff_pass
+       checkout, 4:1 floorplan
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
