@@ -103,7 +103,9 @@ Plan review
      - serious
      - The zones are derived again from the LEF. Contexts take about 166 um along the
        north edge and tags about 83 um along the south edge under their east end, with
-       ingress west of the tags and about 100 um for the slot file and ALU.
+       ingress west of the tags and about 100 um for the slot file and ALU. The later
+       4:1 outline is lower than two macros, so contexts now stand on the south edge
+       and tags on the north edge, in separate x ranges (see the plan).
      - floorplan run, placement run and its picture, the floorplan check in CI
    * - R10
      - The ``scan_en`` tree is never timed when ``scan_en`` is held in both modes.

@@ -4,8 +4,9 @@ Lovell-TOE integration notes
 ``lovell_toe`` is one hard block, placed 16 times on the NIC. Each instance sits
 between the receive parser on its south side and the host queue manager on its north
 side, with the host's miss/install link on the east side and the configuration ring,
-clocks, resets and scan on the west side. The core is 297.702 by 88.020 um (die 299.862 by
-90.180 um), fixed at RTL freeze from the real netlist at 53% starting utilization. The formats of every port are in the interface
+clocks, resets and scan on the west side. The core is 324.054 by 81.270 um (die 326.214 by
+83.430 um), a 4:1 strip fixed at RTL freeze from the real netlist at 53% starting
+utilization. The formats of every port are in the interface
 specification, and the reasons for the sizes below are in the plan.
 
 Ports and edges
@@ -39,8 +40,9 @@ Ports and edges
      - 151
      - clock and reset sources, neighbouring slices on the ring, scan controller
 
-Header pins lie between about 173 and 257 um from the west end of the south edge, and
-result pins between 75 and 174 um on the north edge. North and south pins are on M5, and
+Header pins lie between about 234 and 313 um from the west end of the south edge,
+under the tag memories, and result pins between about 62 and 224 um on the north edge,
+above the slot file. North and south pins are on M5, and
 east and west pins on M4. The die adds a 1.08 um margin around the core. The LEF gives
 the exact positions.
 
@@ -184,15 +186,13 @@ Status
 
 This section records what is open at each hand-off.
 
-* The block is not signed off. The open sign-off items stand in ``signoff/pending``
-  and in the README.
-* The outline is fixed at RTL freeze: a core of 297.702 by 88.020 um and a die of
-  299.862 by 90.180 um. It is a 3.38:1 strip, not 4:1, because the netlist has about
-  half the planned cells and the two macro rows fix the height.
+* The block is signed off (the README names the run). ``signoff/pending`` is empty.
+* The outline is fixed at RTL freeze: a core of 324.054 by 81.270 um and a die of
+  326.214 by 83.430 um, 3.99:1.
 * Memory timing and power rest on the kit's typical-only views, so every figure that
   includes a macro is an estimate.
-* There are eight scan chains: seven on ``clk`` of 1,019 to 1,022 flops and one on
-  ``ring_clk`` of 286 flops. The exact lengths are written to ``scan_chains.txt`` by
+* There are eight scan chains: seven on ``clk`` of 1,258 to 1,261 flops and one on
+  ``ring_clk`` of 288 flops. The exact lengths are written to ``scan_chains.txt`` by
   each layout run.
 * ``make handoff`` writes the GDS, the abstract LEF, Liberty at SS, TT and FF, the
   netlist, the SPEF and both SDCs to ``build/handoff``. The Liberty views leave out

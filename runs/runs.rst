@@ -30,6 +30,8 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
 15     12 floorplan runs at 4:1    6 slots, 26,594   0 (+79)  0       +3.8      12 to 0   0      n/a         12_floorplan_4_to_1
 16     whole sign-off, clean       6 slots, 26,580   0 (+89)  0       +4.4      0         0      6,130       13_signoff_pass
        checkout, 4:1 floorplan
+17     whole sign-off, clean       6 slots, 26,580   0 (+89)  0       +4.4      0         0      6,130       13_signoff_pass
+       checkout, record judged
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
