@@ -13,25 +13,27 @@ there. Configuration and the control-store load come over a daisy-chained regist
 ring on its own clock.
 
 The block is one flat level in ASAP7 with the top module ``lovell_toe``. It holds about
-50,000 standard cells and 14 SRAM macros and runs at 900 MHz (1111 ps) at the SS
-corner. It is a 4:1 strip between the parser and the host queue manager. Headers enter
-at the south edge, turn through the tag and context memories, and results leave at the
-north edge. What is seen at the ports and through the ring registers is specified in
-the interface specification, and this plan covers what lies behind the ports.
+27,000 standard cells at six slots and 14 SRAM macros and runs at 900 MHz (1111 ps) at
+the SS corner. It is a 4:1 strip between the parser and the host queue manager. Headers
+enter at the south edge, turn through the tag and context memories, and results leave
+at the north edge. What is seen at the ports and through the ring registers is
+specified in the interface specification, and this plan covers what lies behind the
+ports.
 
 The work per segment follows "A 10GHz TCP offload accelerator for 10Gb/s Ethernet in
 90nm dual-VT CMOS" (ISSCC 2003, paper 14.7): a connection lookup, a context load into a
-working register, and a core with fully decoded microwords, 26 operand fields, a 3-stage
-32-bit ALU and a two-cycle branch penalty. Its reorder block (the paragraph on the
-reorder block) keeps two CAMs, one of first and one of last+1 sequence numbers, and
+working register, and a core with fully decoded microwords, 26 operand fields, a
+3-stage 32-bit ALU and a two-cycle branch penalty. Its reorder block (the paragraph on
+the reorder block) keeps two CAMs, one of first and one of last+1 sequence numbers, and
 merges a new payload with its neighbours in two lookups and one write. We keep that
 bound of two reads and one write per segment, but hold the intervals as linked entries
 in one 1R1W memory, so the pool is shared by all 512 connections. A CAM finds the
 neighbour of a new payload wherever it lies, and a linked list does not. The context
 therefore keeps the index of the list's last entry as well as its first interval, and
 the last entry always links to a spare entry, so that the common case behind a loss
-(segments arriving in order behind one or more holes) is an append with one write. "A 10Gbps Ethernet
-TCP/IP Processor" (Hot Chips 15, slide "Packets Reordering") gives the same scheme.
+(segments arriving in order behind one or more holes) is an append with one write. "A
+10Gbps Ethernet TCP/IP Processor" (Hot Chips 15, slide "Packets Reordering") gives the
+same scheme.
 
 Units
 -----
@@ -42,45 +44,53 @@ Units
 
    * - Unit
      - Job
-     - Planned cells
+     - Cells at the first synthesis
    * - ``hdr_ingress``
      - header register, hash of the 96-bit ID to the 8-bit set, start of the lookup
-     - 3,000
+     - 711
    * - ``conn_table``
      - four tag macros, compare in both ways, hit-way select, parity, the reset
        sweep, tag writes for installs and removes
-     - 4,000
+     - 1,475
    * - ``ctx_store``
      - eight context macros, load, write-back and install writes, the memory arbiter
-     - 5,000
+     - 1,619
    * - ``slot_file``
      - ``NUM_SLOTS`` slots with header, context and scratch registers, slot state,
        slot match and forwarding
-     - 20,000 at 4 slots
+     - 7,867 at 4 slots, 10,384 at 6
    * - ``pcore``
      - sequencer, control store, select decode, operand select, ALU, special ops,
        TIME
-     - 9,000
+     - 2,433
    * - ``ooo_engine``
      - pool macro, free list, merge sequencer, background free walker
-     - 3,000
+     - 3,101
    * - ``result_out``
      - descriptor assembly and the result link
-     - 2,000
+     - 1,093
    * - ``miss_link``
      - miss and eviction messages out, install and remove messages in
-     - 3,000
+     - 2,674
    * - ``ring_node``
      - ring stage, configuration and status registers, counters, the clock-domain
        crossing
-     - 2,000
+     - 2,393
+   * - block
+     -
+     - 23,397 at 4 slots, 25,969 at 6
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_sp_256x64``,
 ``sram_1r1w_128x64``, ``clock_gate`` and ``sync_2ff``. The slot count ``NUM_SLOTS``
-is a parameter of ``lovell_pkg`` with the range 3 to 6. A slot costs about 5,000 cells,
-so the units sum to 46,000 cells at three slots, 51,000 at four and 56,000 at five. The
-first synthesis sets ``NUM_SLOTS`` to the value whose count lies nearest 50,000, which
-is four on these figures.
+is a parameter of ``lovell_pkg`` with the range 3 to 6, and it is the design's sizing
+parameter. The specification estimated about 50,000 cells, and the first synthesis set
+``NUM_SLOTS`` to the value whose count lies nearest that figure. The table gives that
+synthesis (the first synthesis and placement record). A slot costs about 1,260 cells,
+so even six slots, the most the specification allows, give only 25,969 cells, and
+``NUM_SLOTS`` is 6. The planned size is corrected to about 27,000 cells at six slots,
+and the netlists since then have had 26,376 to 26,594. The cell ceiling in the
+specification's limits is twice the corrected size (54,000). Nothing is added to reach
+any size.
 
 Pipeline and latency
 --------------------
@@ -116,10 +126,10 @@ ends, finds it in the slot match. Such a header does not read the context memory
 slot takes the context from the earlier slot at the slot switch, and the earlier slot
 skips its write-back. A header that reaches cycle 3 later finds no slot and reads the
 memory, and because the write-back has the context port in the cycle after the segment
-ends, ahead of every read, that read returns the written-back context. The core runs slots strictly in arrival order, so a forwarded slot waits
-for its predecessor. A miss goes out on the miss link from cycle 3, and the segment
-still takes a slot with no context, so that every accepted header yields one
-descriptor in order.
+ends, ahead of every read, that read returns the written-back context. The core runs
+slots strictly in arrival order, so a forwarded slot waits for its predecessor. A miss
+goes out on the miss link from cycle 3, and the segment still takes a slot with no
+context, so that every accepted header yields one descriptor in order.
 
 Lookups, write-backs, installs and removes share the single-port tag and context macros
 through one arbiter in ``ctx_store``. An install first looks up its own ID and is
@@ -454,10 +464,7 @@ core:
 
    core area = (standard-cell area + macro area) / 0.53
 
-We take an average ASAP7 cell of 0.14 um². The mix behind it is about 7,000 scan flops
-at 0.36 um², 12,000 buffers and inverters at 0.07 um² and 31,000 gates at about
-0.12 um², which gives 7,080 um² for 50,000 cells. With 0.14 um², the standard cells
-take 7,000 um². The macro areas come from the LEF sizes:
+The macro areas come from the LEF sizes:
 
 .. list-table::
    :header-rows: 1
@@ -480,17 +487,18 @@ take 7,000 um². The macro areas come from the LEF sizes:
      - 14
      - 9,410.0
 
-The core area is (7,000 + 9,410) / 0.53 = 30,962 um², and at 4:1 that is 351.9 by
-88.0 um. That was the planning estimate. The floorplan script applies the same formula
-to the synthesized netlist, takes the height from the 4:1 aspect and rounds it up to
-whole rows of 0.27 um, and then rounds the width up to whole sites of 0.054 um.
+The floorplan script applies the formula to the synthesized netlist, takes the height
+from the 4:1 aspect and rounds it up to whole rows of 0.27 um, and then rounds the width
+up to whole sites of 0.054 um.
 
-The outline was fixed from the netlist of 26,594 cells at six slots, about half the
-planned 50,000. In the LEF sizes they take 4,548 um², and with the macros that is
-(4,548 + 9,410) / 0.53 = 26,336 um² of core, or 81.1 um of height at 4:1. The core is
-therefore 6,001 sites by 301 rows, 324.054 by 81.270 um (26,336 um², 53.0%, 3.99:1),
-and the die with its 1.08 um margin is 326.214 by 83.430 um. The script keeps these
-figures as constants, so a later netlist only changes the reported utilization.
+The outline was fixed at RTL freeze from the netlist of 26,594 cells at six slots. In
+the LEF sizes they take 4,548 um², and with the macros that is (4,548 + 9,410) / 0.53 =
+26,336 um² of core, or 81.1 um of height at 4:1. The core is therefore 6,001 sites by
+301 rows, 324.054 by 81.270 um (26,336 um², 53.0%, 3.99:1), and the die with its
+1.08 um margin is 326.214 by 83.430 um (27,216 um²). The die area joins the
+specification's limits as a goal. The script keeps these figures as constants, so a
+later netlist only changes the reported utilization. The planning estimate of 50,000
+cells at 0.14 um² each had given a core of 30,962 um², 351.9 by 88.0 um.
 
 The strip is lower than two memories stacked (84 um), so no two macros share an x
 range. All 14 stand side by side along the long axis, the eight context memories on
@@ -740,11 +748,13 @@ We estimate the static drop from the following power, all at full activity.
    * - total
      - 64 (estimate)
 
-The 3 µW per um² of cell area is our estimate for 900 MHz logic with about 7,000 flops
-on a gated clock. It is about 0.4 µW per cell. The densest region is a context or tag
-pair, 6.3 mW in 41.5 by 44 um, or 3.4 µW/um² (4.9 µA/um² at 0.7 V), and we apply that
-density everywhere. The sign-off feeds each net over its M9 pins, and the worst point
-of each layer adds up as follows.
+The 7,000 um² of cells comes from the first estimate of 50,000 cells and is kept as a
+margin over the 6,130 um² that the run table gives for the final layout. The 3 µW per
+um² of cell area is our estimate for 900 MHz logic with about 7,000 flops on a gated
+clock. It is about 0.4 µW per cell. The densest region is a context or tag pair, 6.3 mW
+in 41.5 by 44 um, or 3.4 µW/um² (4.9 µA/um² at 0.7 V), and we apply that density
+everywhere. The sign-off feeds each net over its M9 pins, and the worst point of each
+layer adds up as follows.
 
 .. list-table::
    :header-rows: 1
