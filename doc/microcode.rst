@@ -326,8 +326,9 @@ Each cycle it takes longer adds one to the figure.
 Other paths
 ~~~~~~~~~~~
 
-Measured in the group's harness from one ``slot_done`` to the next, with the next
-slot ready and the result link free:
+Counted from one ``slot_done`` to the next, with the next slot ready and the result
+link free. The Throughput section of the plan gives each class with its words, taken
+branches and pool reads, and names the bench runs in which it was counted.
 
 .. list-table::
    :header-rows: 1
@@ -343,26 +344,35 @@ slot ready and the result link free:
      - 24
    * - in order, absorb reading P1 and P2
      - 30
+   * - in order with FIN, absorb that empties the list
+     - 30 to 36
    * - trimmed to ``rcv_nxt``
      - 20
+   * - trimmed, absorb reading P1 and P2
+     - 34
+   * - trimmed with FIN, absorb reading P1 and P2 that empties the list
+     - 40
    * - duplicate
      - 19
    * - out of order, first interval
      - 26
+   * - out of order, one pool read
+     - 29
    * - out of order, union with the tail
      - 32
-   * - out of order, DROP_POOL after reading the tail
-     - 35
+   * - out of order, DROP_POOL (no, one or two pool reads)
+     - 29, 32, 35
    * - ACK only, or FIN without data
      - 16 to 18
    * - RST at ``rcv_nxt``
-     - 18
+     - 18, more while the walker's queue is full
    * - DROP_STATE on SYN or a closed connection
      - 9 to 10
    * - MISS, PARITY
      - 7, 9
 
-The longest path is 35 cycles, so every segment fits the 48-cycle budget.
+The longest path is 40 cycles, so every segment fits the 48-cycle budget except an RST
+close whose release waits for the walker.
 
 Out-of-order engine
 -------------------
@@ -394,12 +404,14 @@ request cannot reach its own allocation sooner than six cycles after it, so an e
 is never handed out twice.
 
 The walker takes one released list at a time, from a ``release`` or from
-``walk_valid``, each with the head and the tail index. A ``release`` leaves its list in
-a one-entry queue, which the walker takes first, so an RST close waits for the walker
-only when that queue is still full. The walker reads one entry every two cycles, in
-cycles when the engine does not use the read port, frees it and follows its link. After
-the tail it frees the spare in the next cycle without reading it, because the spare
-holds nothing. A list of 127 entries and its spare comes back in about 260 cycles.
+``walk_valid``, each with the head and the tail index. A ``release`` leaves its list
+in a one-entry queue, which the walker takes first, so an RST close waits for the
+walker only when that queue is still full. It then waits until the walker has finished
+the list in hand, which can take about 250 cycles, and that segment passes 48 cycles.
+The walker reads one entry every two cycles, in cycles when the engine does not use
+the read port, frees it and follows its link. After the tail it frees the spare in the
+next cycle without reading it, because the spare holds nothing. A list of 127 entries
+and its spare comes back in about 260 cycles.
 
 Assembling
 ----------

@@ -145,23 +145,231 @@ at most ``NUM_SLOTS`` x 48 cycles.
 Throughput
 ----------
 
-The core is the bottleneck. The microprogram's in-order path on an established
-connection takes at most 48 cycles, slot switch included, and the core runs one slot at
-a time. It runs without a gap as long as the next slot in arrival order holds its
-context at each switch.
+The core is the bottleneck. It runs one slot at a time in arrival order, so what a
+segment costs is the time from one ``slot_done`` to the next. With the pipeline of the
+microcode document that is one cycle for every microword that executes, two more for
+every taken branch, two more for the finish, whose redirect to word 0 is the slot
+switch, and the wait for the out-of-order engine after a special word. The next slot's
+word 0 is in the read stage in the cycle after ``slot_done``, so the switch costs
+nothing beyond its two cycles as long as the next slot is READY by then.
 
-A slot that ends holds a new context 16 cycles later. We budget 9 cycles for the
-write-back to pass the arbiter and reach the macros, 1 for ``hdr_ready`` to rise, and 6
-for the next header's load. After a switch, one slot runs and one reloads, so
-``NUM_SLOTS`` minus 2 slots are loaded ahead of the running one.
+The engine takes its request in the write stage of the special word. The held interval
+takes a prepare and an evaluate cycle, each pool entry adds a load cycle in front of
+those two, and ``list_done`` follows the last decision by one cycle, after which the
+fetch is redirected like a branch. The next word therefore executes 6, 9 or 12 cycles
+after the special word for no, one or two pool reads, which is 5, 8 or 11 cycles more
+than an ordinary word. The one pool write is registered and lands with ``list_done``,
+and the free list is updated beside the sequencer, so neither adds a cycle. The walker
+reads only in cycles when the engine leaves the read port idle, so it never delays an
+absorb or a store.
 
-With four or more slots at least two are loaded ahead. Even when the slot just ahead
-ends within a few cycles (a miss, or an early drop), the one after it runs a full
-segment, which hides the 16-cycle reload and leaves 32 cycles for a lookup that replays
-behind an install. This gives one segment per 48 cycles. With three slots only one is
-loaded ahead. When it ends early the core reaches the reloading slot before its 16
-cycles are over and waits, so a full segment can take 48 + 16 = 64 cycles. The
-specification's throughput goal is this pair of figures.
+Segment classes
+~~~~~~~~~~~~~~~
+
+The table counts each class on an established connection with the next slot ready.
+Words are the microwords executed, finish included, and taken branches leave out the
+finish. The last column names the bench runs in which a monitor on ``slot_done``
+counted the same figure at six and at four slots. Figures without a run are derived
+only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 9 9 9 23
+
+   * - Class
+     - Words
+     - Taken
+     - Pool reads
+     - Cycles
+     - Counted in
+   * - in order, no held interval
+     - 14
+     - 0
+     - 0
+     - 16
+     - every run, ``workload``
+   * - in order with FIN
+     - 18
+     - 1
+     - 0
+     - 22
+     - ``reorder``
+   * - trimmed to ``rcv_nxt``
+     - 16
+     - 1
+     - 0
+     - 20
+     - ``order``, ``reorder``
+   * - in order, absorbs the held interval and the pool entries it reaches
+     - 15
+     - 1
+     - 0, 1, 2
+     - 24, 27, 30
+     - ``order``, ``reorder``
+   * - trimmed to ``rcv_nxt``, then absorbs
+     - 17
+     - 2
+     - 0, 1, 2
+     - 28, 31, 34
+     - ``order``, ``reorder``
+   * - in order with FIN, absorbs the whole list
+     - 19
+     - 2
+     - 0, 1, 2
+     - 30, 33, 36
+     -
+   * - trimmed with FIN, absorbs the whole list
+     - 21
+     - 3
+     - 0, 1, 2
+     - 34, 37, 40
+     -
+   * - out of order, into the held interval or the first pool entry and its spare
+     - 15
+     - 2
+     - 0
+     - 26
+     - ``order``, ``reorder``
+   * - out of order, P1 read and one write (insert ahead of P1, union with P1,
+       append behind P1 as the tail), or a merge that closes the hole between H and P1
+     - 15
+     - 2
+     - 1
+     - 29
+     - ``order``, ``reorder``
+   * - out of order, P1 and the tail read and one write (union with the tail, append
+       into the tail's spare)
+     - 15
+     - 2
+     - 2
+     - 32
+     - ``reorder``
+   * - duplicate or old
+     - 13
+     - 2
+     - 0
+     - 19
+     - ``order``, ``reorder``
+   * - pure ACK or window update
+     - 10
+     - 2
+     - 0
+     - 16
+     - ``reorder``, ``table``
+   * - FIN without data
+     - 14
+     - 1
+     - 0
+     - 18
+     - ``reorder``
+   * - drop, pool empty
+     - 16
+     - 3
+     - 0, 1, 2
+     - 29, 32, 35
+     - ``reorder`` (0 and 1 reads)
+   * - drop, third read needed
+     - 16
+     - 3
+     - 2
+     - 35
+     - ``reorder``
+   * - drop, length past 2\ :sup:`24` - 1
+     - 16
+     - 3
+     - 0, 1, 2
+     - 29, 32, 35
+     - ``reorder``
+   * - drop, window (in order, trimmed, out of order)
+     - 13 to 15
+     - 1 to 3
+     - 0
+     - 17, 21, 22
+     - ``reorder``
+   * - drop, state (closed, SYN, CLOSE_WAIT)
+     - 5 to 11
+     - 1
+     - 0
+     - 9, 10, 15
+     - ``reorder``
+   * - RST at ``rcv_nxt`` (release)
+     - 9
+     - 1
+     - 0
+     - 18
+     - ``reorder``
+   * - miss, parity error
+     - 3
+     - 1, 2
+     - 0
+     - 7, 9
+     - ``table``, ``parity``
+
+A merge that closes the hole at ``rcv_nxt`` is an in-order segment, so it falls into
+the absorbing classes. A window update without payload runs the path of a pure ACK,
+because ``snd_wnd`` and ``snd_una`` are written on every path from word 5 on. A drop for
+a third read also covers a union with the tail that starts before it when the tail is
+not right behind P1, since the entries between them were never read.
+
+Forwarding and the slot switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot that chains onto an older slot of its connection takes the final context at that
+slot's ``slot_done`` and is READY in the next cycle, which is the cycle the switch
+needs. Back-to-back segments of one connection therefore cost exactly their own
+classes, with no write-back and no load between them. In the ``order`` run every one of
+the 777 forwarded slots at six slots and the 708 at four started without a wait. The
+result link takes a descriptor every other cycle, so while ``res_ready`` is high a finish
+never waits for room in the result queue.
+
+Context load and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot is freed at its ``slot_done``, and its write-back takes the context port in the
+next cycle, ahead of every read. ``hdr_ready`` rises in the cycle after that, the next
+header is accepted one cycle later, and after the six cycles of latency the slot holds
+its new context 8 cycles after ``slot_done``. The monitor saw exactly 8 cycles for every
+slot of the ``workload`` run at both slot counts. The new header is last in arrival
+order, so the core reaches it only after the ``NUM_SLOTS`` - 1 slots ahead of it have
+run, and it waits only if those segments take fewer than 7 cycles together. The
+shortest segment is a miss of 7 cycles, so the slack is at least 14 cycles at four
+slots and 28 at six, and 41 and 73 behind in-order data. The refill's own context read
+in cycle 3 falls 4 cycles after its write-back, and write-backs are at least 7 cycles
+apart, so a refill never meets a write-back at the port. A read that does meet one,
+or an install's context access, loses one or two cycles, which the slack covers.
+
+Neither the context load nor the write-back can therefore stall the core at six or at
+four slots while headers wait at the pins. In the ``order`` run's random mix at full
+rate (5% misses, 15% out of order, 8% old or overlapping, the rest in order, about half
+of them back to back on one connection) the core took 16,051 cycles for 800 segments,
+20.1 a segment, at both slot counts, and waited only for the first header. Over all
+runs the core waited on a header that the block had held at its pins only during a
+victim wait in the ``table`` run and with ``res_ready`` or ``miss_ready`` held low in
+the ``backpressure`` run. At three slots only two segments are ahead, which leaves 7
+cycles of slack behind two misses, so a lookup held back by an install can reach the
+core. The specification allows 64 cycles there.
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+The longest class is trimmed in-order data with FIN that absorbs the held interval and
+two pool entries, 40 cycles. It cannot repeat on one connection, because the FIN closes
+it and its intervals must first be stored by segments of 26 to 32 cycles. The costliest
+class that can repeat without end is a store that is dropped after both pool reads (a
+third read needed, the pool empty, or a length overflow at the tail), 35 cycles,
+because it leaves the list as it was. The costliest sustained mix therefore takes 35
+cycles a segment at six and at four slots, and no mix takes more than 40, against the
+specification's 48 (64 at three slots).
+
+One class can exceed 48 cycles on its own. The release of an RST close waits while the
+walker's one-entry queue still holds a list, until the walker has finished the list in
+hand. That list can hold about 120 entries, so the wait can reach about 250 cycles, and
+the ``reorder`` run shows an RST of 66 cycles behind a list of 40 entries. The walker
+frees an entry every two cycles, and every entry was allocated by a stored segment, at
+most two by one segment, so over a sustained mix these waits add at most 4 cycles to a
+stored segment and the mix stays at or under 40 cycles. An install that waits for a
+victim stops the lookups for up to ``NUM_SLOTS`` x 48 cycles, and a result or miss
+link held low stops the core, and neither is part of a traffic mix.
 
 Clocks, resets and modes
 ------------------------
