@@ -13,7 +13,7 @@ FLOW := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff signoff-timing \
-  ci ci-place ci-floorplan equiv early checks signoff clean-flow FORCE
+  ci ci-place ci-floorplan equiv early checks signoff paths clean-flow FORCE
 
 all: place
 
@@ -22,6 +22,7 @@ help:
 	@echo "cts grt route                clock tree, global and detailed routing"
 	@echo "final gds handoff            filled database, merged GDS and the hand-off views"
 	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
+	@echo "paths                        worst paths and the one-cycle loops, with sign-off's parasitics"
 	@echo "ci                           sign-off's RTL groups, then the CI flow and its checks"
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
@@ -238,6 +239,22 @@ SIGNOFF_TIMING := $(BUILD)/signoff_timing
 
 signoff-timing: $(FINAL).def $(FINAL).gds $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only slack,electrical,clocks --out $(SIGNOFF_TIMING)
+
+# Worst paths of the final layout with sign-off's parasitics: every path group in func
+# and shift at SS, hold at FF and TT, and the two one-cycle loops. One session a corner.
+PATHS := $(BUILD)/paths
+PATHS_RUNS := func_SS shift_SS func_TT func_FF shift_FF
+
+paths: $(FINAL).odb
+	@mkdir -p $(PATHS) $(LOGS)
+	for run in $(PATHS_RUNS); do \
+	  mode=$${run%_*}; corner=$${run#*_}; \
+	  test -s $(SIGNOFF_FULL)/parasitics/$$corner.spef; \
+	  PATHS_DATABASE=$(FINAL).odb PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$corner.spef PATHS_CORNER=$$corner \
+	    PATHS_MODE=$$mode PATHS_OUT=$(PATHS) PLATFORM_DIR=$(KIT) $(PNR_RUN) scripts/report_paths.tcl 2>&1 \
+	    | tee $(LOGS)/paths_$$run.log; \
+	  grep -q "report_paths: $$mode $$corner written" $(LOGS)/paths_$$run.log; \
+	done
 
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its

@@ -1,0 +1,57 @@
+# Worst paths of a final layout at one corner and mode, in a session of their own
+# (PATHS_DATABASE, PATHS_SPEF, PATHS_CORNER SS, TT or FF, PATHS_MODE func or shift,
+# PATHS_OUT), for the run records
+source [file dirname [info script]]/read_design.tcl
+
+set corner $::env(PATHS_CORNER)
+set mode $::env(PATHS_MODE)
+set out $::env(PATHS_OUT)
+file mkdir $out
+set prefix $out/${mode}_$corner
+
+# Design, one corner's Liberty and the extracted wires
+read_design $::env(PATHS_DATABASE)
+set platform $::env(PLATFORM_DIR)
+foreach flavour {L R} {
+  set vt [dict get {L LVT R RVT} $flavour]
+  foreach group {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty $platform/lib/$corner/${group}_${vt}_$corner.lib
+  }
+}
+foreach lib [lsort [glob $platform/mem/*.lib]] {
+  read_liberty $lib
+}
+set ::clock_tree_built 1
+read_sdc constraints/$mode.sdc
+read_spef $::env(PATHS_SPEF)
+
+# Every path group's worst path, both checks
+report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -digits 1 \
+  > $prefix.setup.rpt
+report_checks -path_delay min -group_path_count 1 -fields {fanout capacitance slew} -digits 1 \
+  > $prefix.hold.rpt
+report_checks -path_delay min_max -group_path_count 1 -format end -digits 1 > $prefix.ends.rpt
+
+# The two one-cycle loops of the plan, in functional mode
+if {$mode eq "func"} {
+  # Tag read, 96-bit compare in both ways and hit-way select, into the cycle-3 register
+  set tag_outputs [get_pins -of_objects [get_cells {u_conn_table.u_tag_w*.u_macro}] -filter "direction == output"]
+  if {[llength $tag_outputs] == 0} {
+    error "report_paths: no tag macro outputs"
+  }
+  set hit_registers [get_cells {u_conn_table.s3_hit* u_conn_table.s3_way* u_conn_table.s3_parity*}]
+  if {[llength $hit_registers] == 0} {
+    error "report_paths: no cycle-3 hit registers"
+  }
+  report_checks -path_delay max -through $tag_outputs -to $hit_registers -fields {fanout capacitance slew} \
+    -digits 1 > $prefix.tag_compare.rpt
+
+  # ALU bypass loop: operand select, 32-bit add and bypass mux back into the bypass register
+  set bypass [get_cells {u_pcore.bypass_value*}]
+  if {[llength $bypass] != 32} {
+    error "report_paths: [llength $bypass] bypass registers, expected 32"
+  }
+  report_checks -path_delay max -from $bypass -to $bypass -fields {fanout capacitance slew} -digits 1 \
+    > $prefix.alu_bypass.rpt
+}
+puts "report_paths: $mode $corner written to $out"
