@@ -168,9 +168,11 @@ Segment classes
 
 The table counts each class on an established connection with the next slot ready.
 Words are the microwords executed, finish included, and taken branches leave out the
-finish. The last column names the bench runs in which a monitor on ``slot_done``
-counted the same figure at six and at four slots. Figures without a run are derived
-only.
+finish. The last column names the bench runs in which a probe on ``slot_done``
+counted the same figure at six and at four slots (four by an edited copy of the RTL).
+The probe ran beside the bench and is not kept in the repository, so its counts can't
+be repeated from it. The ``mix`` run of the bench measures the costliest classes at the
+ports. Figures without a run are derived only.
 
 .. list-table::
    :header-rows: 1
@@ -328,7 +330,7 @@ Context load and write-back
 A slot is freed at its ``slot_done``, and its write-back takes the context port in the
 next cycle, ahead of every read. ``hdr_ready`` rises in the cycle after that, the next
 header is accepted one cycle later, and after the six cycles of latency the slot holds
-its new context 8 cycles after ``slot_done``. The monitor saw exactly 8 cycles for every
+its new context 8 cycles after ``slot_done``. The probe saw exactly 8 cycles for every
 slot of the ``workload`` run at both slot counts. The new header is last in arrival
 order, so the core reaches it only after the ``NUM_SLOTS`` - 1 slots ahead of it have
 run, and it waits only if those segments take fewer than 7 cycles together. The
