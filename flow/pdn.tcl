@@ -14,11 +14,8 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# VDD and VSS alternate on M6 every 2.7 um, and each M8 strap lies over an M6 strap of
-# its own net. The stacks from M6 to M9 then keep the 1 um that a wide M8 strap needs
-# from any pad of the other net.
+# VDD and VSS alternate on M6 every 2.7 um
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 11.9 -pitch 27.0 -offset 1.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 5.0
 
 add_pdn_connect -grid core -layers {M1 M2}
@@ -29,11 +26,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 # may be at most 0.64 um wide, so each stack is held to two columns of cuts, a landing of
 # 0.628 um, where four would fill the width of the M9 strap.
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.114} -max_columns 2
-# Where an M8 strap lies over an M6 strap of its own net, the M8 to M9 via stands where
-# the stack would go, and pdngen reports those stacks as obstructed. Such an M6 strap
-# still reaches the mesh through the M5 straps, and the drop stays near 1.5% of the
-# supply, so the stacks are left out.
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# M8 straps
+# The grid generator drops a stack that passes any shape on a layer in between, one of
+# its own net too, so M8 straps in the core grid cost the stacks under them and met only
+# M9. As a grid of their own, built after the core grid, they pass over those stacks and
+# take them in. Each strap is centred on an M6 strap of its own net (the 27 um pitch is
+# five M6 pitches, and VDD lies 13.5 um from VSS), so it reaches that strap through the
+# stack's M7 landing at every M9 crossing, and the stacks of the other net stay 1.76 um
+# from its edge, beyond the 1 um that a wide M8 strap needs.
+define_pdn_grid -name mesh -voltage_domains CORE
+add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 11.9 -pitch 27.0 -offset 1.0
+# These vias share the stacks' centre on the M9 strap, so they take the stacks' column
+# pitch as well, and their V8 cuts fall 0.17 um from the stacks' ones or on them. At a
+# pitch of 0.114 um they would miss them by 1 nm and merge into cuts of the wrong width.
+add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch {0.34 0.114}
 
 # Memory grid
 # The memories' supply stripes run on M4 in x, parallel to M6, so M5 straps at 3.6 um
@@ -44,6 +51,8 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 3.6 -o
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# The report is written only when a via fails, so an earlier one goes first.
+file delete $results/pdn_failed_vias.rpt
 pdngen -failed_via_report $results/pdn_failed_vias.rpt
 
 check_power_grid -net VDD
