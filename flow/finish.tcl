@@ -61,6 +61,7 @@ report_design_area >> $reports/6_summary.rpt
 # The values are those of the extraction rules.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+# The analysis prints its report, which a redirection does not catch, so tee copies it.
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -error_file $reports/6_ir_$net.err > $reports/6_ir_$net.rpt
+  tee -file $reports/6_ir_$net.rpt [list analyze_power_grid -net $net -error_file $reports/6_ir_$net.err]
 }
