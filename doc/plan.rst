@@ -929,8 +929,10 @@ The grid has the following layers.
 * M5 straps (0.12 um, vertical), one VDD and one VSS every 5.4 um over the standard
   cells and every 3.6 um over the macros.
 * M6 straps (0.288 um, horizontal), VDD and VSS alternating every 2.7 um.
-* M8 straps (1.6 um, horizontal), one pair every 27 um, each over an M6 strap of its
-  own net.
+* M8 straps (1.6 um, horizontal), one pair every 27 um, each centred over an M6 strap
+  of its own net. They are built after the stacks, so each strap takes in the stacks of
+  that M6 strap at its M9 crossings. Their vias to M9 use the stacks' column pitch
+  (0.34 um).
 * M9 straps (1.6 um, vertical), one pair every 21.6 um. They are the block's supply
   pins.
 * Stacked vias from M6 through M7 and M8 to M9 at each crossing of one net. M7 carries
