@@ -12,7 +12,7 @@ FLOW := $(BUILD)/flow
 
 include tools/tools.mk
 
-.PHONY: all help kit synth floorplan place cts grt route final gds handoff signoff-timing \
+.PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff clean-flow FORCE
 
 all: place
@@ -21,6 +21,7 @@ help:
 	@echo "kit synth floorplan place    layout stages up to the placed design"
 	@echo "cts grt route                clock tree, global and detailed routing"
 	@echo "final gds handoff            filled database, merged GDS and the hand-off views"
+	@echo "handoff-check                every hand-off view read back, and the boundary timing compared"
 	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
 	@echo "ci                           sign-off's RTL groups, then the CI flow and its checks"
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
@@ -204,30 +205,63 @@ gds: $(FINAL).gds
 
 # ---------------------------------------------------------------------------
 # Hand-off views
+# The views come from the final database and from the parasitics that the whole
+# sign-off run extracted from it, so that run must be made first on the same layout.
 # One session a corner writes the timing view, so that no corner's delays leak into
-# another's; the views are timed from an SDC without the driving cells.
+# another's, and the views are timed from an SDC without the driving cells.
 
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v .spef \
+  $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 
-$(STAMPS)/handoff.sha: $(FINAL).odb $(FINAL).gds $(FINAL).v $(FINAL).spef flow/handoff.tcl $(FLOW_LIBRARY) constraints/shift.sdc FORCE
+# ASAP7 has one set of extraction rules, so sign-off's SS, TT and FF parasitics are one file.
+HANDOFF_SPEF ?= $(BUILD)/signoff_full/parasitics/SS.spef
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(BUILD)/handoff_work HANDOFF_SPEF=$(HANDOFF_SPEF) \
+  $(PNR_RUN) flow/handoff.tcl
+
+$(HANDOFF_SPEF):
+	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
+	@exit 1
+
+$(STAMPS)/handoff.sha: $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(HANDOFF_SPEF) flow/handoff.tcl \
+    $(FLOW_LIBRARY) constraints/shift.sdc FORCE
 	$(stamp)
-$(HANDOFF)/$(DESIGN_NAME).lef: $(STAMPS)/handoff.sha
+
+$(HANDOFF)/manifest.txt: $(STAMPS)/handoff.sha
+	@if [ $(HANDOFF_SPEF) -ot $(FINAL).def ]; then \
+	  echo "handoff: $(HANDOFF_SPEF) is older than $(FINAL).def; run the sign-off on this layout first"; exit 1; fi
+	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF) $(LOGS)
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=abstract $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/handoff_abstract.log
-	for mode in func shift; do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(PNR_RUN) flow/handoff.tcl 2>&1 \
-	    | tee $(LOGS)/handoff_$$mode.log; \
+	HANDOFF_STEP=abstract $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_abstract.log
+	for mode in $(HANDOFF_MODES); do \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_$$mode.log; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_DIR=$(HANDOFF) HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl 2>&1 \
-	    | tee $(LOGS)/handoff_$$corner.log; \
+	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_$$corner.log; \
 	done
-	cp $(FINAL).gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp $(FINAL).v $(HANDOFF)/$(DESIGN_NAME).v
-	cp $(FINAL).spef $(HANDOFF)/$(DESIGN_NAME).spef
+	for suffix in odb def gds v; do cp $(FINAL).$$suffix $(HANDOFF)/$(DESIGN_NAME).$$suffix; done
+	cp $(HANDOFF_SPEF) $(HANDOFF)/$(DESIGN_NAME).spef
+	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')"; \
+	  echo "sign-off $$(grep '^SIGNOFF ' $(BUILD)/signoff_full.log 2>/dev/null | tail -1 || echo 'verdict not found')"; \
+	  cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.next
+	mv $@.next $@
 
-handoff: $(HANDOFF)/$(DESIGN_NAME).lef
+handoff: $(HANDOFF)/manifest.txt
+
+# Read-back of every view with the tools that a chip integrator uses. The views are no
+# prerequisites, so a missing or broken one fails the check instead of being rebuilt,
+# and HANDOFF_CHECK_DIR can name a copy.
+HANDOFF_CHECK_DIR ?= $(HANDOFF)
+# The sign-off command times a block's views with OpenROAD, so they are read there too.
+TIMER_RUN ?= openroad -threads $(THREADS) -no_splash -exit
+HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
+
+handoff-check: $(KIT)/mem/masters.txt
+	PNR_RUN="$(PNR_RUN)" PNR_UNMATCHED='$(PNR_UNMATCHED)' TIMER_RUN="$(TIMER_RUN)" PLATFORM_DIR=$(KIT) \
+	  DESIGN_NAME=$(DESIGN_NAME) HANDOFF_SIGNOFF_TIMING=$(BUILD)/signoff_full/timing/func/SS/sta.tsv \
+	  scripts/handoff_check $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)
 
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
