@@ -720,6 +720,8 @@ switch $step {
       "scan" {scan_in* scan_out*}
       "resets" {rst_n ring_rst_n}
     }
+    # A view looser than the block by more than this hides a miss at the parent
+    set tolerance 2.0
     set rows {}
     set untimed 0
     foreach {group patterns} $groups {
@@ -758,9 +760,13 @@ switch $step {
             if {$hold > $most} { set most $hold; set most_port $port }
             dict set worst $source [list $least $least_port $most $most_port]
           }
-          dict lappend spread "$group $kind setup" [expr {[dict get $view $port max] - [dict get $block $port max]}]
-          if {"min" in $sides_timed} {
-            dict lappend spread "$group $kind hold" [expr {[dict get $view $port min] - [dict get $block $port min]}]
+          foreach {side check} {max setup min hold} {
+            if {$side ni $sides_timed} continue
+            set looser [expr {[dict get $view $port $side] - [dict get $block $port $side]}]
+            dict lappend spread "$group $kind $check" $looser
+            if {$looser > $tolerance} {
+              miss [format "%s: the view's %s slack is %.1f ps over sign-off's" $port $check $looser]
+            }
           }
         }
         if {![dict exists $worst view]} continue
