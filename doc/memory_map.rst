@@ -213,8 +213,9 @@ The control store holds 256 microwords of 64 bits at the microword address, in t
 layout of the section on the microword in the microcode document. The ring writes a
 word as {``CS_DATA_HI``, ``CS_DATA_LO``} at ``CS_ADDR``, so ``CS_DATA_LO`` lands in
 macro bits [31:0] and ``CS_DATA_HI`` in bits [63:32], and ``CS_ADDR`` then rises by
-one, so a program loads in address order with one ``CS_ADDR`` write. The macro's chip
-enable is tied high and the core fetches one word per cycle. A ring write takes the
+one, so a program loads in address order with one ``CS_ADDR`` write. Macro bits
+[19:16], which the microword leaves zero, are never read. The macro's chip enable is
+tied high and the core fetches one word per cycle. A ring write takes the
 macro for one cycle, and the fetch waits that cycle. The control store keeps its
 contents through both resets.
 
