@@ -254,13 +254,14 @@ handoff: $(HANDOFF)/manifest.txt
 # prerequisites, so a missing or broken one fails the check instead of being rebuilt,
 # and HANDOFF_CHECK_DIR can name a copy.
 HANDOFF_CHECK_DIR ?= $(HANDOFF)
-# The sign-off command times a block's views with OpenROAD, so they are read there too.
+# The sign-off command times with OpenROAD, so the timing views and constraints are read there too.
 TIMER_RUN ?= openroad -threads $(THREADS) -no_splash -exit
 HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
 
 handoff-check: $(KIT)/mem/masters.txt
 	PNR_RUN="$(PNR_RUN)" PNR_UNMATCHED='$(PNR_UNMATCHED)' TIMER_RUN="$(TIMER_RUN)" PLATFORM_DIR=$(KIT) \
-	  DESIGN_NAME=$(DESIGN_NAME) HANDOFF_SIGNOFF_TIMING=$(BUILD)/signoff_full/timing/func/SS/sta.tsv \
+	  DESIGN_NAME=$(DESIGN_NAME) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff_full/report.json \
+	  HANDOFF_SIGNOFF_TIMING=$(BUILD)/signoff_full/timing/func/SS/sta.tsv \
 	  scripts/handoff_check $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)
 
 # ---------------------------------------------------------------------------
