@@ -4,196 +4,622 @@ Lovell-TOE integration notes
 ``lovell_toe`` is one hard block, placed 16 times on the NIC. Each instance sits
 between the receive parser on its south side and the host queue manager on its north
 side, with the host's miss/install link on the east side and the configuration ring,
-clocks, resets and scan on the west side. The core is 324.054 by 81.270 um (die 326.214 by
-83.430 um), a 4:1 strip fixed at RTL freeze from the real netlist at 53% starting
-utilization. The formats of every port are in the interface
-specification, and the reasons for the sizes below are in the plan.
+clocks, resets and scan on the west side. The die is 326.214 by 83.430 um (core 324.054
+by 81.270 um), a 4:1 strip fixed at RTL freeze. The formats of every port are in the
+interface specification, the reasons for sizes and budgets in the plan, and the
+memories in the memory map.
 
-Ports and edges
----------------
+Every figure below comes from one build of commit ``b7572e3``: ``make signoff`` (the
+whole sign-off run and the project's own checks), then ``make handoff`` and
+``make handoff-check`` on the same layout. Each table says which report or file of that
+build it was read from, so that a build at the release commit replaces the figures one
+for one. In that run every check of the layout, timing, power and the project's own
+checks passed, and the verdict was FAIL only because the goals check found no
+dependent-ALU figure in the bench's output.
+
+Views
+-----
+
+``make handoff`` writes the views into ``build/handoff`` in about 35 s on four threads.
+It needs a whole sign-off run on the same layout first, because the SPEF and every
+timing view use the parasitics that the sign-off extracted, and it stops if those are
+older than the final DEF. ``manifest.txt`` beside the views gives the commit, the
+sign-off verdict and the SHA-256 of each view.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 40 14 34
+   :widths: 26 74
+
+   * - File
+     - Content
+   * - ``lovell_toe.def``, ``.odb``
+     - the routed, filled layout that the sign-off judged. The DEF is the portable form,
+       and the database is the layout tool's own.
+   * - ``lovell_toe.gds``
+     - the full layout with the standard cells merged. The kit ships no layout for the
+       memory masters, so the GDS holds the 14 macros as empty cells of their master
+       names, and the chip merges the memory release's layout for them.
+   * - ``lovell_toe.lef``
+     - the abstract: size, signal pins on M4 and M5, the supply pins on M9, and
+       obstructions over the whole block on M1 to M8
+   * - ``lovell_toe_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - the functional-mode timing model of the ports at each sign-off corner, written
+       in a session of its own, with the clock insertion delay. Its area (15,349 um²)
+       is that of the cells and macros, and the footprint is the LEF's.
+   * - ``lovell_toe.v``
+     - the final netlist, scan stitched, without fill and tap cells, with the macros as
+       instances of their masters
+   * - ``lovell_toe.spef``
+     - the sign-off's extracted parasitics. ASAP7 has one set of extraction rules, so
+       the SS, TT and FF files of the sign-off are the same and one is handed off.
+   * - ``lovell_toe_func.sdc``, ``_shift.sdc``
+     - the constraints of both modes as the block was timed, written out in plain SDC
+       for the final netlist, with each port budget counted from a named register's
+       clock pin
+
+No view names the withdrawn 256-by-128 memory, which ``make handoff-check`` confirms.
+
+Pins
+----
+
+The signal pins are 0.024 by 0.084 um, on M5 on the north and south edges and on M4 on
+the east and west edges, at the positions of the LEF. The table gives the span of each
+group along its edge, counted from the die's south-west corner (x on the north and
+south edges, y on the east and west edges). It was read from the final DEF by the
+read-back (``build/handoff_check/def_pins.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 44 28
 
    * - Edge
+     - Layer
+     - Pins
      - Ports
-     - Signal pins
-     - Neighbour
+     - Span (um)
    * - south
+     - M5
+     - 258
      - ``hdr_valid``, ``hdr_data[255:0]``, ``hdr_ready``
-     - 258
-     - receive parser
+     - 235.2 to 314.0
    * - north
-     - ``res_valid``, ``res_data[255:0]``, ``res_ready``
+     - M5
      - 258
-     - host queue manager
+     - ``res_valid``, ``res_data[255:0]``, ``res_ready``
+     - 64.2 to 224.2
    * - east
-     - ``miss_valid``, ``miss_first``, ``miss_data[127:0]``, ``miss_ready``,
-       ``inst_valid``, ``inst_first``, ``inst_data[127:0]``, ``inst_ready``
+     - M4
      - 262
-     - host, miss/install link
+     - ``miss_data[127:0]`` (20.3 to 46.0), ``miss_first``, ``miss_valid``,
+       ``miss_ready``, ``inst_data[127:0]`` (21.2 to 47.3), ``inst_first``,
+       ``inst_valid``, ``inst_ready``
+     - 20.3 to 50.5
    * - west
-     - ``clk``, ``ring_clk``, ``rst_n``, ``ring_rst_n``, ``ring_in_valid``,
-       ``ring_in_data[63:0]``, ``ring_out_valid``, ``ring_out_data[63:0]``,
-       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - M4
      - 151
-     - clock and reset sources, neighbouring slices on the ring, scan controller
+     - ``clk`` (44.56), ``ring_clk`` (44.65), ``ring_in_*`` (52.0 to 72.1),
+       ``ring_out_*`` (52.5 to 69.8), ``rst_n`` (70.28), ``ring_rst_n`` (56.08),
+       ``scan_en`` (57.42), ``scan_in[7:0]`` (2.0 to 81.3), ``scan_out[7:0]`` (74.5 to 75.8)
+     - 2.0 to 81.3
 
-Header pins lie between about 234 and 313 um from the west end of the south edge,
-under the tag memories, and result pins between about 62 and 224 um on the north edge,
-above the slot file. North and south pins are on M5, and
-east and west pins on M4. The die adds a 1.08 um margin around the core. The LEF gives
-the exact positions.
-
-Every port is registered inside the block behind one buffer, and every output comes
-from a flop through one buffer. The block is timed with a ``BUFx4_ASAP7_75t_R`` driving
-each input and 10 fF on each output. The chip must meet the following budgets, which
-count from the mean ``clk`` or ``ring_clk`` arrival at the block's registers.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 16 50
-
-   * - Interface
-     - Clock
-     - Delay outside the block, each way
-   * - header link
-     - ``clk``
-     - 445 ps (``hdr_ready`` included)
-   * - result link
-     - ``clk``
-     - 500 ps (``res_ready`` included)
-   * - miss/install link
-     - ``clk``
-     - 610 ps
-   * - ring
-     - ``ring_clk``
-     - 5 ns
-   * - every port in shift
-     - both, at 10 ns
-     - 3 ns
-
-The minimum external delay is 0 on every port. The block meets hold for inputs that
-change no earlier than the clock edge at its registers, so a neighbour's output must not
-change before that edge.
+The supply pins are the block's M9 straps, 15 for VDD and 15 for VSS, each 1.6 um wide
+and running from y = 1.071 to 82.359 um. VSS starts at x = 5.28 um and VDD at 16.08 um,
+and the two alternate every 10.8 um, so each net repeats every 21.6 um. The chip's
+grid connects to them on M9. M1 to M8 are obstructed over the whole block, M8 carries
+the block's own mesh, and M9 holds nothing but the supply pins.
 
 Clocks
 ------
 
-``clk`` runs at 900 MHz and ``ring_clk`` at 100 MHz, and the two are asynchronous. Both
-enter on the west edge near mid-height. Inside, ``clk`` runs on a trunk along the long
-axis and a balanced spine to eight leaf trees, with skew held to 80 ps. Our estimate of
-its insertion delay is about 380 ps. The Liberty view carries the real figure, and the
-chip's tree should arrive at the ``clk`` pin early by that amount so that the block's
-registers line up with the neighbours' registers.
+``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, and the two are
+asynchronous. Both enter on the west edge near mid-height. Inside, ``clk`` runs on a
+trunk along the long axis to eight leaf trees.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Insertion delay (ps)
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean at the registers, sign-off
+     - 364
+     - 271
+     - 220
+   * - ``clk``, view's clock tree path, least to most
+     - 294 to 362
+     - 226 to 275
+     - 187 to 228
+   * - ``ring_clk``, mean at the registers, sign-off
+     - 146
+     - 103
+     - 79
+   * - ``ring_clk``, view's clock tree path, least to most
+     - 102 to 113
+     - 73 to 83
+     - 57 to 67
+
+The sign-off's means (figures ``clock_arrival_*`` of ``build/signoff_full/report.json``)
+count from the clock source through the ``BUFx4_ASAP7_75t_R`` that drives the pin
+(about 22 ps at SS). The views count from the pin with a sharp edge and carry no derate
+of their own. Skew within ``clk`` is 45.9 ps at the registers (sign-off) and 48.6 ps
+with the memories' clock pins (the project's own check), against the specification's
+80 ps. The chip's tree should reach each instance's ``clk`` pin early by the mean
+insertion delay, so that the block's registers line up with their neighbours', because
+the port budgets below count from that mean.
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are active low. Each may assert and release at any time,
-because each passes a two-flop synchronizer on its own clock. Every register inside has
-a synchronous reset, so the reset's clock must run while the reset is asserted. Hold
-each reset low for at least four cycles of its clock. A reset takes effect two or three
-cycles after the pin falls.
-
-Either reset may be used alone, and they need no order between them. After ``rst_n``
-the block sweeps its table for 256 cycles with ``hdr_ready`` and ``inst_ready`` low,
-and the core stays halted until the ring sets the enable in ``CTRL`` again. The control
-store keeps its microprogram, so a core reset needs no reload. The interface
-specification gives the full effect of each reset at the ports.
-
-Ring
-----
-
-The slices form one daisy chain. ``ring_in_valid`` and ``ring_in_data`` of a slice come
-from ``ring_out_valid`` and ``ring_out_data`` of the slice before it, and the first
-slice's input and the last slice's output belong to the chip's ring master. A beat
-addresses a slice by its hop count, so no slice number is strapped. With 16 slices a
-beat reaches slice *n* (counted from 0) with ``hop`` = *n*, and each slice adds two
-``ring_clk`` cycles, so a beat comes back to the master 32 cycles after it left.
-
-The ring has no back-pressure. A slice whose ``ring_rst_n`` is asserted drops every
-beat it receives and drives ``ring_out_valid`` low, so the chain is broken there until
-two ``ring_clk`` cycles after the release. The master must not send while any slice's
-ring reset is active.
-
-The block's own ring paths take a few hundred ps of the 5 ns on each side. The route
-between two neighbouring slices and the ``ring_clk`` skew between them share what is
-left of the 10 ns period. Because the minimum delay is 0, the skew between neighbours
-must stay below the route's own minimum delay, or the chip adds delay on that route.
-
-Scan
-----
-
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chains 0 to
-6 hold the ``clk`` flops (about 1,000 each) and chain 7 holds the ``ring_clk`` flops
-(about 300). Chain 7 must be shifted with ``ring_clk`` and chains 0 to 6 with ``clk``,
-both at 10 ns, and no chain mixes the domains. The tester must drive both clock pins
-from one timing set during shift, with a fixed phase between them, because the shift
-constraints time the two clocks together (``scan_en`` reaches both domains within the
-same 10 ns period). In shift ``scan_en`` is high, both resets are held inactive,
-and every clock gate is open. In functional mode ``scan_en`` must be held low.
-
-Power
------
-
-The supply pins are the block's M9 straps, VDD and VSS, 1.6 um wide with one pair every
-21.6 um along the block. The chip's grid connects to them on M9. Inside, M8 and M9
-carry only the block's supply, and signals use M1 to M7, so the chip has no signal
-tracks over the block.
-
-The block's static drop is held to 3% of the supply per net, measured from its M9
-pins. The chip's own drop to those pins adds to it, so the chip grid must keep to its
-share of the chip's limit. Our estimate of the block's power at full activity is
-64 mW, of which the 14 memory macros take 43 mW. Both figures rest on the kit's
-typical-only memory views and are estimates.
-
-Hand-off views
---------------
-
-The Makefile builds the hand-off views from the routed database that sign-off judges.
+``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each passes a
+two-flop synchronizer on its own clock, and every register inside has a synchronous
+reset, so the reset's clock must run while it is asserted. A reset must be low over at
+least two rising edges of its clock to be taken for certain, and it takes effect two to
+three cycles after the pin falls. Either reset may be used alone, and they need no order
+between them. Both must be asserted at power-up.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - clears the pipeline, the slots, the pool's free list, TIME, the counters and
+       the core side of CTRL, so the core stays halted until the ring sets the enable
+       again. It then sweeps every table set to invalid over 256 cycles, with
+       ``hdr_ready`` and ``inst_ready`` low and ``res_valid`` and ``miss_valid`` low. The
+       control store and the contexts keep their contents, and the ring keeps running.
+       After the sweep, install beats are dropped until one has ``inst_first``.
+   * - ``ring_rst_n``
+     - clears the ring stage and the ring side of the registers. Beats that arrive are
+       dropped and ``ring_out_valid`` is low until two ``ring_clk`` cycles after the
+       release, so the chain is broken at this slice. The core side keeps running, and a
+       command in flight is carried out whole or not at all. The pin also reaches a
+       ``clk`` synchronizer, through which the core side sees the ring in reset.
+
+The interface specification gives the full effect of each reset at the ports.
+
+Port timing
+-----------
+
+Every data input is registered inside the block and every output comes from a flop,
+with only buffers, delay cells and the flop's inverting output between the pin and the
+register. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving
+each input and 10 fF on each port. Each budget is the delay outside the block, each way,
+counted from the mean ``clk`` or ``ring_clk`` arrival at the block's registers. The
+least external delay is 0 on every port, so a neighbour's output must not change before
+that mean edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 27 27
+
+   * - Interface
+     - Clock
+     - Functional mode
+     - Shift mode
+   * - header link
+     - ``clk``
+     - 445 ps (``hdr_ready`` too)
+     - 3 ns
+   * - result link
+     - ``clk``
+     - 500 ps (``res_ready`` too)
+     - 3 ns
+   * - miss/install link
+     - ``clk``
+     - 610 ps
+     - 3 ns
+   * - ring
+     - ``ring_clk``
+     - 5 ns
+     - 3 ns
+   * - ``scan_in``, ``scan_out`` of chains 0 to 6
+     - ``clk``
+     - 333 ps
+     - 3 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 3 ns
+     - 3 ns
+   * - ``scan_en``
+     - both
+     - held at 0
+     - 3 ns to each clock
+   * - ``rst_n``, ``ring_rst_n``
+     - own clock
+     - 1 ns bound, no hold check
+     - held at 1
+
+Timing with the Liberty views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The views give the block's own port timing, provided the parent does three things,
+each for the reason given.
+
+* Derate the instances' cell delays by 5% early and late, as for its own cells.
+  The views' clock-to-output and clock tree arcs carry no derate, while their setup
+  and hold values already carry the block's 5% and the memories' 10%. Without it the
+  outputs read 12 to 33 ps looser than the block, in setup and in hold.
+* Bound the reset nets as the block does, in ps with the reset source's clock:
+  ``set_max_delay 1000 -ignore_clock_latency -to [get_pins INST/rst_n]`` and
+  ``set_false_path -hold -to [get_pins INST/rst_n]``, and the same for ``ring_rst_n``.
+  The view's setup value on these two pins is the block's own share of that bound
+  (the path to the synchronizer with its setup time: 61.0 ps for ``rst_n`` and 65.0 ps
+  for ``ring_rst_n`` at SS, 40.3 and 42.9 at TT, 29.8 and 31.6 at FF), because the model
+  can't hold a bound without clock latency. Timed as plain ``clk`` inputs instead, they
+  would get a whole period less that share in place of the 1 ns bound.
+* Hold ``scan_en`` at 0 in functional timing. The views are of the functional mode
+  and have no arc on ``scan_en``. Shift mode is timed on the block alone with
+  ``lovell_toe_shift.sdc``, and the chip delivers the tester timing below.
+
+With that, the SS view agrees with sign-off's own timing of the same ports within
+0.6 ps. ``make handoff-check`` times the SS view behind a parent with the block's
+drivers, loads, derates and budgets, each budget counted from the same register clock
+as in sign-off, and sets every port beside sign-off's slack at SS (``sta.tsv`` of
+``build/signoff_full/timing/func/SS``). The table gives, for the worst port of each
+group, the largest external delay that setup allows and the least that hold allows,
+in ps (``build/handoff_check/boundary.txt``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 10 16 16 12 12
+
+   * - Group
+     - Ports
+     - Budget
+     - Setup, view / block
+     - Hold, view / block
+     - Spread, setup
+     - Spread, hold
+   * - header link
+     - in
+     - 445
+     - 696.6 / 696.5
+     - -99.9 / -100.0
+     - -0.3 to +0.2
+     - -0.3 to +0.2
+   * - header link
+     - out
+     - 445
+     - 836.8 / 837.0
+     - -193.5 / -193.8
+     - -0.2
+     - -0.3
+   * - result link
+     - in
+     - 500
+     - 790.0 / 790.0
+     - -114.7 / -114.8
+     - 0.0
+     - -0.1
+   * - result link
+     - out
+     - 500
+     - 850.0 / 850.4
+     - -108.8 / -109.1
+     - -0.6 to -0.1
+     - -0.5 to -0.1
+   * - miss/install link
+     - in
+     - 610
+     - 778.1 / 778.5
+     - -42.3 / -42.2
+     - -0.6 to 0.0
+     - 0.0 to +0.6
+   * - miss/install link
+     - out
+     - 610
+     - 802.6 / 802.8
+     - -123.2 / -123.8
+     - -0.5 to +0.2
+     - -0.6 to -0.1
+   * - ring
+     - in
+     - 5000
+     - 9809.0 / 9808.8
+     - -28.7 / -28.6
+     - 0.0 to +0.3
+     - -0.3 to +0.1
+   * - ring
+     - out
+     - 5000
+     - 9731.1 / 9731.3
+     - -114.4 / -114.5
+     - -0.4 to 0.0
+     - -0.4 to 0.0
+   * - scan
+     - in
+     - 333, 3000
+     - 816.7 / 816.7
+     - -46.1 / -46.3
+     - -0.2 to +0.1
+     - -0.1 to +0.2
+   * - scan
+     - out
+     - 333, 3000
+     - 740.3 / 740.8
+     - -98.0 / -98.4
+     - -0.5 to 0.0
+     - -0.5 to -0.1
+   * - resets
+     - in
+     - 0 (1 ns bound)
+     - 911.2 / 910.9
+     - none
+     - +0.1 to +0.3
+     - none
+
+The spread is the view's slack less the block's over all ports of the group, so a
+positive figure means the view is looser. The scan rows take the ``clk`` chains (333 ps)
+and chain 7 on ``ring_clk`` (3 ns) together. The check fails where the view is looser
+than the block by more than 2 ps. The differences that remain, and why:
+
+* The spread of up to 0.6 ps was not traced port by port. It is of the size of the
+  interpolation in the view's tables, which are indexed by the slews at its pins, where
+  sign-off times the cells themselves.
+* The reset share is one value at each corner, taken behind the block's own driver, so
+  a parent driving the reset pins with a much slower edge sees the block's part of the
+  bound a little short.
+* The timing model leaves out exceptions written with ``-through`` or ``-to``. The
+  constraints have none with ``-through``, and those with ``-to`` name a
+  clock and cover register-to-register crossings inside the block, because every data
+  port reaches registers of one clock only. Only ``ring_rst_n`` reaches both, and the
+  resets are handled above.
+* The comparison is at SS. Hold at FF, which is the block's tightest (4.4 ps on
+  ``ring_in_data[7]`` in sign-off), rests on the FF view and was not compared port by
+  port.
+
+Shift mode and scan
+-------------------
+
+The block has eight scan chains. Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 6 hold the ``clk`` flops and chain 7 the ``ring_clk`` flops, and no chain
+mixes the domains. ASAP7's scan flop has only an inverted output, so a chain with an odd
+number of inversions on its way returns its data inverted. The lengths and inversions
+are those of the project's own shift simulation of the final netlist
+(``build/own_final/scan_shift``), which shifted 256 bits through every chain with no
+mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Chain
+     - Clock
+     - Flops
+     - Output
+   * - 0, 1, 3
+     - ``clk``
+     - 1258, 1260, 1258
+     - as shifted in
+   * - 2, 4, 5, 6
+     - ``clk``
+     - 1261, 1259, 1259, 1259
+     - inverted
+   * - 7
+     - ``ring_clk``
+     - 288
+     - as shifted in
+
+For shift, the tester drives ``clk`` and ``ring_clk`` at 10 ns from one timing set with a
+fixed phase between them, because the shift constraints time the two clocks together
+(``scan_en`` reaches both domains in the same period). ``scan_en`` is high, both resets
+are held at 1, and every clock gate is open. Every input, ``scan_en`` and ``scan_in``
+included, may change up to 3 ns after the mean clock arrival at the registers of its
+clock (364 ps for ``clk`` and 146 ps for ``ring_clk`` after the pin at SS) and must hold
+until that arrival. Every output is valid 3 ns before the next such arrival. In
+functional mode ``scan_en`` must be held low. In the sign-off run the worst shift slack
+at SS was 680 ps for setup and 9.5 ps for hold, and 6.63 ns and 98 ps at the outputs
+(``report.json``, check ``slack``).
+
+Power
+-----
+
+The block's static drop at full activity, from its M9 pins with ideal supplies, is
+1.46% (10.2 mV) on VDD and 2.42% (17.0 mV) on VSS, against the specification's 3% per
+rail (check ``ir`` of ``report.json``). The chip's drop to the M9 pins adds to it, so
+the chip grid must keep to what its own limit leaves after the block's share. The
+sign-off's power on the workload at TT is 85.8 mW, of which the 14 memories take
+81.2 mW (figures ``power_mw`` and ``macro_power_mw``).
+
+Timing exceptions
+-----------------
+
+The constraints hold 13 exceptions, 7 in functional mode and 6 in shift. Chip-level
+timing through the views needs none of them except the reset bounds above, because the
+views already carry their effect. Flat timing of an instance from its netlist and SPEF
+must apply all of them, written on the chip's clocks that reach ``clk`` and ``ring_clk``
+and restricted to the instance's registers below. The endpoints are those of the paths
+between each exception's ``-from`` and ``-to`` at SS, and for a case analysis the
+register inputs it holds constant beyond those of the tie cells. They overlap, since a
+hold false path covers the same paths as a bound. The read-back writes them by register
+into ``build/handoff_check/exceptions_func.txt`` and ``exceptions_shift.txt``, and fails
+if an exception covers none. The sign-off run counts 9,668 excepted endpoints of 48,799
+timed ones over both modes (figures ``excepted_endpoints`` and ``timed_endpoints``), and
+gives no count by exception.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 25 32 30
+
+   * - #
+     - Mode
+     - Exception
+     - Endpoints
+     - Reason
+   * - 1
+     - func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - 9,102: the scan-enable input of every scan flop
+     - scan flops take D and the clock gates follow their enables in functional use
+   * - 2
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``
+     - 3: ``u_rst_sync.stage1``, ``u_ring_rst_sync.stage1``, ``u_ring_run_sync.stage1``
+     - the resets are asynchronous at the pins and enter only their synchronizers, so
+       each is bounded below one ``clk`` period
+   * - 3
+     - func
+     - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - the same 3
+     - the pins have no clock to hold against, and the synchronizers take it
+   * - 4
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency`` from ``clk`` to ``ring_clk``
+     - 34: ``u_ring_node.ring_out_data[31:0]`` (snapshot words), the acknowledge and
+       core-reset synchronizers of ``u_ring_node``
+     - the clocks are asynchronous. Each crossing passes a synchronizer or a word held
+       stable while its synchronized flag crosses.
+   * - 5
+     - func
+     - ``set_max_delay 1000 -ignore_clock_latency`` from ``ring_clk`` to ``clk``
+     - 76: ``u_ring_node.taken_high``, ``taken_low``, ``taken_address``, ``taken_kind``
+       (the command bundle), the request synchronizer, and ``u_ring_run_sync.stage1``
+     - as 4, for the ring's held words and flags
+   * - 6
+     - func
+     - ``set_false_path -hold`` from ``clk`` to ``ring_clk``
+     - the same 34 as 4
+     - hold has no meaning between unrelated edges, and the synchronizers absorb it
+   * - 7
+     - func
+     - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
+     - the same 76 as 5
+     - as 6
+   * - 8
+     - shift
+     - ``set_case_analysis 1`` on ``rst_n``
+     - 1: ``u_rst_sync.stage1``
+     - both resets stay inactive while the chains shift
+   * - 9
+     - shift
+     - ``set_case_analysis 1`` on ``ring_rst_n``
+     - 2: ``u_ring_rst_sync.stage1``, ``u_ring_run_sync.stage1``
+     - as 8
+   * - 10
+     - shift
+     - ``set_max_delay 1000 -ignore_clock_latency`` from the ``clk`` registers to
+       ``ring_clk``
+     - 34, as 4
+     - the functional crossings keep their bound, started at the registers so that
+       ``scan_en`` keeps its setup check in the tester's period
+   * - 11
+     - shift
+     - ``set_max_delay 1000 -ignore_clock_latency`` from the ``ring_clk`` registers to
+       ``clk``
+     - 75, as 5 without ``u_ring_run_sync.stage1``, which ``ring_rst_n`` holds here
+     - as 10
+   * - 12
+     - shift
+     - ``set_false_path -hold`` from ``clk`` to ``ring_clk``
+     - 323: the scan-enable pins of the 288 ``ring_clk`` scan flops and of one clock
+       gate, with ``scan_en`` timed against ``clk``, and the 34 of 10
+     - the crossings end on D pins, which the scan flops ignore while ``scan_en`` is
+       high, and ``scan_en`` keeps its hold check through its own clock
+   * - 13
+     - shift
+     - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
+     - 9,010: the scan-enable pins of the 8,814 ``clk`` scan flops and of 121 clock
+       gates, with ``scan_en`` timed against ``ring_clk``, and the 75 of 11
+     - as 12
+
+Numbers 1 to 7 follow ``constraints/func.sdc`` and 8 to 13 ``constraints/shift.sdc``,
+and each has its reason as a comment there.
+
+Read-back
+---------
+
+``make handoff-check`` reads every view back with the tools an integrator uses, in
+about 6 minutes on four threads, and fails on any view that does not load or does not
+match. The layout tool is the one named in ``tools/``, and the timer is OpenROAD, which the
+sign-off command times with. Each step writes its log
+into ``build/handoff_check``, and the run ends with one line for each step.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 50 18
+
    * - View
-     - Content
-   * - GDS
-     - the full layout with the standard cells merged. The kit ships no layout for
-       the memory masters, so the GDS refers to the 14 macros by master name only, and
-       the chip merges the memory release's layout for them.
+     - Read by
+     - What is checked
+     - Result
+   * - DEF, GDS
+     - script
+     - both are, by SHA-256, the files that the sign-off run judged
+     - pass
+   * - DEF
+     - layout tool
+     - loads with the kit's and the memories' LEF. Gives the die, 931 pins by edge and
+       layer, and 34,945 instances without fill and taps, 14 of them macros.
+     - pass
    * - LEF
-     - the abstract: size, pins with their layers, the M9 supply pins, and
-       obstructions on M1 to M7 over the whole block
-   * - Liberty
-     - the timing model of the ports in functional mode at the sign-off corners, with
-       the clock insertion delay. Its memory figures are estimates.
+     - layout tool
+     - size equals the die. Every pin, signal and supply, equals the DEF's in layer and
+       shape. M1 to M8 obstructed over the block, M9 free. Placed in a parent, every pin
+       gets an access point (1,548 in all).
+     - pass
    * - netlist
-     - the final Verilog netlist with scan stitched and the macros as instances of
-       their masters
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - the func and shift constraints that the block was signed off with
+     - layout tool
+     - links against the kit's and the memories' LEF and SS Liberty, every instance
+       has a Liberty cell, and its 34,945 instances and masters equal the DEF's
+     - pass
+   * - Liberty, SS, TT, FF
+     - layout tool and timer
+     - loads with the LEF behind a parent. Every netlist port is a pin of the same
+       direction, and every data port is timed through it, except the 40 unread header
+       bits and ``scan_en``, and the resets on setup only.
+     - pass, each corner in both
+   * - SDC, func and shift
+     - layout tool and timer
+     - read on the netlist with the SPEF, with no name unmatched. Every driver with a
+       load has parasitics (303 drivers without a load have none). No gap in the
+       constraints but the 40 unread header bits. Each exception covers an endpoint.
+       Worst setup and hold slack: func 89.3 and 9.5 ps, shift 680.4 and 9.5 ps in the
+       timer, as in sign-off.
+     - pass
+   * - Liberty SS against sign-off
+     - timer
+     - the port timing of the table above, within 2 ps where the view is looser
+     - pass, within 0.6 ps
+   * - GDS
+     - KLayout
+     - one top cell, outline equal to the die, a label for each of the 931 pins, the
+       memories the only empty cells and placed as in the DEF
+     - pass
+   * - all
+     - script
+     - no mention of the withdrawn memory
+     - pass
 
-No view names the withdrawn 256-by-128 shape. A project script checks the netlist and
-the layout for it.
+Three cases in ``tests/cases`` show that the check fails on a bad view. Each is a sed
+script applied to a copy of the views, which ``make handoff-check
+HANDOFF_CHECK_DIR=COPY HANDOFF_CHECK_OUT=OUT`` then reads.
 
-Status
-------
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-This section records what is open at each hand-off.
+   * - Case
+     - Result
+   * - ``handoff_check_lef_pin_dropped.sed`` on ``lovell_toe.lef``
+     - fails 8 of 21 steps: the LEF with ``hdr_valid is in the DEF and has no pin in
+       the LEF``, each Liberty step in both tools with ``hdr_valid has no pin in the
+       view``, and the comparison, where ``hdr_valid`` is left unconnected
+   * - ``handoff_check_lib_cut.sed`` on ``lovell_toe_TT.lib``
+     - fails 2 of 21 steps: the TT Liberty step in both tools, which stop on a syntax
+       error
+   * - ``handoff_check_lib_hold_loose.sed`` on ``lovell_toe_SS.lib``
+     - fails 1 of 21 steps, the comparison, with ``hdr_valid: the view's hold slack is
+       205.9 ps over sign-off's``. The SS view still loads and times every port.
 
-* The block is signed off (the README names the run). ``signoff/pending`` is empty.
-* The outline is fixed at RTL freeze: a core of 324.054 by 81.270 um and a die of
-  326.214 by 83.430 um, 3.99:1.
-* Memory timing and power rest on the kit's typical-only views, so every figure that
-  includes a macro is an estimate.
-* There are eight scan chains: seven on ``clk`` of 1,258 to 1,261 flops and one on
-  ``ring_clk`` of 288 flops. The exact lengths are written to ``scan_chains.txt`` by
-  each layout run.
-* ``make handoff`` writes the GDS, the abstract LEF, Liberty at SS, TT and FF, the
-  netlist, the SPEF and both SDCs to ``build/handoff``. The Liberty views leave out
-  exceptions written with ``-through`` or ``-to``, so they may be tighter than the block.
+Estimates
+---------
+
+The kit's memory views are typical only, so every figure that passes through a macro
+is an estimate: the memories' timing at SS and FF, which the constraints derate by 10%
+in place of the cells' 5%, the block's internal minimum period in the views, the power
+and the static drop. The port timing above does not pass through a macro, because every
+port is registered next to the pin.
