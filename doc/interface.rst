@@ -633,8 +633,9 @@ Counters read their value at the last completed snapshot, and 0 while STATUS[2] 
 clear (from a SNAPSHOT write until it completes). Other addresses return 0 with
 BAD_ADDRESS and ignore writes.
 
-Parity inject makes the tag write of the next install on the core side store a wrong
-parity bit for byte 0 of the ID, and then clears itself on the core side. The reset
+Parity inject makes the next tag write on the core side store a wrong parity bit for
+byte 0 of the ID, and then clears itself on the core side. That write is an install's,
+or a remove's that found its connection and writes the way invalid. The reset
 sweep's writes do not count, and ``rst_n`` clears an inject that is still pending. The ring copy of CTRL
 still reads 1 until it is written again. Reset leaves the ring copy unchanged too.
 
