@@ -62,6 +62,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=mix",
       "+test=latency",
       "+test=reorder",
       "+test=table",
