@@ -56,7 +56,9 @@
     ],
     "data": [
       "ucode/receive.hex",
-      "tests/cases/microcode_check.hex"
+      "tests/cases/microcode_check.hex",
+      "tests/cases/dependent_alu_plain.hex",
+      "tests/cases/dependent_alu_chain.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
