@@ -58,7 +58,8 @@
       "ucode/receive.hex",
       "tests/cases/microcode_check.hex",
       "tests/cases/dependent_alu_plain.hex",
-      "tests/cases/dependent_alu_chain.hex"
+      "tests/cases/dependent_alu_chain.hex",
+      "tests/cases/stale_view_check.hex"
     ],
     "seconds": 6,
     "timescale": "1ns/1ps",
