@@ -61,7 +61,7 @@
       "tests/cases/dependent_alu_chain.hex",
       "tests/cases/stale_view_check.hex"
     ],
-    "seconds": 6,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -6,9 +6,9 @@ The block is verified at its ports by one self-checking testbench, ``lovell_tb``
 model written from the interface specification (``model/lovell_model.sv``). The bench
 loads the microprogram over the ring, drives traffic and host messages, and the model
 predicts every descriptor, every MISS and EVICT message and every counter it reads back.
-For the ``microcode`` run the model also executes a check program word by word from the
-microword format in ``microcode.rst``. Nothing inside the design is observed. The bench
-imports ``lovell_pkg`` for its sizes and codes only.
+For the ``microcode`` run the model also executes the check programs word by word from
+the microword format and the pipeline in ``microcode.rst``. Nothing inside the design is
+observed. The bench imports ``lovell_pkg`` for its sizes and codes only.
 
 Testbench
 ---------
@@ -141,7 +141,7 @@ Besides the contents, the bench holds the ports to these rules from the specific
 Runs
 ----
 
-There are eleven runs, chosen with ``+test=NAME``. Every run prints ``FIGURE slots`` with
+There are twelve runs, chosen with ``+test=NAME``. Every run prints ``FIGURE slots`` with
 ``NUM_SLOTS``. ``+seed=N`` changes the random stimulus, and ``+verbose`` prints every
 descriptor and message.
 
@@ -157,6 +157,15 @@ descriptor and message.
        of 1,460 bytes round robin with no gaps and no back-pressure, all hits. Prints
        ``FIGURE cycles_per_segment`` over descriptors 100 to 999 and fails above 48
        (64 with three slots). This run also gives the activity for power.
+     -
+   * - ``mix``
+     - The same 16 connections and 1,360 hits weighted to the longest paths of the
+       receive program: out-of-order stores that read P1 and the tail and write the
+       pool, in-order segments that absorb H, P1 and P2, bare ACKs and window updates,
+       and the stores that build each list, mostly right behind a segment of their own
+       connection. No gaps and no back-pressure. Prints ``FIGURE cycles_per_segment``
+       over descriptors 100 to 1,359 and fails above 48 (64 with three slots), with the
+       count and cost of each class (see Throughput below).
      -
    * - ``latency``
      - 24 single headers, each sent when the block is idle, 20 hits in both ways and 4
@@ -178,11 +187,11 @@ descriptor and message.
        behind a hole and bare, data after FIN, windows at and one past ``rcv_wnd``,
        duplicates, trims, an unknown state, a CLOSED context, ``drop_count`` wrap and
        sequence wrap). With the pool full, stores after the tail, ahead of H with and
-       without pool entries, and a first pool entry after H, all DROP_POOL, and
-       retransmissions that show H unchanged. Unions with the tail that start before it
-       while an unread entry lies between P1 and the tail (DROP_POOL) and one that starts
-       inside it (STORED). Random reordering with overlaps and duplicates on four
-       connections.
+       without pool entries, and a first pool entry after H, all DROP_POOL, a union with
+       H right behind a drop ahead of it, and retransmissions that show H unchanged.
+       Unions with the tail that start before it while an unread entry lies between P1
+       and the tail (DROP_POOL) and one that starts inside it (STORED). Random
+       reordering with overlaps and duplicates on four connections.
      - R4, V2, V6
    * - ``table``
      - Misses, installs by the host and retransmissions. Two misses of one connection
@@ -268,7 +277,10 @@ descriptor and message.
        contexts, 64 headers with random flags, lengths and gaps, some back to back on
        one connection and a few misses, until every slot has carried a segment. The
        model predicts each descriptor's ``rcv_nxt``, ``state`` and action, and every
-       context field in the EVICT messages at the end, from the microword format.
+       context field in the EVICT messages at the end, from the microword format. Then,
+       on 16 more connections, the two issue-rate programs with 200 segments each, which
+       give ``FIGURE dependent_alu_cycles`` and fail above 1, and the stale-view program
+       with 128 segments, which must reach every slot (both below).
      - V5
    * - ``host``
      - 1,500 headers on 640 connections, so that installs evict, with a host that
@@ -277,6 +289,87 @@ descriptor and message.
      - V4
 
 R9, R10 and R12 concern the layout and are covered by the flow and the sign-off.
+
+Throughput
+~~~~~~~~~~
+
+Both sustained runs queue all their headers before the first one is taken, so
+``hdr_valid`` stays high and the result link is always ready. The bench records the
+cycle in which each descriptor leaves. ``cycles_per_segment`` is the time from
+descriptor 100 to the last one, divided by the number of descriptors after 100 (899 in
+``workload``, 1,259 in ``mix``). The first 100 cover the start, while the slots fill. The
+result link can take a descriptor every two cycles, so the figure is the core's time per
+segment with the slot switch included. The sign-off takes the larger of the two figures
+as ``bench_max_cycles_per_segment``, and ``workload`` alone gives the power activity.
+
+``mix`` repeats one round of 17 segments on each of its 16 connections, counted in units
+of 1,460 bytes from ``rcv_nxt`` at the start of the round. A round is sent as seven
+bursts, each burst being segments of one connection back to back:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Burst
+     - Segments (units)
+     - What they do
+   * - A
+     - [1], [3], [5]
+     - H, the first pool entry with its spare, an append after P1
+   * - B
+     - [7], [8]
+     - an append after the tail, a union with the tail (P1 and the tail read, one write)
+   * - C
+     - [10], [11], ACK
+     - the same, and a bare ACK with a later ack number
+   * - D
+     - [13], [14]
+     - the same
+   * - E
+     - [16], window update
+     - an append after the tail, and a bare ACK with a new window only
+   * - F
+     - [0, 4), [4, 8)
+     - in order: each absorbs H and P1 and reads P2, which becomes H
+   * - G
+     - [9, 16), ACK, window update
+     - in order: absorbs H, P1 and the tail, which empties the list
+
+The bursts of one letter go out for all 16 connections in a new random order before the
+next letter starts. A list holds at most six pool entries and its spare, 112 entries for
+16 connections, so no store runs out of entries or depends on the walker. The model
+reports the pool reads and writes of every segment, and the bench takes the class from
+them. Each class is charged the gap between each of its descriptors and the one before,
+which is that segment's own time while the core is always busy. The run in
+``build/signoff_bench`` (seed 1) gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Class, in descriptors 101 to 1,359
+     - Segments
+     - Cycles each
+   * - stores that read P1 and the tail and write the pool
+     - 514
+     - 32.00
+   * - absorbs that read P1 and P2
+     - 240
+     - 30.00
+   * - bare ACKs and window updates
+     - 313
+     - 16.00
+   * - other stores (H, first pool entry, append after P1)
+     - 192
+     - 27.00
+   * - all (``FIGURE cycles_per_segment``)
+     - 1,259
+     - 26.88
+
+740 of these segments came right behind one of their own connection and took its
+context from that slot, at no cost beyond their class. The costliest class, the store
+that reads P1 and the tail, takes 32 cycles, which leaves 16 of the 48. Seeds 2 to 4
+give the same figure.
 
 Cases of the second plan reading
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -435,8 +528,10 @@ with every action but MISS and PARITY, which stay on the miss path. Scratch
 registers are read back at least three words after their write, because the bypass
 would hide a fault in the register or in the operand select at shorter distances.
 
-The model runs the program word by word, each word seeing every earlier write, which is
-what the assembler's hazard rules guarantee. It refuses a program that reads TIME, reads
+The model runs the program word by word. Each word sees every earlier write, except
+that a read of another view of a context word written by one of the two words before
+sees the word without that write (see Reads across a write below). The assembler's
+hazard rules keep such reads out of this program. The model refuses a program that reads TIME, reads
 a scratch register before writing it, tests ``parity``, ``pool_fail`` or ``below`` after
 an ``add``, or hands work to the out-of-order engine, since the specification leaves
 those results open or the run does not need them. The program also clears
@@ -448,45 +543,87 @@ The assembler has no mnemonic for ALU code 7 (pass b). The program writes it as
 the load. Test codes 13 to 15 are not defined by the microword format, so no program
 uses them.
 
+Issue rate of dependent ALU words
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bypass loop must let an ALU word use the result of the word right before it in the
+next cycle. The ``microcode`` run measures this at the result port with two programs
+that differ only in a chain of 24 ALU words, ``tests/cases/dependent_alu_chain.uc`` and
+``tests/cases/dependent_alu_plain.uc``. Each chained word reads the result of the word
+before it on port A, port B or both, through ``add``, ``sub``, the logic operations and
+a move. The chain's last result goes into ``rcv_nxt``, so the model checks every chain
+through the descriptor, and a wrong bypass fails the run as well as a slow one.
+
+The bench loads each program over the ring with the core halted and sends 200 segments
+round robin over 16 connections with no gaps. For each program it takes the time from
+descriptor 40 to descriptor 199 (159 intervals), and
+
+   ``dependent_alu_cycles`` = (time with the chain - time without) / (159 x 24)
+
+The program without the chain takes 16 cycles a segment, which is the rate that the
+receive program's in-order path sustains in ``workload``, so the core is the bottleneck
+under both programs and the difference is the chain's own time. The run fails above 1.
+It also fails below 1, because a word cannot issue faster than one a cycle and a lower
+figure would mean that the shorter program no longer keeps the core busy. The run in
+``build/signoff_bench`` gave 16.00 and 40.00 cycles a segment, so 1.00.
+
+The figure was shown once to catch a stall. ``tests/cases/dependent_alu_stall.uc`` puts
+a ``nop`` behind every chained word, so that each one reads its predecessor through the
+second bypass and takes two cycles, as it would with a one-cycle stall in the loop. With
+it in place of the chain (``+test=microcode +chain=tests/cases/dependent_alu_stall.hex``)
+the run gave 64.00 cycles a segment, ``FIGURE dependent_alu_cycles 2.00`` and BENCH FAIL.
+A stall that only some dependent words meet would raise the figure by their share. The
+figure counts cycles in simulation, and the loop's delay at 900 MHz is left to the
+timing sign-off.
+
+Reads across a write
+~~~~~~~~~~~~~~~~~~~~
+
+In the core's pipeline (Protocol core and microcode, Pipeline), a write lands in the
+slot at the end of its write stage, and only the exact field that was written is
+bypassed. A word one or two behind the write that reads another view of the same
+context word (``snd_wnd`` after a write of ``ctx2``, say) therefore sees the word as it
+was before the write. The assembler refuses such reads, and the model follows the
+pipeline for them. It refuses a word that reads a field across writes of that field and
+of another view of it, which the description does not settle.
+
+``tests/cases/stale_view_check.uc`` makes such reads on purpose, at distances one and
+two, on context words 2, 3 and 5: each sub-field after a write of the whole word, and
+the whole word after writes of its sub-fields. It is assembled with the assembler's
+hazard check off, by the command in its header. The ``microcode`` run loads it after the
+issue-rate programs and sends 128 segments round robin over the same 16 connections,
+which must reach every slot. Everything read goes into ``rcv_nxt`` and the context, so
+each descriptor and each EVICT message checks it.
+
 Coverage and mutants
 --------------------
 
-The last sign-off run of the bench, coverage and mutants (``signoff run
-signoff/lovell_toe.toml --only bench,coverage,mutants -j 4 --out build/bench_more/so3``)
-passed all eleven runs and gave these figures.
+The sign-off run of the design, the bench, coverage and mutants with the twelve runs
+(``signoff run signoff/lovell_toe.toml --only design,bench,coverage,mutants -j 4 --out
+build/signoff_bench``) passed every run and gave the figures in the last column. The
+middle column is the bench as it was before ``mix`` and the three new programs, the same
+command with ``--only mutants`` in ``build/so_mut_base``, on the same RTL and so the
+same draw.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - ``build/bench_more/so``
-     - ``build/bench_more/so3``
+     - Eleven runs
+     - Twelve runs, ``build/signoff_bench``
    * - Lines
-     - 99.8% (1,132 of 1,134)
+     - 100% (1,134 of 1,134)
      - 100% (1,134 of 1,134)
    * - Branches
-     - 99.6% (505 of 507)
+     - 99.8% (506 of 507)
      - 99.8% (506 of 507)
    * - Mutants, all modules
-     - 28 of 30
      - 29 of 30 (96.7%)
+     - 30 of 30 (100%)
    * - Mutants, control logic
-     - 18 of 20
      - 19 of 20 (95%)
-
-The first column is an earlier run of the same command, with the counterexample cases
-already in the bench but not yet the stores into a full pool, the tail unions and the
-longer parity case. Three of its survivors fell to those cases:
-
-* Bit 4 of MISSES stuck at 0 in the snapshot. No run read MISSES at a value with that
-  bit set, so the parity run now sends 20 lookups into the set with the bad tag and
-  compares every counter, which puts MISSES and PARITY_ERRORS at 20.
-* A union of N with the tail that starts before the tail while an unread entry lies
-  between P1 and the tail, taken instead of dropped. ``reorder`` now builds H, P1, P2 and
-  a tail and sends two such unions.
-* The open branch of the append after the tail with no free entry, which the stores
-  into a full pool now reach.
+     - 19 of 20 (95%)
 
 One branch stays open, the ``else`` of the load-grant test in ``slot_file``. A slot waits
 for its context load only while a write-back holds the memory, and that lasts one
@@ -494,43 +631,53 @@ cycle. An install's victim read or context write cannot come in the next cycle e
 because an install claims the table from its probe on and a header lookup cannot be
 that close behind it.
 
-Two mutants survive, and neither can be seen at the ports:
+The two survivors of the eleven runs were tried again.
 
-* The clock of the gate on context word 2 of slot 4, inverted. That register then loads
-  at the falling edge in the middle of the write-stage cycle, with the enable and data
-  of that cycle, instead of at the rising edge that ends it. The new value shows half a
-  cycle early, and the only word that could notice is the one two behind the write when
-  it reads a different view of word 2 (``drop_count`` after a write of ``snd_wnd``,
-  say). The assembler refuses that read and the microword format leaves its result
-  open. Context loads, forwards to a newer slot and write-backs all sample the register
-  in later cycles.
-* The pool check of a store ahead of H (store rule 2), stuck at "enough entries" in the
-  logic of the engine's held length only. With the pool short of entries the segment is
-  still dropped, and the engine's held length takes N's length, but a DROP_POOL writes
-  no list field back into the context, so the wrong length is never seen. The stores
-  into a full pool in ``reorder`` reach this case with lengths that differ from H's, and
-  a retransmission that ends past H but short of the end that N's length would give
-  shows that H kept its length.
+* Mutant 6 inverts the clock of the gate on context word 2 of slot 4. That register then
+  loads at the falling edge in the middle of the write-stage cycle, with the enable and
+  data of that cycle, so a write shows half a cycle early. Context loads, forwards to a
+  newer slot and write-backs sample the register in later cycles, and so does a word
+  that reads it in the cycle after the write (three words behind), which sees the new
+  value with or without the mutant. Only the read stage of the word two behind the write
+  samples the register at the edge that ends the write stage, and for the exact field
+  the bypass hides it. The stale-view program reads another view there, and the
+  ``microcode`` run now kills the mutant. The sign-off's run of it fails on descriptor
+  468, the fifth segment under the stale-view program (``rcv_nxt 74c18b80/68c7369f``,
+  seen and expected). A read one word behind does not kill it, because it samples the
+  register a cycle before the write lands.
+* Mutant 90 holds the pool check of a store ahead of H (store rule 2) at "enough
+  entries", in the logic of the engine's held length only. With the pool short of
+  entries the segment is still dropped, and the engine's held length takes N's length,
+  but a DROP_POOL writes no list field back into the context. The stores into a full
+  pool in ``reorder`` reach this case with lengths that differ from H's, a
+  retransmission that ends past H but short of the end that N's length would give shows
+  that H kept its length, and a union with H sent right behind a second such drop on
+  the same connection must start from H's own length. The mutant still survives. The
+  engine takes H from the slot with every request, so the wrong length is replaced
+  before anything reads it, and we know of no input that shows it at the ports. The
+  sign-off's proof of it ran out of time (its log is empty), so it stays a survivor,
+  within the control bar.
 
-The last figures recorded before these runs (29 of 30 and 20 of 20) came from a draw
-over the RTL before the install discard and the tail appends. The draw follows the text
-of each expression, so that change moved it, and 19 of 20 is the best the ports allow
-on the new draw.
-
-A second draw (``--seed 2``, run in ``build/bench_more/so_seed2``) catches 29 of 30 and
-18 of 20. Its survivors are the ID written into the tag of a removed connection, which
-no lookup reads back, the install barrier kept for every probe of an install, where only
-the first probe can find it set, and a core that stops inside a segment when the enable
+Earlier sign-off runs of the bench (``build/bench_more``) killed three other survivors
+with the parity run's 20 lookups into the set with the bad tag (bit 4 of MISSES), the
+tail unions in ``reorder`` and the stores into a full pool. A second draw (``--seed 2``,
+run in ``build/bench_more/so_seed2`` with the eleven runs) caught 29 of 30 and 18 of 20.
+Its survivors are the ID written into the tag of a removed connection, which no lookup
+reads back, the install barrier kept for every probe of an install, where only the
+first probe can find it set, and a core that stops inside a segment when the enable
 clears. The bench cannot see the last one, because the specification gives no bound on
-when a CTRL write reaches the core side.
+when a CTRL write reaches the core side. That draw was not run again with the twelve
+runs.
 
 Run times
 ---------
 
-The eleven runs take about 6 s of processor time together in Verilator on the RTL with
-six slots, as the sign-off builds the bench, between 0.2 s (parity) and 1.3 s (table)
-each. Every run spends about 1,000 ring beats, about 28 us of simulated time, on the
-microprogram load, and the two back-to-back loads of ``microcode`` add about 4,100 more.
+The twelve runs take 7.4 s of processor time together in Verilator on the RTL with six
+slots, as the sign-off builds the bench (``build/signoff_bench``), between 0.31 s
+(parity) and 1.79 s (microcode) each. ``mix`` takes 0.51 s. Every run spends about 1,000
+ring beats, about 28 us of simulated time, on the microprogram load. The two
+back-to-back loads of ``microcode`` add about 4,100 more, and its three later programs
+about 3,100.
 
 Open items
 ----------
@@ -542,7 +689,7 @@ and no descriptor or message lost or repeated. The specification was then made
 explicit about the one-cycle offer that a registered ready forces, and the bench
 checks that rule instead.
 
-The bench reads three points of the specification in one way, and would need changing
+The bench reads four points of the specification in one way, and would need changing
 if they were settled otherwise:
 
 * A CS_DATA_HI write takes CS_ADDR and CS_DATA_LO as they are at its own beat, and
@@ -554,3 +701,7 @@ if they were settled otherwise:
 * The microword format names context word 6 as ``seg_count`` (code 16) and reads and
   writes it whole, so the model lets the check program write ``pool_tail`` through it.
   The EVICT message must still carry ``pool_tail`` as zero.
+* A read of another view of a context word, one or two words after a write of it, sees
+  the word without that write, because the write lands at the end of its write stage
+  and only the exact field is bypassed. The hazard rules keep such reads out of the
+  receive program, so only the stale-view program depends on this reading.
