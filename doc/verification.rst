@@ -672,9 +672,10 @@ runs.
 Run times
 ---------
 
-The twelve runs take 7.4 s of processor time together in Verilator on the RTL with six
-slots, as the sign-off builds the bench (``build/signoff_bench``), between 0.31 s
-(parity) and 1.79 s (microcode) each. ``mix`` takes 0.51 s. Every run spends about 1,000
+The twelve runs take 5.6 s of processor time together in Verilator on the RTL with six
+slots, as the sign-off builds the bench (``build/signoff_bench``), between 0.21 s
+(parity) and 1.24 s (microcode) each. ``mix`` takes 0.43 s. An earlier run of the same
+bench on a busier machine took 7.4 s. Every run spends about 1,000
 ring beats, about 28 us of simulated time, on the microprogram load. The two
 back-to-back loads of ``microcode`` add about 4,100 more, and its three later programs
 about 3,100.
