@@ -56,12 +56,16 @@
     ],
     "data": [
       "ucode/receive.hex",
-      "tests/cases/microcode_check.hex"
+      "tests/cases/microcode_check.hex",
+      "tests/cases/dependent_alu_plain.hex",
+      "tests/cases/dependent_alu_chain.hex",
+      "tests/cases/stale_view_check.hex"
     ],
-    "seconds": 6,
+    "seconds": 8,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
+      "+test=mix",
       "+test=latency",
       "+test=reorder",
       "+test=table",
