@@ -1080,9 +1080,17 @@ loads the control store over the ring and measures only at the ports.
      - ``ring_rst_n`` alone in mid-traffic, an access in the first cycle after it
    * - ``microcode``
      - a check microprogram loaded over the ring, scored word by word against the
-       microword format
+       microword format, and the same traffic under two programs that differ by a chain
+       of dependent ALU words, which prints ``FIGURE dependent_alu_cycles``
+   * - ``host``
+     - a host that answers every miss through a two-entry queue
+   * - ``mix``
+     - sustained hits on the costliest classes (stores that read both pool entries,
+       absorbs, back-to-back segments, pure ACKs and window updates), prints
+       ``FIGURE cycles_per_segment``
 
-Every run prints ``FIGURE slots``. The verification document gives the runs in full.
+Every run prints ``FIGURE slots``. The throughput goal takes the worst
+``cycles_per_segment`` of the two sustained runs. The verification document gives the runs in full.
 
 The sign-off command runs with ``signoff/lovell_toe.toml``, which includes the
 specification's locked limits. Project scripts cover what it does not measure: a scan
