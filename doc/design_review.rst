@@ -136,9 +136,10 @@ Findings not taken
    * - Finding
      - Reason
    * - The size ceiling of 100,000 cells is twice the planned figure.
-     - The 50,000 cells are an estimate, and the ceiling only guards against runaway
-       synthesis. The plan holds its own count to 50,000 at the first synthesis through
-       ``NUM_SLOTS``.
+     - The 50,000 cells were an estimate, and the ceiling only guards against runaway
+       synthesis. The first synthesis set ``NUM_SLOTS`` to 6, the count nearest the
+       estimate, and corrected the plan to about 27,000 cells. The ceiling is now twice
+       that, 54,000.
    * - Skew, SLVT share and starting utilization are missing from the limits.
      - The sign-off's skew figure leaves out the memory clock pins, and its utilization
        counts the bounding box. Project scripts measure all three, and each stays in
@@ -279,3 +280,75 @@ change.
        entry links to a spare, so an append writes only the spare. A store reads P1 and
        then the tail. The previous RTL dropped segment 5 (``DROP_POOL/STORED``).
      - ``+test=reorder``
+
+Closure review
+--------------
+
+A reading of the signed-off block at commit ``d222f8e`` found six faults in what the
+sign-off rested on. None of them was a failing check. Each was fixed at its cause and
+has a run that shows it, recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The throughput figure came only from the ``workload`` run, whose 1460-byte
+       in-order segments take the shortest path. No out-of-order store, merge, absorb,
+       back-to-back segment, pure ACK or window update fell inside its window, so the
+       classes with the longest microprogram paths and the pool's two reads and one
+       write were never measured.
+     - serious
+     - The plan derives the cycles of every segment class and the costliest sustained
+       mix at six and four slots (35 cycles, none above 40). A twelfth bench run,
+       ``mix``, sends a sustained mix of hits weighted to the costliest classes, and the
+       throughput goal takes the worst run. It measured 26.88 cycles a segment. No
+       design change was needed.
+     - ``+test=mix``, goal ``throughput_excess_cycles``
+   * - C2
+     - The two paths fixed to one cycle (the tag read with its compare and hit-way
+       select, and the ALU bypass loop) were in no record of the final layout, and the
+       bench measured only the header-to-context latency, so a stall in the bypass loop
+       would have passed.
+     - serious
+     - The ``microcode`` run times the same traffic under two programs that differ by a
+       chain of 24 dependent ALU words and prints the cycles per chained word (1.00); a
+       failing program with a stall reads 2.00 and fails. ``make paths`` reports both
+       loops with their slack and stage delays on the final layout.
+     - ``+test=microcode``, goal ``bench_max_dependent_alu_cycles``,
+       ``runs/15_closure_signoff.rst``
+   * - C3
+     - Every M8 strap lay over an M6 strap of its own net, and the grid generator
+       dropped the 90 stacks under them as obstructed. M8 joined only M9, and six M6
+       straps had no stack.
+     - minor
+     - The M8 straps are a grid of their own, built after the stacks, so each takes in
+       the stacks of the M6 strap under it. No stack is obstructed, and the drop fell
+       from 2.42% to 2.03% on the worse rail.
+     - ``runs/14_power_grid_m8.rst``, sign-off ``grid`` and ``ir``
+   * - C4
+     - The README called checks "passing or not applicable" without the reasons for the
+       five that were not applicable.
+     - minor
+     - The README lists each with the command's reason, and says that nothing stands in
+       for the antenna check.
+     - README
+   * - C5
+     - Two mutants survived, and the record gave no attempt at a case that kills them.
+     - minor
+     - A check program that reads another view of a context word two words after its
+       write kills the clock-gate inversion. The pool-check mutant changes only a length
+       that the engine reloads before any read, and stays, with what was tried.
+     - ``+test=microcode``, ``+test=reorder``, the verification document
+   * - C6
+     - The sign-off reported 13 exceptions over 9,668 endpoints, and no document gave
+       them to chip-level timing.
+     - minor
+     - The integration notes list every exception with its mode, endpoints and reason,
+       and the hand-off read-back fails on an exception that covers nothing.
+     - ``make handoff-check``, the integration notes
