@@ -13,7 +13,7 @@ FLOW := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
-  ci ci-place ci-floorplan equiv early checks signoff paths clean-flow FORCE
+  ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow FORCE
 
 all: place
 
@@ -24,6 +24,7 @@ help:
 	@echo "handoff-check                every hand-off view read back, and the boundary timing compared"
 	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
 	@echo "paths                        worst paths and the one-cycle loops, with sign-off's parasitics"
+	@echo "picture                      doc/layout.png from the final layout"
 	@echo "ci                           sign-off's RTL groups, then the CI flow and its checks"
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
@@ -290,6 +291,10 @@ paths: $(FINAL).odb
 	    | tee $(LOGS)/paths_$$run.log; \
 	  grep -q "report_paths: $$mode $$corner written" $(LOGS)/paths_$$run.log; \
 	done
+
+# The README's picture of the final layout, committed from this target
+picture: $(FINAL).def
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(FINAL).def -rd out=doc/layout.png
 
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its

@@ -1,4 +1,4 @@
-# Small picture of the final layout for the README
+# Small picture of the final layout for the README (make picture writes doc/layout.png)
 import glob
 import os
 
