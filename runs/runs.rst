@@ -32,6 +32,16 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        checkout, 4:1 floorplan
 17     whole sign-off, clean       6 slots, 26,580   0 (+89)  0       +4.4      0         0      6,130       13_signoff_pass
        checkout, record judged
+18     whole sign-off, new limits  6 slots, 26,580   0 (+89)  0       +4.4      0         0      6,130       15_closure_signoff
+       (goals failed)
+19     grid rebuild, sign-off      6 slots, 26,580   0 (+98)  0       +7.3      0         0      15,615 (a)  14_power_grid_m8
+       grid, ir, drc, timing
+20     whole sign-off, clean       6 slots, 26,580   0 (+98)  0       +7.3      0         0      6,069       15_closure_signoff
+       checkout, M8 grid, mix
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
+
+``signoff.csv`` holds the main figures of the last whole run, written by the sign-off
+command itself (``make signoff SIGNOFF_FLAGS=--record``). Its check ``record`` compares
+every later whole run with it.
