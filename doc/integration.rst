@@ -9,18 +9,20 @@ by 81.270 um), a 4:1 strip fixed at RTL freeze. The formats of every port are in
 interface specification, the reasons for sizes and budgets in the plan, and the
 memories in the memory map.
 
-Every figure below comes from one build of commit ``b7572e3``: ``make signoff`` (the
-whole sign-off run and the project's own checks), then ``make handoff`` and
-``make handoff-check`` on the same layout. Each table says which report or file of that
-build it was read from, so that a build at the release commit replaces the figures one
-for one. In that run every check of the layout, timing, power and the project's own
-checks passed, and the verdict was FAIL only because the goals check found no
-dependent-ALU figure in the bench's output.
+Every figure below comes from one build of commit ``f767f31`` in a fresh clone: the
+whole sign-off run with the project's own checks (``make signoff``), then
+``make handoff`` and ``make handoff-check`` on the same layout. Each table says which
+report or file of that build it was read from, so that a build at the release commit
+replaces the figures one for one. The sign-off passed (28 checks passed and the rest
+were not applicable), and so did every one of the project's own checks. The manifest of
+that build gives the commit "with local changes" because the sign-off run wrote its
+figures into ``runs/signoff.csv``, the only file of the clone that differs from the
+commit.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff`` in about 35 s on four threads.
+``make handoff`` writes the views into ``build/handoff`` in about 30 s on four threads.
 It needs a whole sign-off run on the same layout first, because the SPEF and every
 timing view use the parasitics that the sign-off extracted, and it stops if those are
 older than the final DEF. ``manifest.txt`` beside the views gives the commit, the
@@ -44,7 +46,7 @@ sign-off verdict and the SHA-256 of each view.
        obstructions over the whole block on M1 to M8
    * - ``lovell_toe_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the functional-mode timing model of the ports at each sign-off corner, written
-       in a session of its own, with the clock insertion delay. Its area (15,349 um²)
+       in a session of its own, with the clock insertion delay. Its area (15,288 um²)
        is that of the cells and macros, and the footprint is the LEF's.
    * - ``lovell_toe.v``
      - the final netlist, scan stitched, without fill and tap cells, with the macros as
@@ -124,26 +126,26 @@ trunk along the long axis to eight leaf trees.
      - TT
      - FF
    * - ``clk``, mean at the registers, sign-off
-     - 364
-     - 271
-     - 220
+     - 374
+     - 279
+     - 226
    * - ``clk``, view's clock tree path, least to most
-     - 294 to 362
-     - 226 to 275
-     - 187 to 228
+     - 309 to 378
+     - 233 to 287
+     - 190 to 236
    * - ``ring_clk``, mean at the registers, sign-off
-     - 146
-     - 103
-     - 79
+     - 147
+     - 105
+     - 81
    * - ``ring_clk``, view's clock tree path, least to most
-     - 102 to 113
-     - 73 to 83
-     - 57 to 67
+     - 102 to 116
+     - 73 to 87
+     - 57 to 70
 
 The sign-off's means (figures ``clock_arrival_*`` of ``build/signoff_full/report.json``)
 count from the clock source through the ``BUFx4_ASAP7_75t_R`` that drives the pin
 (about 22 ps at SS). The views count from the pin with a sharp edge and carry no derate
-of their own. Skew within ``clk`` is 45.9 ps at the registers (sign-off) and 48.6 ps
+of their own. Skew within ``clk`` is 54.1 ps at the registers (sign-off) and 57.5 ps
 with the memories' clock pins (the project's own check), against the specification's
 80 ps. The chip's tree should reach each instance's ``clk`` pin early by the mean
 insertion delay, so that the block's registers line up with their neighbours', because
@@ -242,13 +244,14 @@ each for the reason given.
 * Derate the instances' cell delays by 5% early and late, as for its own cells.
   The views' clock-to-output and clock tree arcs carry no derate, while their setup
   and hold values already carry the block's 5% and the memories' 10%. Without it the
-  outputs read 12 to 33 ps looser than the block, in setup and in hold.
+  outputs read 12 to 33 ps looser than the block, in setup and in hold (measured on the
+  views of the earlier build of ``b7572e3`` and not repeated on this one).
 * Bound the reset nets as the block does, in ps with the reset source's clock:
   ``set_max_delay 1000 -ignore_clock_latency -to [get_pins INST/rst_n]`` and
   ``set_false_path -hold -to [get_pins INST/rst_n]``, and the same for ``ring_rst_n``.
   The view's setup value on these two pins is the block's own share of that bound
-  (the path to the synchronizer with its setup time: 61.0 ps for ``rst_n`` and 65.0 ps
-  for ``ring_rst_n`` at SS, 40.3 and 42.9 at TT, 29.8 and 31.6 at FF), because the model
+  (the path to the synchronizer with its setup time: 61.5 ps for ``rst_n`` and 65.9 ps
+  for ``ring_rst_n`` at SS, 40.6 and 43.5 at TT, 30.1 and 32.0 at FF), because the model
   can't hold a bound without clock latency. Timed as plain ``clk`` inputs instead, they
   would get a whole period less that share in place of the 1 ns bound.
 * Hold ``scan_en`` at 0 in functional timing. The views are of the functional mode
@@ -256,7 +259,7 @@ each for the reason given.
   ``lovell_toe_shift.sdc``, and the chip delivers the tester timing below.
 
 With that, the SS view agrees with sign-off's own timing of the same ports within
-0.6 ps. ``make handoff-check`` times the SS view behind a parent with the block's
+0.7 ps. ``make handoff-check`` times the SS view behind a parent with the block's
 drivers, loads, derates and budgets, each budget counted from the same register clock
 as in sign-off, and sets every port beside sign-off's slack at SS (``sta.tsv`` of
 ``build/signoff_full/timing/func/SS``). The table gives, for the worst port of each
@@ -277,79 +280,79 @@ in ps (``build/handoff_check/boundary.txt``).
    * - header link
      - in
      - 445
-     - 696.6 / 696.5
-     - -99.9 / -100.0
-     - -0.3 to +0.2
-     - -0.3 to +0.2
+     - 678.7 / 678.7
+     - -84.2 / -84.6
+     - -0.1 to +0.4
+     - -0.5 to 0.0
    * - header link
      - out
      - 445
-     - 836.8 / 837.0
-     - -193.5 / -193.8
-     - -0.2
+     - 839.1 / 839.7
+     - -191.5 / -191.7
+     - -0.7
      - -0.3
    * - result link
      - in
      - 500
-     - 790.0 / 790.0
-     - -114.7 / -114.8
-     - 0.0
+     - 832.8 / 832.9
+     - -80.7 / -80.7
+     - -0.1
      - -0.1
    * - result link
      - out
      - 500
-     - 850.0 / 850.4
-     - -108.8 / -109.1
+     - 838.7 / 839.0
+     - -108.5 / -108.8
      - -0.6 to -0.1
      - -0.5 to -0.1
    * - miss/install link
      - in
      - 610
-     - 778.1 / 778.5
-     - -42.3 / -42.2
-     - -0.6 to 0.0
-     - 0.0 to +0.6
+     - 746.9 / 746.9
+     - -55.4 / -55.2
+     - -0.7 to +0.1
+     - 0.0 to +0.7
    * - miss/install link
      - out
      - 610
-     - 802.6 / 802.8
-     - -123.2 / -123.8
+     - 810.9 / 811.1
+     - -118.5 / -118.7
      - -0.5 to +0.2
-     - -0.6 to -0.1
-   * - ring
-     - in
-     - 5000
-     - 9809.0 / 9808.8
-     - -28.7 / -28.6
-     - 0.0 to +0.3
-     - -0.3 to +0.1
-   * - ring
-     - out
-     - 5000
-     - 9731.1 / 9731.3
-     - -114.4 / -114.5
-     - -0.4 to 0.0
-     - -0.4 to 0.0
-   * - scan
-     - in
-     - 333, 3000
-     - 816.7 / 816.7
-     - -46.1 / -46.3
-     - -0.2 to +0.1
-     - -0.1 to +0.2
-   * - scan
-     - out
-     - 333, 3000
-     - 740.3 / 740.8
-     - -98.0 / -98.4
      - -0.5 to 0.0
-     - -0.5 to -0.1
+   * - ring
+     - in
+     - 5000
+     - 9805.0 / 9805.0
+     - -37.8 / -38.1
+     - -0.1 to +0.3
+     - -0.3 to +0.2
+   * - ring
+     - out
+     - 5000
+     - 9735.0 / 9735.4
+     - -115.6 / -115.7
+     - -0.4 to 0.0
+     - -0.4 to 0.0
+   * - scan
+     - in
+     - 333, 3000
+     - 780.8 / 780.7
+     - -46.2 / -46.3
+     - -0.1 to +0.1
+     - -0.1 to +0.1
+   * - scan
+     - out
+     - 333, 3000
+     - 776.5 / 777.1
+     - -115.5 / -115.9
+     - -0.6 to 0.0
+     - -0.4 to -0.1
    * - resets
      - in
      - 0 (1 ns bound)
-     - 911.2 / 910.9
+     - 910.0 / 909.6
      - none
-     - +0.1 to +0.3
+     - +0.1 to +0.4
      - none
 
 The spread is the view's slack less the block's over all ports of the group, so a
@@ -357,7 +360,7 @@ positive figure means the view is looser. The scan rows take the ``clk`` chains 
 and chain 7 on ``ring_clk`` (3 ns) together. The check fails where the view is looser
 than the block by more than 2 ps. The differences that remain, and why:
 
-* The spread of up to 0.6 ps was not traced port by port. It is of the size of the
+* The spread of up to 0.7 ps was not traced port by port. It is of the size of the
   interpolation in the view's tables, which are indexed by the slews at its pins, where
   sign-off times the cells themselves.
 * The reset share is one value at each corner, taken behind the block's own driver, so
@@ -368,8 +371,8 @@ than the block by more than 2 ps. The differences that remain, and why:
   clock and cover register-to-register crossings inside the block, because every data
   port reaches registers of one clock only. Only ``ring_rst_n`` reaches both, and the
   resets are handled above.
-* The comparison is at SS. Hold at FF, which is the block's tightest (4.4 ps on
-  ``ring_in_data[7]`` in sign-off), rests on the FF view and was not compared port by
+* The comparison is at SS. Hold at FF, where the ports are tightest (8.1 ps on
+  ``ring_in_data[39]`` in sign-off), rests on the FF view and was not compared port by
   port.
 
 Shift mode and scan
@@ -409,20 +412,20 @@ fixed phase between them, because the shift constraints time the two clocks toge
 (``scan_en`` reaches both domains in the same period). ``scan_en`` is high, both resets
 are held at 1, and every clock gate is open. Every input, ``scan_en`` and ``scan_in``
 included, may change up to 3 ns after the mean clock arrival at the registers of its
-clock (364 ps for ``clk`` and 146 ps for ``ring_clk`` after the pin at SS) and must hold
+clock (374 ps for ``clk`` and 147 ps for ``ring_clk`` after the pin at SS) and must hold
 until that arrival. Every output is valid 3 ns before the next such arrival. In
 functional mode ``scan_en`` must be held low. In the sign-off run the worst shift slack
-at SS was 680 ps for setup and 9.5 ps for hold, and 6.63 ns and 98 ps at the outputs
+at SS was 658 ps for setup and 16.6 ps for hold, and 6.67 ns and 109 ps at the outputs
 (``report.json``, check ``slack``).
 
 Power
 -----
 
 The block's static drop at full activity, from its M9 pins with ideal supplies, is
-1.46% (10.2 mV) on VDD and 2.42% (17.0 mV) on VSS, against the specification's 3% per
+1.18% (8.3 mV) on VDD and 2.03% (14.2 mV) on VSS, against the specification's 3% per
 rail (check ``ir`` of ``report.json``). The chip's drop to the M9 pins adds to it, so
 the chip grid must keep to what its own limit leaves after the block's share. The
-sign-off's power on the workload at TT is 85.8 mW, of which the 14 memories take
+sign-off's power on the workload at TT is 85.9 mW, of which the 14 memories take
 81.2 mW (figures ``power_mw`` and ``macro_power_mw``).
 
 Timing exceptions
@@ -553,7 +556,7 @@ into ``build/handoff_check``, and the run ends with one line for each step.
    * - DEF
      - layout tool
      - loads with the kit's and the memories' LEF. Gives the die, 931 pins by edge and
-       layer, and 34,945 instances without fill and taps, 14 of them macros.
+       layer, and 34,569 instances without fill and taps, 14 of them macros.
      - pass
    * - LEF
      - layout tool
@@ -564,7 +567,7 @@ into ``build/handoff_check``, and the run ends with one line for each step.
    * - netlist
      - layout tool
      - links against the kit's and the memories' LEF and SS Liberty, every instance
-       has a Liberty cell, and its 34,945 instances and masters equal the DEF's
+       has a Liberty cell, and its 34,569 instances and masters equal the DEF's
      - pass
    * - Liberty, SS, TT, FF
      - layout tool and timer
@@ -577,13 +580,13 @@ into ``build/handoff_check``, and the run ends with one line for each step.
      - read on the netlist with the SPEF, with no name unmatched. Every driver with a
        load has parasitics (303 drivers without a load have none). No gap in the
        constraints but the 40 unread header bits. Each exception covers an endpoint.
-       Worst setup and hold slack: func 89.3 and 9.5 ps, shift 680.4 and 9.5 ps in the
-       timer, as in sign-off.
+       Worst setup and hold slack: func 97.6 and 16.6 ps, shift 658.3 and 16.6 ps in
+       the timer, as in sign-off.
      - pass
    * - Liberty SS against sign-off
      - timer
      - the port timing of the table above, within 2 ps where the view is looser
-     - pass, within 0.6 ps
+     - pass, within 0.7 ps
    * - GDS
      - KLayout
      - one top cell, outline equal to the die, a label for each of the 931 pins, the
@@ -596,7 +599,8 @@ into ``build/handoff_check``, and the run ends with one line for each step.
 
 Three cases in ``tests/cases`` show that the check fails on a bad view. Each is a sed
 script applied to a copy of the views, which ``make handoff-check
-HANDOFF_CHECK_DIR=COPY HANDOFF_CHECK_OUT=OUT`` then reads.
+HANDOFF_CHECK_DIR=COPY HANDOFF_CHECK_OUT=OUT`` then reads. The results below were taken
+on the views of the earlier build of ``b7572e3`` and were not repeated on this one.
 
 .. list-table::
    :header-rows: 1
