@@ -115,7 +115,9 @@ Clocks
 
 ``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, and the two are
 asynchronous. Both enter on the west edge near mid-height. Inside, ``clk`` runs on a
-trunk along the long axis to eight leaf trees.
+trunk along the middle of the strip to a buffer at the centre of the core, and one
+balanced tree of 115 leaf nets hangs from there. The 14 memory clock pins are leaves of
+that tree.
 
 .. list-table::
    :header-rows: 1
