@@ -6,7 +6,8 @@ signed off at the specification's targets: ``make signoff`` in a fresh clone of 
 ``f767f31`` printed SIGNOFF PASS, and every one of the project's own checks passed
 (``runs/15_closure_signoff.rst``). The release commit adds only documents and run
 records to ``f767f31``. Its own run from a clean checkout, ``make signoff`` and then
-``make handoff`` and ``make handoff-check``, is recorded in ``runs/16_release_1_0.rst``.
+``make handoff`` and ``make handoff-check``, goes into ``runs/16_release_1_0.rst`` once it
+has run.
 
 Contents
 --------
