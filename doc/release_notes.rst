@@ -5,8 +5,8 @@ Release 1.0 is the first hand-off of ``lovell_toe`` to chip integration. The blo
 signed off at the specification's targets: ``make signoff`` in a fresh clone of commit
 ``f767f31`` printed SIGNOFF PASS, and every one of the project's own checks passed
 (``runs/15_closure_signoff.rst``). The release commit adds documents, run records and
-the target that draws the layout picture to ``f767f31``, and nothing that the build
-reads. Its own run from a clean checkout, ``make signoff`` and then
+the target that draws the layout picture to ``f767f31``, and changes nothing that is
+built. Its own run from a clean checkout, ``make signoff`` and then
 ``make handoff`` and ``make handoff-check``, goes into ``runs/16_release_1_0.rst`` once it
 has run.
 
