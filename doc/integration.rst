@@ -602,7 +602,8 @@ into ``build/handoff_check``, and the run ends with one line for each step.
 Three cases in ``tests/cases`` show that the check fails on a bad view. Each is a sed
 script applied to a copy of the views, which ``make handoff-check
 HANDOFF_CHECK_DIR=COPY HANDOFF_CHECK_OUT=OUT`` then reads. The results below were taken
-on the views of the earlier build of ``b7572e3`` and were not repeated on this one.
+on the views of the release commit ``6d5c8ec``, which equal those of this build but for
+the SPEF's bytes.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +620,7 @@ on the views of the earlier build of ``b7572e3`` and were not repeated on this o
        error
    * - ``handoff_check_lib_hold_loose.sed`` on ``lovell_toe_SS.lib``
      - fails 1 of 21 steps, the comparison, with ``hdr_valid: the view's hold slack is
-       205.9 ps over sign-off's``. The SS view still loads and times every port.
+       213.1 ps over sign-off's``. The SS view still loads and times every port.
 
 Estimates
 ---------

@@ -1,14 +1,14 @@
 Lovell-TOE release 1.0
 ======================
 
-Release 1.0 is the first hand-off of ``lovell_toe`` to chip integration. The block is
-signed off at the specification's targets: ``make signoff`` in a fresh clone of commit
-``f767f31`` printed SIGNOFF PASS, and every one of the project's own checks passed
-(``runs/15_closure_signoff.rst``). The release commit adds documents, run records and
-the target that draws the layout picture to ``f767f31``, and changes nothing that is
-built. Its own run from a clean checkout, ``make signoff`` and then
-``make handoff`` and ``make handoff-check``, goes into ``runs/16_release_1_0.rst`` once it
-has run.
+Release 1.0 is the first hand-off of ``lovell_toe`` to chip integration, at commit
+``6d5c8ec`` (tag ``v1.0``). The block is signed off at the specification's targets:
+``make signoff`` in a fresh clone of that commit printed SIGNOFF PASS with the lock and
+the record compared, every one of the project's own checks passed, and
+``make handoff`` and ``make handoff-check`` built and read back every view
+(``runs/16_release_1_0.rst``). The release adds documents, run records and the target
+that draws the layout picture to ``f767f31``, whose closure run gave the same figures
+(``runs/15_closure_signoff.rst``).
 
 Contents
 --------
@@ -87,8 +87,9 @@ Not checked
 
 * Antenna rules. The ASAP7 technology LEF has none, so neither the sign-off nor the
   flow checks antennas, and nothing stands in for them.
-* DRC over the whole die. The sign-off's deck ran on 60 of the die's 297 windows. The
-  power grid alone was checked by the deck over the whole die on its bare layers
+* DRC over the whole die. The sign-off's deck checks 60 of the die's 297 windows in a
+  run, and three draws passed, so at most 180 windows were checked. The power grid
+  alone was checked by the deck over the whole die on its bare layers
   (``runs/14_power_grid_m8.rst``).
 * LVS of devices. The kit has no LVS deck for ASAP7, so the sign-off traced the GDS's
   metal and vias to the cells' pins without extracting devices, and the memories are

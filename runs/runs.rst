@@ -38,6 +38,8 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        grid, ir, drc, timing
 20     whole sign-off, clean       6 slots, 26,580   0 (+98)  0       +7.3      0         0      6,069       15_closure_signoff
        checkout, M8 grid, mix
+21     whole sign-off, clean       6 slots, 26,580   0 (+98)  0       +7.3      0         0      6,069       16_release_1_0
+       checkout, release 1.0
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
