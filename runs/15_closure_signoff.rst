@@ -87,22 +87,21 @@ Worst paths of the final layout
 ``make paths`` reads the final database with sign-off's extracted parasitics, one
 corner a session, and reports the worst path of every path group. Its slack at SS is
 5.5 ps below sign-off's on the worst ``clk`` path (92.1 against 97.6 ps) and equal at FF
-within 0.1 ps. Sign-off applies its own derates, and the difference was not traced.
+within 0.1 ps. The difference was not traced.
 
-=====================  =========  =================================================  ========
-Mode, corner, check    Group      Path                                               Slack ps
-=====================  =========  =================================================  ========
-func SS setup          clk        ``u_ooo_engine.n_start[6]`` to the pool's read      +92.1
-                                  enable
-func SS setup          ring_clk   ``ring_out_data[22]`` register to its port         +4,735.6
-func SS setup          max delay  ring snapshot to ``ring_out_data[0]`` (1 ns bound)  +658.1
-shift SS setup         clk        ``scan_en`` to the ingress clock gate              +5,512.3
-shift SS setup         ring_clk   ``scan_en`` to ``u_ring_node.command_high[13]``    +5,852.1
-func FF hold           clk        ``u_result_out.out_data[57]`` to a slot scratch    +7.2
-                                  register's scan input
-func FF hold           ring_clk   ``ring_in_data[39]`` to its input register         +8.9
-shift FF hold          ring_clk   ``scan_en`` to ``u_ring_node.in_data[39]``         +8.8
-=====================  =========  =================================================  ========
+===================  =========  ======================================================  ========
+Mode, corner, check  Group      Path                                                    Slack ps
+===================  =========  ======================================================  ========
+func SS setup        clk        ``u_ooo_engine.n_start[6]`` to the pool's read enable   +92.1
+func SS setup        ring_clk   ``ring_out_data[22]`` register to its port              +4,735.6
+func SS setup        max delay  ring snapshot to ``ring_out_data[0]`` (1 ns bound)      +658.1
+shift SS setup       clk        ``scan_en`` to the ingress clock gate                   +5,512.3
+shift SS setup       ring_clk   ``scan_en`` to ``u_ring_node.command_high[13]``         +5,852.1
+func FF hold         clk        ``u_result_out.out_data[57]`` to a slot scratch         +7.2
+                                register's scan input
+func FF hold         ring_clk   ``ring_in_data[39]`` to its input register              +8.9
+shift FF hold        ring_clk   ``scan_en`` to ``u_ring_node.in_data[39]``              +8.8
+===================  =========  ======================================================  ========
 
 The worst hold path at FF is a scan hop in the slot file's chain: ``QN`` of the result
 register straight into ``SI`` of the next flop in the chain, with no cell between.

@@ -1,5 +1,5 @@
 Release 1.0: sign-off and hand-off from a clean checkout
-=======================================================
+========================================================
 
 The release commit is ``6d5c8ec``. It adds documents, run records and the picture
 target to ``f767f31``, whose whole sign-off is in ``15_closure_signoff.rst``.
