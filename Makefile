@@ -13,7 +13,7 @@ FLOW := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
-  ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow FORCE
+  ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-synth eco FORCE
 
 all: place
 
@@ -347,6 +347,53 @@ ci:
 	$(CI_MAKE) early EARLY_OUT=$(BUILD)/signoff_ci_early
 	$(CI_MAKE) ci-floorplan
 	@echo "ci: 5 passed, 0 failed"
+
+# ---------------------------------------------------------------------------
+# ECO 1: the reset-edge fix, made on the routed 1.0 database
+# The 1.0 sources stay as they are, so that make rebuilds the 1.0 database exactly.
+# The patches in eco/ apply to a copy of the RTL, the bench, the reference model and
+# the design file, which the ECO's synthesis and sign-off read.
+
+ECO_NAME := eco1
+ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model design.json
+ECO_DESIGN := $(ECO_BUILD)/design.json
+
+$(STAMPS)/eco_source.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(stamp)
+
+# The copy's design file names the copy, from the project's root
+$(ECO_DESIGN): $(STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	sed -E -e 's#"(rtl|tb|model)/#"$(ECO_SOURCE)/\1/#g' -e 's#^( *)"tb"(,?)$$#\1"$(ECO_SOURCE)/tb"\2#' \
+	  $(ECO_SOURCE)/design.json > $@
+
+eco-source: $(ECO_DESIGN)
+
+# Synthesis of the patched RTL, which the ECO's equivalence proof compares with the
+# edited layout. It reads its own copy of the sources, as the 1.0 synthesis does.
+ECO_SYNTH := $(ECO_BUILD)/synth
+ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_NAME).v
+
+$(STAMPS)/eco_synth.sha: $(KIT)/mem/masters.txt $(RTL_FILE_LIST) $(RTL_FILES) eco/rtl.patch constraints/func.sdc \
+    tools/synth.tcl FORCE
+	$(stamp)
+
+$(ECO_NETLIST): $(STAMPS)/eco_synth.sha | $(ECO_DESIGN)
+	rm -rf $(ECO_SYNTH)/stages $(ECO_SYNTH)/source
+	mkdir -p $(ECO_SYNTH)/source
+	cp -r $(ECO_SOURCE)/rtl $(ECO_SYNTH)/source/
+	sed -e 's:^\([^-+/#[:space:]]\):$(ECO_SYNTH)/source/\1:' $(RTL_FILE_LIST) > $(ECO_SYNTH)/files.f
+	KIT=$(KIT) THREADS=$(THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
+	  $(SYNTH_RUN) $(DESIGN_NAME) $(ECO_SYNTH)/files.f constraints/func.sdc $(ECO_SYNTH) 2>&1 | tee $(ECO_SYNTH)/synth.log
+	scripts/check_withdrawn $@
+
+eco-synth: $(ECO_NETLIST)
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own

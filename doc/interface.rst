@@ -16,7 +16,10 @@ Ports
 -----
 
 Every input except the clocks and resets is registered at the pin, and every
-output comes straight from a flop. ``hdr_ready`` and ``inst_ready`` are flops too.
+output comes straight from a flop. The five handshake outputs (``hdr_ready``,
+``inst_ready``, ``res_valid``, ``miss_valid`` and ``ring_out_valid``) are flops that
+pass one AND gate with the synchronized reset of their clock, so that they are low
+while that reset is in effect (see Resets).
 A transfer happens at every rising edge of ``clk`` at which valid and ready are both
 high.
 
@@ -501,7 +504,7 @@ The host must keep three rules, which the protocol models showed to be needed:
   connection whose EVICT may still come (after a REMOVE of it, or an INSTALL whose
   victim way holds it) until that EVICT has arrived.
 * After an ``rst_n`` it takes back every connection whose INSTALL first beat was
-  taken before the reset, with its own copy, except a connection that has an INSTALL
+  taken before the reset took effect, with its own copy, except a connection that has an INSTALL
   first beat still offered during the reset. That INSTALL is carried out after the
   sweep, so the connection stays in the table. A partly received EVICT is dropped
   when the next beat has ``miss_first``.
@@ -680,31 +683,80 @@ or remove waits for its turn or for its eviction to leave. Nothing is dropped.
 Resets
 ------
 
-Both resets must be asserted at power-up. Each takes effect two to three cycles of its
-own clock after its pin falls, because it passes a two-flop synchronizer, and beats
-taken in that window are still answered.
+Both resets must be asserted at power-up. Each passes a two-flop synchronizer, so it
+takes effect at the third rising edge of its own clock after its pin falls (the
+fourth when the fall comes too close to the first edge to be caught there). That is
+the first edge at which the logic behind it is cleared. The reset stays in effect up
+to and including the second rising edge after its pin rises (or the third). We call
+the edge at which ``rst_n`` takes effect E and the one at which ``ring_rst_n`` takes
+effect R.
 
-.. list-table::
+No beat crosses a port of a reset's clock at an edge at which that reset is in
+effect. The readies and valids that the block drives fall in the cycle before the
+first such edge, and ``ring_in_valid`` is ignored at each of them. A beat taken before
+the reset takes effect is either answered before it, or cut: it then gets no answer,
+during or after the reset. The tables below say which, port by port, for each reset
+asserted alone.
+
+.. list-table:: ``rst_n`` alone
    :header-rows: 1
    :widths: 18 82
 
-   * - Reset
-     - Effect
-   * - ``rst_n``
-     - clears the pipeline, the slots, the pool's free list, TIME, the counters and the
-       core side of CTRL (so the core is halted), and then sweeps every table set to
-       invalid over 256 cycles. During the reset and the sweep ``hdr_ready`` and
-       ``inst_ready`` are low and ``res_valid`` and ``miss_valid`` are low. The control
-       store and the context memories keep their contents. The ring side keeps running.
-       After the sweep the block drops inbound install beats until one has
-       ``inst_first``. Outbound messages cut by the reset are not finished. The ring
-       side sees the core side's reset two to three ``ring_clk`` cycles after it takes
+   * - Port
+     - Beats taken, answered and cut
+   * - ``hdr``
+     - Headers are taken at edges before E while ``hdr_ready`` is high, and at no
+       edge from E until the table sweep has ended. Descriptors leave in the order
+       in which their headers were taken, so the headers answered before E are the
+       first ones, and every header after the last of them is cut.
+   * - ``res``
+     - No descriptor is transferred from E until a header taken after the sweep is
+       answered. A descriptor offered in the cycle before E is not transferred, and
+       its header is cut.
+   * - ``inst``
+     - Install beats are taken at edges before E while ``inst_ready`` is high, and at
+       no edge from E until the sweep has ended. After the sweep the block drops
+       inbound install beats until one has ``inst_first``. An INSTALL or REMOVE
+       whose table write came before E was carried out, and any other is cut. Either
+       way the sweep then leaves every set invalid.
+   * - ``miss``
+     - No beat is transferred from E until after the sweep. A MISS or EVICT message
+       whose last beat was not transferred before E is cut and is never finished.
+       The host drops the part it holds when the next beat has ``miss_first``.
+   * - ``ring_in``, ``ring_out``
+     - The ring side keeps running, and every ring beat is answered. The ring side
+       sees the core side's reset two to three ``ring_clk`` cycles after it takes
        effect and its end two to three ``ring_clk`` cycles after it ends, and in
        between STATUS[3] reads 1 and command writes are refused with BUSY. A ring
        command taken before that, and still in flight at the reset, is carried out
        again after it, with the same data, so it may take effect twice.
-   * - ``ring_rst_n``
-     - clears the ring stage and the ring side of the registers. ``ring_in_valid`` is
-       ignored and ``ring_out_valid`` is low until the reset has been released for two
-       ``ring_clk`` cycles. A command in flight is either carried out whole on the core
-       side or not at all. The core side keeps running.
+
+``rst_n`` clears the pipeline, the slots, the pool's free list, TIME, the counters
+and the core side of CTRL (so the core is halted), and then sweeps every table set to
+invalid over 256 cycles. During the reset and the sweep ``hdr_ready``,
+``inst_ready``, ``res_valid`` and ``miss_valid`` are low. The control store and the
+context memories keep their contents.
+
+.. list-table:: ``ring_rst_n`` alone
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Beats taken, answered and cut
+   * - ``ring_in``
+     - A beat is taken at every edge before R. It is ignored at every edge at which
+       the reset is in effect, so the first beat taken after the reset is the one at
+       the third edge after the pin rises (the fourth when the rise is caught late).
+   * - ``ring_out``
+     - A beat taken at edge n is passed on, or answered if it is addressed to this
+       slice, in the cycle after edge n + 1. ``ring_out_valid`` is low from the
+       cycle before R until a beat taken after the reset leaves. The beats taken at
+       the last two edges before R are therefore cut and never leave. A write among
+       them can still have issued its command, which the core side then carries out
+       whole or not at all.
+   * - ``hdr``, ``res``, ``inst``, ``miss``
+     - The core side keeps running, and every header and install is answered as
+       without the reset.
+
+``ring_rst_n`` clears the ring stage and the ring side of the registers. A command in
+flight is either carried out whole on the core side or not at all.
