@@ -395,6 +395,31 @@ $(ECO_NETLIST): $(STAMPS)/eco_synth.sha | $(ECO_DESIGN)
 
 eco-synth: $(ECO_NETLIST)
 
+# The ECO stage edits the 1.0 final database into the ECO's routed database, and the
+# 1.0 finish stage then fills it, extracts it and writes its final database.
+ECO_FLOW := $(ECO_BUILD)/flow
+ECO_FINAL := $(ECO_FLOW)/6_final
+
+$(STAMPS)/eco_route.sha: $(FINAL).odb flow/eco.tcl $(FLOW_LIBRARY) FORCE
+	$(stamp)
+$(ECO_FLOW)/5_2_route.odb: $(STAMPS)/eco_route.sha
+	@mkdir -p $(ECO_FLOW)/logs
+	ECO_START=$(FINAL).odb RESULTS_DIR=$(ECO_FLOW) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_route.odb.log
+
+$(STAMPS)/eco_final.sha: $(ECO_FLOW)/5_2_route.odb flow/finish.tcl $(FLOW_LIBRARY) $(call hooks,finish finish_check) FORCE
+	$(stamp)
+$(ECO_FINAL).odb: $(STAMPS)/eco_final.sha
+	RESULTS_DIR=$(ECO_FLOW) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_final.odb.log
+
+$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef: $(ECO_FINAL).odb ;
+
+$(STAMPS)/eco_final_gds.sha: $(ECO_FINAL).def flow/gds.py $(KIT)/mem/masters.txt FORCE
+	$(stamp)
+$(ECO_FINAL).gds: $(STAMPS)/eco_final_gds.sha
+	$(GDS_MERGE) -rd kit=$(KIT) -rd def=$(ECO_FINAL).def -rd out=$@ 2>&1 | tee $(ECO_FLOW)/logs/6_final.gds.log
+
+eco: $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_NETLIST) $(ECO_DESIGN)
+
 # ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
 # checks on the final layout with sign-off's extracted parasitics. The run's failure is
