@@ -25,11 +25,13 @@ help:
 	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
 	@echo "paths                        worst paths and the one-cycle loops, with sign-off's parasitics"
 	@echo "picture                      doc/layout.png from the final layout"
-	@echo "ci                           sign-off's RTL groups, then the CI flow and its checks"
+	@echo "ci                           sign-off's RTL groups of both levels, then the CI flow and its checks"
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
-	@echo "signoff                      every level to GDS, the whole sign-off run and the own checks"
+	@echo "eco-source eco-synth eco     ECO 1: the patched copy of the sources, its synthesis, its layout"
+	@echo "eco-erratum                  the ECO's bench on the 1.0 RTL, which must fail its reset runs"
+	@echo "signoff                      both levels to GDS, the whole sign-off run of each and the own checks"
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -215,13 +217,19 @@ gds: $(FINAL).gds
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
-HANDOFF_VIEWS := $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v .spef \
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v .spef \
   $(HANDOFF_CORNERS:%=_%.lib) $(HANDOFF_MODES:%=_%.sdc))
 
 # ASAP7 has one set of extraction rules, so sign-off's SS, TT and FF parasitics are one file.
 HANDOFF_SPEF ?= $(BUILD)/signoff_full/parasitics/SS.spef
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(BUILD)/handoff_work HANDOFF_SPEF=$(HANDOFF_SPEF) \
-  $(PNR_RUN) flow/handoff.tcl
+
+# The level whose views are written; the ECO's views set these for their own target.
+HANDOFF_FINAL = $(FINAL)
+HANDOFF_RESULTS = $(FLOW)
+HANDOFF_LOGS = $(LOGS)
+HANDOFF_SIGNOFF_LOG = $(SIGNOFF_FULL).log
+HANDOFF_RUN = RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF)_work \
+  HANDOFF_SPEF=$(HANDOFF_SPEF) $(PNR_RUN) flow/handoff.tcl
 
 $(HANDOFF_SPEF):
 	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
@@ -231,24 +239,28 @@ $(STAMPS)/handoff.sha: $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(HANDO
     $(FLOW_LIBRARY) constraints/shift.sdc FORCE
 	$(stamp)
 
-$(HANDOFF)/manifest.txt: $(STAMPS)/handoff.sha
-	@if [ $(HANDOFF_SPEF) -ot $(FINAL).def ]; then \
-	  echo "handoff: $(HANDOFF_SPEF) is older than $(FINAL).def; run the sign-off on this layout first"; exit 1; fi
+define handoff_recipe
+	@if [ $(HANDOFF_SPEF) -ot $(HANDOFF_FINAL).def ]; then \
+	  echo "handoff: $(HANDOFF_SPEF) is older than $(HANDOFF_FINAL).def; run the sign-off on this layout first"; exit 1; fi
 	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF) $(LOGS)
-	HANDOFF_STEP=abstract $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_abstract.log
+	@mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	HANDOFF_STEP=abstract $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_LOGS)/handoff_abstract.log
 	for mode in $(HANDOFF_MODES); do \
-	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_$$mode.log; \
+	  HANDOFF_STEP=sdc HANDOFF_MODE=$$mode $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_LOGS)/handoff_$$mode.log; \
 	done
 	for corner in $(HANDOFF_CORNERS); do \
-	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) 2>&1 | tee $(LOGS)/handoff_$$corner.log; \
+	  HANDOFF_STEP=liberty HANDOFF_CORNER=$$corner $(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_LOGS)/handoff_$$corner.log; \
 	done
-	for suffix in odb def gds v; do cp $(FINAL).$$suffix $(HANDOFF)/$(DESIGN_NAME).$$suffix; done
+	for suffix in odb def gds v; do cp $(HANDOFF_FINAL).$$suffix $(HANDOFF)/$(DESIGN_NAME).$$suffix; done
 	cp $(HANDOFF_SPEF) $(HANDOFF)/$(DESIGN_NAME).spef
 	{ echo "commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD -- || echo ' with local changes')"; \
-	  echo "sign-off $$(grep '^SIGNOFF ' $(BUILD)/signoff_full.log 2>/dev/null | tail -1 || echo 'verdict not found')"; \
+	  echo "sign-off $$(grep '^SIGNOFF ' $(HANDOFF_SIGNOFF_LOG) 2>/dev/null | tail -1 || echo 'verdict not found')"; \
 	  cd $(HANDOFF) && sha256sum $(notdir $(HANDOFF_VIEWS)); } > $@.next
 	mv $@.next $@
+endef
+
+$(HANDOFF)/manifest.txt: $(STAMPS)/handoff.sha
+	$(handoff_recipe)
 
 handoff: $(HANDOFF)/manifest.txt
 
@@ -260,11 +272,16 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF)
 TIMER_RUN ?= openroad -threads $(THREADS) -no_splash -exit
 HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
 
+HANDOFF_CHECK_RUN = PNR_RUN="$(PNR_RUN)" PNR_UNMATCHED='$(PNR_UNMATCHED)' TIMER_RUN="$(TIMER_RUN)" \
+  PLATFORM_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) scripts/handoff_check
+
+# Both levels' views are read back, each against its own sign-off run.
 handoff-check: $(KIT)/mem/masters.txt
-	PNR_RUN="$(PNR_RUN)" PNR_UNMATCHED='$(PNR_UNMATCHED)' TIMER_RUN="$(TIMER_RUN)" PLATFORM_DIR=$(KIT) \
-	  DESIGN_NAME=$(DESIGN_NAME) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff_full/report.json \
-	  HANDOFF_SIGNOFF_TIMING=$(BUILD)/signoff_full/timing/func/SS/sta.tsv \
-	  scripts/handoff_check $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)
+	HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_FULL)/report.json HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_FULL)/timing/func/SS/sta.tsv \
+	  $(HANDOFF_CHECK_RUN) $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)
+	HANDOFF_SIGNOFF_REPORT=$(ECO_SIGNOFF_FULL)/report.json \
+	  HANDOFF_SIGNOFF_TIMING=$(ECO_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
+	  $(HANDOFF_CHECK_RUN) $(ECO_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO_NAME)
 
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
@@ -340,13 +357,18 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 CI_THREADS := 4
 CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 
+# The ECO's RTL groups run on the patched copy of the sources.
+ECO_CI_CHECKS := lock,design,bench
+
 ci:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
+	$(CI_MAKE) eco-source
+	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO_NAME)
 	$(CI_MAKE) ci-place
 	$(CI_MAKE) equiv
 	$(CI_MAKE) early EARLY_OUT=$(BUILD)/signoff_ci_early
 	$(CI_MAKE) ci-floorplan
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 6 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # ECO 1: the reset-edge fix, made on the routed 1.0 database
@@ -420,6 +442,35 @@ $(ECO_FINAL).gds: $(STAMPS)/eco_final_gds.sha
 
 eco: $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_NETLIST) $(ECO_DESIGN)
 
+# The ECO's sign-off and its hand-off views, which follow those of 1.0
+ECO_CONFIG := signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
+ECO_SIGNOFF_VARS := -D layout=$(ECO_FLOW) -D netlist=$(ECO_NETLIST)
+ECO_SIGNOFF_FULL := $(BUILD)/signoff_$(ECO_NAME)
+ECO_SIGNOFF_OWN := $(BUILD)/own_$(ECO_NAME)
+
+ECO_HANDOFF := $(BUILD)/handoff_$(ECO_NAME)
+ECO_HANDOFF_SPEF ?= $(ECO_SIGNOFF_FULL)/parasitics/SS.spef
+ECO_HANDOFF_CHECK_DIR ?= $(ECO_HANDOFF)
+
+$(ECO_HANDOFF_SPEF):
+	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
+	@exit 1
+
+$(STAMPS)/eco_handoff.sha: $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_HANDOFF_SPEF) \
+    flow/handoff.tcl $(FLOW_LIBRARY) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(ECO_HANDOFF)/manifest.txt: HANDOFF = $(ECO_HANDOFF)
+$(ECO_HANDOFF)/manifest.txt: HANDOFF_SPEF = $(ECO_HANDOFF_SPEF)
+$(ECO_HANDOFF)/manifest.txt: HANDOFF_FINAL = $(ECO_FINAL)
+$(ECO_HANDOFF)/manifest.txt: HANDOFF_RESULTS = $(ECO_FLOW)
+$(ECO_HANDOFF)/manifest.txt: HANDOFF_LOGS = $(ECO_FLOW)/logs
+$(ECO_HANDOFF)/manifest.txt: HANDOFF_SIGNOFF_LOG = $(ECO_SIGNOFF_FULL).log
+$(ECO_HANDOFF)/manifest.txt: $(STAMPS)/eco_handoff.sha
+	$(handoff_recipe)
+
+handoff: $(ECO_HANDOFF)/manifest.txt
+
 # ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
 # checks on the final layout with sign-off's extracted parasitics. The run's failure is
@@ -432,19 +483,33 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 # --record here writes runs/signoff.csv from the run
 SIGNOFF_FLAGS ?=
 
-# The ECO stage, once there is one
-ECO := $(if $(wildcard flow/eco.tcl),eco)
+# One level: the sign-off run, then the own checks on its final layout with the run's
+# parasitics. $(1) configuration, $(2) out folder, $(3) own checks' folder, $(4) final
+# database without suffix, $(5) synthesized netlist
+define signoff_level
+	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log || true
+	$(MAKE) --no-print-directory own-checks OWN=$(3) \
+	  OWN_NETLIST=$(4).v OWN_DATABASE=$(4).odb OWN_CLOCK_DATABASE=$(4).odb \
+	  OWN_SPEF=$(2)/parasitics/SS.spef OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
+	  OWN_PLACED_DEF=$(4).def OWN_WITHDRAWN="$(5) $(4).v $(4).def $(4).gds" || true
+endef
 
-signoff: $(FINAL).gds $(FINAL).v $(NETLIST) $(ECO)
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL) 2>&1 | tee $(SIGNOFF_FULL).log || true
-	$(MAKE) --no-print-directory own-checks OWN=$(SIGNOFF_OWN) \
-	  OWN_NETLIST=$(FINAL).v OWN_DATABASE=$(FINAL).odb OWN_CLOCK_DATABASE=$(FINAL).odb \
-	  OWN_SPEF=$(SIGNOFF_FULL)/parasitics/SS.spef OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
-	  OWN_PLACED_DEF=$(FINAL).def OWN_WITHDRAWN="$(FINAL).v $(FINAL).def $(FINAL).gds" || true
-	{ grep '^SIGNOFF ' $(SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
-	  cat $(SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
+# Each level's verdict and own checks, 1.0 first
+define signoff_summary
+	{ echo "LEVEL $(DESIGN_NAME)"; \
+	  grep '^SIGNOFF ' $(SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
+	  cat $(SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
+	  echo "LEVEL $(DESIGN_NAME)_$(ECO_NAME)"; \
+	  grep '^SIGNOFF ' $(ECO_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
+	  cat $(ECO_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
+endef
+
+signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco
+	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST))
+	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST))
+	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
-	@grep -qE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)
+	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 2
 	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------

@@ -19,18 +19,20 @@ start = "build/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ECO targets
-# One AND gate for each of the five handshake outputs
+# Five AND gates, one for each handshake output, and the core reset's branch to the
+# east edge: an inverter at the synchronizer and one buffer halfway
 [[goal]]
 figure = "cells_added"
-max = 5
+max = 7
 
-# New gates go into free sites; no 1.0 cell moves
+# New cells go into filler sites; no 1.0 cell moves
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# The five port nets, the five new nets between the gates and their drivers, and the
-# five reset nets that gain a load
+# The five outputs' nets between register and port buffer, the five new nets between
+# gate and buffer, the two branch nets, the synchronizer's output net that feeds the
+# branch, and the two reset tree nets that feed the result and ring gates
 [[goal]]
 figure = "nets_rerouted"
 max = 15
