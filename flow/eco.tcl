@@ -1,7 +1,7 @@
 # ECO 1 on the 1.0 final database: each handshake output is cut by the synchronized
 # reset of its clock. An AND gate goes between the output's register and its port
 # buffer, in a run of filler sites next to the buffer. No placed cell moves, and only
-# the nets whose pins change are routed again.
+# the nets whose pins change are routed again; every other wire stays as it was.
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 set reports $results/reports
@@ -16,8 +16,8 @@ set_layout_dont_use
 set block [ord::get_db_block]
 set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 
-set inverter_master [[ord::get_db] findMaster INVx4_ASAP7_75t_R]
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set inverter_master [[ord::get_db] findMaster INVx11_ASAP7_75t_R]
+set buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
 
 # Port, the register that drives it, the synchronizer of the port's reset, and where
 # the gate takes the reset from
@@ -239,6 +239,8 @@ foreach {port register_name sync source} $edits {
 # die's edges 600 ps after the clock, later than the output budgets allow. The gates of
 # the core ports therefore take the reset from a branch of their own: an inverter at the
 # synchronizer's QN, then buffers at equal steps of at most 160 um toward the farthest gate.
+# Of the sizes tried, a large inverter and buffer gave the east ports 24 ps more than
+# INVx4 and BUFx12f, and moving the buffer east of halfway lost it again.
 set step [dbu 160]
 set root [last_stage u_rst_sync]
 lassign [center $root] root_x root_y
@@ -310,7 +312,21 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+
+# The router moves other nets' wires to make way, by a via's width here and there,
+# even under dont_touch. Every net that the ECO did not touch therefore has its wires
+# fixed while the router runs, and gets its own wire type back after.
+set held {}
+foreach net [$block getNets] {
+  if {$net ni $touched && ![$net isSpecial]} {
+    lappend held $net [$net getWireType]
+    $net setWireType FIXED
+  }
+}
 detailed_route -output_drc $reports/5_2_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+foreach {net type} $held {
+  $net setWireType $type
+}
 
 set names [lsort -unique [lmap net $touched {$net getName}]]
 puts "eco: [llength $names] nets routed again: [join $names {, }]"
