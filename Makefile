@@ -295,16 +295,18 @@ signoff-timing: $(FINAL).def $(FINAL).gds $(NETLIST)
 
 # Worst paths of the final layout with sign-off's parasitics: every path group in func
 # and shift at SS, hold at FF and TT, and the two one-cycle loops. One session a corner.
+# They are timed in OpenROAD, as in sign-off. The layout tool times the inputs of a gate
+# that share one net as switching together, which sign-off does not.
 PATHS := $(BUILD)/paths
 PATHS_RUNS := func_SS shift_SS func_TT func_FF shift_FF
 
-paths: $(FINAL).odb
+paths: $(FINAL).def
 	@mkdir -p $(PATHS) $(LOGS)
 	for run in $(PATHS_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
 	  test -s $(SIGNOFF_FULL)/parasitics/$$corner.spef; \
-	  PATHS_DATABASE=$(FINAL).odb PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$corner.spef PATHS_CORNER=$$corner \
-	    PATHS_MODE=$$mode PATHS_OUT=$(PATHS) PLATFORM_DIR=$(KIT) $(PNR_RUN) scripts/report_paths.tcl 2>&1 \
+	  PATHS_DATABASE=$(FINAL).def PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$corner.spef PATHS_CORNER=$$corner \
+	    PATHS_MODE=$$mode PATHS_OUT=$(PATHS) PLATFORM_DIR=$(KIT) $(TIMER_RUN) scripts/report_paths.tcl 2>&1 \
 	    | tee $(LOGS)/paths_$$run.log; \
 	  grep -q "report_paths: $$mode $$corner written" $(LOGS)/paths_$$run.log; \
 	done

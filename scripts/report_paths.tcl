@@ -21,9 +21,11 @@ foreach flavour {L R} {
 foreach lib [lsort [glob $platform/mem/*.lib]] {
   read_liberty $lib
 }
+# The port budgets pick their reference register from the clock arrivals when the SDC
+# is read, so the extracted wires go in first, as in sign-off.
+read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
-read_spef $::env(PATHS_SPEF)
 
 # Every path group's worst path, both checks
 report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -digits 1 \
