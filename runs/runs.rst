@@ -40,7 +40,7 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        checkout, M8 grid, mix
 21     whole sign-off, clean       6 slots, 26,580   0 (+98)  0       +7.3      0         0      6,069       16_release_1_0
        checkout, release 1.0
-22     sign-off timing (slack),    6 slots, 26,594   0 (+98)  0       +7.3      n/a       0      n/a         22_paths_trace
+22     sign-off timing (slack),    6 slots, 26,594   0 (+98)  0       +7.3      n/a       0      n/a         17_paths_trace
        worst-path report traced
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
