@@ -159,9 +159,11 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are active low and asynchronous at the pins. Each passes a
 two-flop synchronizer on its own clock, and every register inside has a synchronous
 reset, so the reset's clock must run while it is asserted. A reset must be low over at
-least two rising edges of its clock to be taken for certain, and it takes effect two to
-three cycles after the pin falls. Either reset may be used alone, and they need no order
-between them. Both must be asserted at power-up.
+least two rising edges of its clock to be taken for certain, and it takes effect at the
+third rising edge after the pin falls (or the fourth). Either reset may be used alone,
+and they need no order between them. Both must be asserted at power-up. From release
+1.1 no beat crosses a port at an edge at which its reset is in effect: the five
+handshake outputs fall in the cycle before the first such edge.
 
 .. list-table::
    :header-rows: 1
@@ -177,9 +179,10 @@ between them. Both must be asserted at power-up.
        control store and the contexts keep their contents, and the ring keeps running.
        After the sweep, install beats are dropped until one has ``inst_first``.
    * - ``ring_rst_n``
-     - clears the ring stage and the ring side of the registers. Beats that arrive are
-       dropped and ``ring_out_valid`` is low until two ``ring_clk`` cycles after the
-       release, so the chain is broken at this slice. The core side keeps running, and a
+     - clears the ring stage and the ring side of the registers. Beats that arrive
+       while it is in effect are ignored, the beats taken at the last two edges before
+       it are cut, and ``ring_out_valid`` is low from the cycle before it takes effect
+       until a beat taken after it leaves, so the chain is broken at this slice. The core side keeps running, and a
        command in flight is carried out whole or not at all. The pin also reaches a
        ``clk`` synchronizer, through which the core side sees the ring in reset.
 
@@ -190,7 +193,8 @@ Port timing
 
 Every data input is registered inside the block and every output comes from a flop,
 with only buffers, delay cells and the flop's inverting output between the pin and the
-register. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving
+register. From release 1.1 the five handshake outputs also pass one AND gate with their
+domain's synchronized reset, so their paths start at the reset synchronizer as well. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving
 each input and 10 fF on each port. Each budget is the delay outside the block, each way,
 counted from the mean ``clk`` or ``ring_clk`` arrival at the block's registers. The
 least external delay is 0 on every port, so a neighbour's output must not change before

@@ -417,6 +417,13 @@ clears the ring stage and the ring side of the crossing, and the ``clk`` side re
 idle with no command half done. The interface specification gives the effect of each
 reset at the ports.
 
+From release 1.1 (ECO 1) the five handshake outputs, ``hdr_ready``, ``inst_ready``,
+``res_valid``, ``miss_valid`` and ``ring_out_valid``, pass an AND gate with the
+synchronized reset of their clock. A ready or valid register is cleared by the edge at
+which the reset takes effect, so without the gate it is still high in the cycle before
+that edge, and a beat offered then would cross the port at the very edge that clears the
+logic behind it.
+
 Memories
 --------
 
@@ -658,7 +665,16 @@ register that sits half the skew window from the mean, and 19 ps of OCV on about
      - 6790
 
 The tightest is the miss/install output at 291 ps, so its registers sit at the east end
-under the tags, most of them within 35 um of the pins (about 25 ps of wire). The header
+under the tags, most of them within 35 um of the pins (about 25 ps of wire).
+
+The reset cut of ECO 1 puts the core reset synchronizer, at the west end, on the paths
+of the four core handshake outputs. Its own tree is built for the thousands of
+registers with a synchronous reset and reaches the east edge about 600 ps after the
+clock, over 300 ps too late for the miss/install budget. The four gates therefore take
+the reset from a branch of their own, an inverter at the synchronizer and one buffer
+halfway along the 300 um to the east pins, which leaves them about 30 ps at SS in the
+layout flow's own timing. The ring output has 5 ns and takes its reset from the ring
+reset's tree. The header
 figure also binds ``hdr_ready`` and the result figure ``res_ready``. The external
 minimum is 0 on every port, so hold at FF is fixed with buffers between the pin buffer
 and the input flop.
@@ -1123,3 +1139,11 @@ The RTL was frozen again after those changes, at 26,594 cells, and the outline w
 fixed from that netlist with the single macro row per x range described above
 (6,001 sites by 301 rows, 3.99:1 at 53.0%). It replaces the first outline, which no
 longer met a target of the specification.
+
+After release 1.0 a reading of the RTL against the requirements found that a beat can
+cross a handshake port at the edge at which the port's reset takes effect, and be lost
+(the reset-edge case of the design review). The 1.0 RTL stays frozen, so that ``make``
+still rebuilds the 1.0 database. The fix is ECO 1: the RTL, bench and model changes
+are patches in ``eco/`` that ``make`` applies to a copy, and ``flow/eco.tcl`` makes the
+change on the routed 1.0 database with seven new cells in filler sites, no cell of 1.0
+moved and only the 15 nets whose pins change routed again.
