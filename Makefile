@@ -13,7 +13,8 @@ FLOW := $(BUILD)/flow
 include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
-  ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-synth eco FORCE
+  ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
+  eco-synth eco FORCE
 
 all: place
 
@@ -398,6 +399,26 @@ $(ECO_DESIGN): $(STAMPS)/eco_source.sha
 	  $(ECO_SOURCE)/design.json > $@
 
 eco-source: $(ECO_DESIGN)
+
+# The bench patch alone on the 1.0 sources: the reset runs must fail, as the defect that
+# the ECO mends, and every other run must pass
+ECO_CONFIG := signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
+ERRATUM_BUILD := $(BUILD)/$(ECO_NAME)_erratum
+ERRATUM_SOURCE := $(ERRATUM_BUILD)/source
+ERRATUM_DESIGN := $(ERRATUM_BUILD)/design.json
+ERRATUM_OUT := $(BUILD)/signoff_$(ECO_NAME)_erratum
+ERRATUM_FAILS := test=reset_core test=reset_ring
+
+eco-erratum:
+	rm -rf $(ERRATUM_BUILD) $(ERRATUM_OUT)
+	mkdir -p $(ERRATUM_SOURCE)
+	cp -r $(ECO_COPIED) $(ERRATUM_SOURCE)/
+	patch -p1 --no-backup-if-mismatch -d $(ERRATUM_SOURCE) < eco/bench.patch
+	sed -E -e 's#"(rtl|tb|model)/#"$(ERRATUM_SOURCE)/\1/#g' -e 's#^( *)"tb"(,?)$$#\1"$(ERRATUM_SOURCE)/tb"\2#' \
+	  $(ERRATUM_SOURCE)/design.json > $(ERRATUM_DESIGN)
+	signoff run $(ECO_CONFIG) -D design_file=$(ERRATUM_DESIGN) --only bench --out $(ERRATUM_OUT) \
+	  > $(ERRATUM_OUT).log 2>&1 || true
+	scripts/check_erratum $(ERRATUM_OUT) $(ERRATUM_FAILS)
 
 # Synthesis of the patched RTL, which the ECO's equivalence proof compares with the
 # edited layout. It reads its own copy of the sources, as the 1.0 synthesis does.

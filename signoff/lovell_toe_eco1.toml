@@ -1,9 +1,12 @@
 # Lovell-TOE after ECO 1, the reset-edge fix on the routed 1.0 database
 include = "signoff/lovell_toe.limits.toml"
-design = "build/eco1/design.json"
+design = "$design_file"
 patience = 3
 
+# design_file names the patched copy; make eco-erratum points it at the copy that has
+# only the bench patch, on the 1.0 RTL
 [vars]
+design_file = "build/eco1/design.json"
 layout = "build/eco1/flow"
 netlist = "build/eco1/synth/lovell_toe.v"
 
