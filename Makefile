@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
-  eco-synth eco FORCE
+  eco-index-bounds eco-synth eco FORCE
 
 all: place
 
@@ -31,7 +31,8 @@ help:
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
 	@echo "eco-source eco-synth eco     ECO 1: the patched copy of the sources, its synthesis, its layout"
-	@echo "eco-erratum                  the ECO's bench on the 1.0 RTL, which must fail its reset runs"
+	@echo "eco-erratum eco-index-bounds ECO 1: its bench on the 1.0 RTL, which must fail its reset runs,"
+	@echo "                             and the index checks on the copy's bench"
 	@echo "signoff                      both levels to GDS, the whole sign-off run of each and the own checks"
 
 # ---------------------------------------------------------------------------
@@ -419,6 +420,12 @@ eco-erratum:
 	signoff run $(ECO_CONFIG) -D design_file=$(ERRATUM_DESIGN) --only bench --out $(ERRATUM_OUT) \
 	  > $(ERRATUM_OUT).log 2>&1 || true
 	scripts/check_erratum $(ERRATUM_OUT) $(ERRATUM_FAILS)
+
+# Bounds of the array reads that synthesis reports as possibly out of range. The sign-off
+# bench may not reach inside the design, so the bound checkers run over every run of the
+# copy's bench as a check of our own.
+eco-index-bounds: $(ECO_DESIGN)
+	$(OWN_ENV) scripts/index_bounds $(ECO_DESIGN) $(ECO_SOURCE)/tb/index_checks.sv
 
 # Synthesis of the patched RTL, which the ECO's equivalence proof compares with the
 # edited layout. It reads its own copy of the sources, as the 1.0 synthesis does.
