@@ -427,6 +427,15 @@ eco-erratum:
 eco-index-bounds: $(ECO_DESIGN)
 	$(OWN_ENV) scripts/index_bounds $(ECO_DESIGN) $(ECO_SOURCE)/tb/index_checks.sv
 
+# The erratum as one of the ECO level's own checks: its figure is the number of runs
+# that fail on the 1.0 RTL as they must.
+own-erratum:
+	@mkdir -p $(OWN)
+	@status=0; $(MAKE) --no-print-directory eco-erratum > $(OWN)/erratum.log 2>&1 || status=$$?; \
+	cat $(OWN)/erratum.log >&2; \
+	if [ $$status -eq 0 ]; then echo "OWN erratum_on_1_0 $(words $(ERRATUM_FAILS)) $(words $(ERRATUM_FAILS)) PASS"; \
+	else echo "OWN erratum_on_1_0 none $(words $(ERRATUM_FAILS)) FAIL"; exit 1; fi
+
 # Synthesis of the patched RTL, which the ECO's equivalence proof compares with the
 # edited layout. It reads its own copy of the sources, as the 1.0 synthesis does.
 ECO_SYNTH := $(ECO_BUILD)/synth
@@ -515,10 +524,10 @@ SIGNOFF_FLAGS ?=
 
 # One level: the sign-off run, then the own checks on its final layout with the run's
 # parasitics. $(1) configuration, $(2) out folder, $(3) own checks' folder, $(4) final
-# database without suffix, $(5) synthesized netlist
+# database without suffix, $(5) synthesized netlist, $(6) own checks of the level alone
 define signoff_level
 	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log || true
-	$(MAKE) --no-print-directory own-checks OWN=$(3) \
+	$(MAKE) --no-print-directory own-checks OWN=$(3) OWN_CHECKS="$(OWN_CHECKS) $(6)" \
 	  OWN_NETLIST=$(4).v OWN_DATABASE=$(4).odb OWN_CLOCK_DATABASE=$(4).odb \
 	  OWN_SPEF=$(2)/parasitics/SS.spef OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
 	  OWN_PLACED_DEF=$(4).def OWN_WITHDRAWN="$(5) $(4).v $(4).def $(4).gds" || true
@@ -536,7 +545,7 @@ endef
 
 signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco
 	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST))
-	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST))
+	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum)
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
 	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 2
