@@ -352,3 +352,46 @@ has a run that shows it, recorded in ``runs/``.
      - The integration notes list every exception with its mode, endpoints and reason,
        and the hand-off read-back fails on an exception that covers nothing.
      - ``make handoff-check``, the integration notes
+
+ECO 1
+-----
+
+Release 1.0 lets a beat cross a port at the edge that clears the logic behind it. ECO 1
+mends it with a change of the RTL made on the routed 1.0 database. The table also gives
+the reads that synthesis reports as possibly out of range, which need no change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A header is offered in the cycle before E, the edge at which ``rst_n`` takes
+       effect. ``hdr_ready`` is a flop that the synchronized reset clears only at E, so
+       it is still high, the header is taken at E and is lost with no descriptor.
+       ``inst_ready``, ``res_valid`` and ``miss_valid`` do the same, and
+       ``ring_out_valid`` sends the ring beat taken at R-2 at R. The 1.0 bench counted
+       every beat of the first four edges of a reset as cut and passed.
+     - serious
+     - ECO 1: each of the five handshake outputs passes one AND gate with the
+       synchronized reset of its clock, so it is low in the cycle before E (or R). The
+       interface specification (Resets) gives port by port which beats are taken,
+       answered and cut.
+     - ``+test=reset_core`` (40 cases of ``rst_n`` alone) and ``+test=reset_ring`` (16
+       cases of ``ring_rst_n`` alone) in the ECO bench, ``make eco-erratum`` (both fail
+       on the 1.0 RTL)
+   * - E2
+     - Synthesis warns (SV-276) that eleven reads in ``slot_file`` (lines 121, 148, 153,
+       154, 222, 227, 228, 484, 486, 488 and 489) and one in ``ring_node`` (line 214) may
+       index a six-entry array with 6 or 7.
+     - minor
+     - No RTL change. ``cur`` and ``candidate`` are entries of the order queue, which
+       holds only slot numbers. ``issue_position`` reaches 6 only when every slot has
+       been issued, and then no replay reads the queue. The case in ``ring_node`` gives
+       indexes 6 and 7 arms of their own.
+     - ``make eco-index-bounds`` (six bound assertions over the twelve runs, each seen to
+       fail on an edited copy)

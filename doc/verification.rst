@@ -8,7 +8,8 @@ loads the microprogram over the ring, drives traffic and host messages, and the 
 predicts every descriptor, every MISS and EVICT message and every counter it reads back.
 For the ``microcode`` run the model also executes the check programs word by word from
 the microword format and the pipeline in ``microcode.rst``. Nothing inside the design is
-observed. The bench imports ``lovell_pkg`` for its sizes and codes only.
+observed, except by the index checkers of ECO 1, which run outside the bench (see ECO 1
+bench). The bench imports ``lovell_pkg`` for its sizes and codes only.
 
 Testbench
 ---------
@@ -127,6 +128,10 @@ Besides the contents, the bench holds the ports to these rules from the specific
 * ``ring_out_valid`` is low from the fourth edge of a ``ring_rst_n`` assertion until the
   reset has been released for two ``ring_clk`` cycles, and ring beats sent during the
   reset get no reply.
+
+  These two reset rules are the ones of the release 1.0 bench. The bench of ECO 1
+  replaces them with the rules of the specification, edge by edge (see ECO 1 bench
+  below).
 * An eviction under full-rate traffic leaves within ``NUM_SLOTS`` x 48 + 48 cycles of
   the first beat of the install. The extra 48 cycles cover the segment that the first
   slot is running when the install arrives.
@@ -595,6 +600,264 @@ issue-rate programs and sends 128 segments round robin over the same 16 connecti
 which must reach every slot. Everything read goes into ``rcv_nxt`` and the context, so
 each descriptor and each EVICT message checks it.
 
+ECO 1 bench
+-----------
+
+Release 1.0 moves beats at the edge at which a reset takes effect. ``hdr_ready``,
+``inst_ready``, ``res_valid`` and ``miss_valid`` are flops that the synchronized
+``rst_n`` clears, so each is still high in the cycle before that edge, and a beat
+offered then is transferred at the edge that clears the logic behind the port. It is
+lost with no answer. ``ring_out_valid`` does the same on ``ring_rst_n``. The 1.0 bench
+treated every beat of the first four edges of an ``rst_n`` assertion as lost and judged
+``ring_out`` only from the fourth edge of a ring reset, so it passed. ECO 1 cuts the five
+outputs with the synchronized reset of their clock, and the interface specification
+(Resets) now says port by port which beats are taken, answered and cut.
+
+The bench of the ECO is ``eco/bench.patch``. ``make eco-source`` applies it with the RTL
+patch to the copy in ``build/eco1/source``, and the bench, model and design file of
+release 1.0 stay as they are. The patch makes the reset timing exact, adds the
+reset-edge cases to ``reset_core`` and ``reset_ring``, and adds the index checkers
+described under Out-of-range reads.
+
+Reset timing
+~~~~~~~~~~~~
+
+The model now holds the reset timing of the specification, and both agents judge every
+edge by it. The bench moves each pin between two edges of its clock, so a reset always
+takes effect at the third rising edge after the fall (E for ``rst_n``, R for
+``ring_rst_n``) and holds up to the second edge after the rise. TIME keeps counting at
+E-2 and E-1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Edges
+     - What the bench checks
+   * - Before E
+     - Every transfer counts as usual, at E-2 and E-1 too. Descriptors and messages are
+       matched to the model in order.
+   * - E
+     - The model is reset. Every header still outstanding is cut and kept in a list, a
+       MISS or EVICT message not finished is cut, and the install framing waits for a
+       first beat.
+   * - E to the end of the reset
+     - ``hdr_ready``, ``inst_ready``, ``res_valid`` and ``miss_valid`` are low. Each one
+       that is high is reported with the port, the edge and the beat. The bench then
+       treats the beat as cut and goes on, so that one run lists every such edge, and
+       fails at the end of the cases.
+   * - After the reset
+     - All four stay low until TIME 250, as before. Each descriptor must answer a header
+       taken after the sweep, and one that answers a cut header fails the run with the
+       header's number and the edge it was taken at.
+   * - Every ``ring_clk`` edge
+     - A beat taken at edge n leaves at the edge after n + 1, as the model passes it on or
+       answers it, and ``ring_out_valid`` is low at every edge at which no beat is due.
+   * - R-2 and R-1
+     - The beats taken are cut and never leave.
+   * - R to the end of the ring reset
+     - The beats are ignored. The first beat taken is the one at the third edge after
+       the rise.
+
+The model's ring side answers reads of ID, reads and writes of CS_DATA_LO and accesses
+to unused addresses, and passes every other beat with the hop one lower or unchanged.
+A ring reset clears its CS_DATA_LO. The bench checks every bit of a reply that the
+model can tell, and the status and data of the rest as each run asks.
+
+A command answered BUSY is written again while the ring side may still see an ``rst_n``
+reset. The bench now measures that window from the last ``clk`` edge in reset, so a
+reset too short for any ``ring_clk`` edge to sample the pin is counted as well.
+
+Reset-edge cases
+~~~~~~~~~~~~~~~~
+
+Each case restarts the traffic and lets one reset fall a little later into it, with a
+beat offered at every edge of ``hdr``, ``inst`` and ``ring_in`` around the edge at which
+the reset takes effect. The cases run first in their runs, and each run then goes on
+with its 1.0 cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Run
+     - Stimulus
+     - Checks besides the rules above
+   * - ``reset_core``
+     - 40 cases of ``rst_n`` alone. Six connections are installed, then 10 + n/8 headers
+       with a miss in every four, eight INSTALLs of new connections in sets of their own
+       and three REMOVEs of absent ones are queued at once and offered back to back, and
+       a ring beat is sent at every ``ring_clk`` edge throughout. ``rst_n`` falls n cycles
+       after the first header is driven (n = 0 to 39) and stays low for 24 cycles. The
+       core is enabled again after the reset, and the traffic that waited runs.
+     - The header offered through the reset is taken at the first edge at which
+       ``hdr_ready`` is high. The headers taken after the sweep all miss, as the sweep
+       left every set invalid. INSTALLS after a snapshot equals the installs taken
+       whole after the sweep, so the last beats of an install cut by the reset complete
+       nothing. Every ring beat is answered.
+   * - ``reset_ring``
+     - 16 cases of ``ring_rst_n`` alone, on six connections. A ring beat at every edge
+       (reads of ID and CS_DATA_LO, writes of CS_DATA_LO, a read with hop 2, a done beat
+       and a read of an unused address, in turn). ``ring_rst_n`` falls 2 + n edges after
+       the stream starts (n = 0 to 15), 2 ns or 7 ns after an edge, and stays low for
+       three to six edges. Headers, installs and removes start one ring edge before the
+       fall, with enough beats to keep ``hdr`` and ``inst`` busy until the reset has ended.
+     - CS_DATA_LO reads back the last write taken after the reset, or 0. Every header and
+       install is answered as the model predicts, and two to five descriptors leave while
+       the ring side is in reset in each case.
+
+Each case prints a line. Four of the ECO copy's ``reset_core`` cases and one of
+``reset_ring`` read::
+
+   reset edges, rst_n case 0: before E 1 headers taken, 0 answered and 1 cut, 1 install beats taken; 9 headers answered after the sweep; 77 ring beats answered
+   reset edges, rst_n case 4: before E 5 headers taken, 0 answered and 5 cut, 4 install beats taken; 5 headers answered after the sweep; 76 ring beats answered
+   reset edges, rst_n case 23: before E 7 headers taken, 1 answered and 6 cut, 10 install beats taken; 5 headers answered after the sweep; 77 ring beats answered
+   reset edges, rst_n case 39: before E 8 headers taken, 2 answered and 6 cut, 17 install beats taken; 6 headers answered after the sweep; 79 ring beats answered
+   reset edges, ring_rst_n case 15: ring_rst_n low for 6 edges; 23 ring beats passed, 2 cut, 6 ignored; 5 descriptors left while the ring side was in reset, 16 in all
+
+On release 1.0
+~~~~~~~~~~~~~~
+
+``make eco-erratum`` applies the bench patch alone to a second copy, on the 1.0 RTL, and
+runs the sign-off's bench group on it through the ``design_file`` variable of the ECO
+configuration. It succeeds only when ``reset_core`` and ``reset_ring`` fail and the other
+ten runs pass, and it prints the failing lines. That is what it gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - On the 1.0 RTL
+   * - ``reset_core``
+     - Fails with 26 handshakes at E. Headers in cases 0 to 4, 22 and 38, install beats
+       in 13 cases (first, middle and last beats of INSTALLs and a REMOVE), descriptors
+       in cases 22 and 38 and a MISS beat in case 12.
+   * - ``reset_ring``
+     - Fails in all 16 cases. The beat taken at R-2 leaves at R.
+   * - The other ten
+     - Pass.
+
+Some of the lines::
+
+   ERROR: rst_n case 0: hdr: header 1 (conn b28cc030f3da96b61709cf02 seq 09d342d5) transferred at E, where rst_n is in effect (28799897)
+   ERROR: rst_n case 2: inst: INSTALL first beat 33c01e00723ba9e86299d8262b66febe transferred at E, where rst_n is in effect (30883022)
+   ERROR: rst_n case 12: miss: miss beat 1 00001098a9d06096744899ec3ed75ee9 transferred at E, where rst_n is in effect (41324200)
+   ERROR: rst_n case 22: res: descriptor transferred (conn 72fbd963cca29631d3a85841 handle 00f0) at E, where rst_n is in effect (51814262)
+   ERROR: 26 handshakes at edges at which their reset was in effect (TIME 679, 70675370)
+   ERROR: ring_rst_n case 0: ring_out: beat 400004005e000001, taken at R-2 and cut, left at R, where ring_rst_n is in effect (28845370)
+   ERROR: 16 handshakes at edges at which their reset was in effect (TIME 35443, 39441055)
+
+The script behind the target, ``scripts/check_erratum``, was also run on the ECO copy's
+report, where it failed because both reset runs pass there.
+
+Out-of-range reads
+~~~~~~~~~~~~~~~~~~
+
+Synthesis warns (SV-276) that twelve reads may index a six-entry array with 6 or 7.
+None of them needs an RTL change, because no value read out of range is ever used.
+``cur`` is ``order[0]``, and the order queue only ever holds slot numbers, because it
+is cleared to 0 by reset and loaded only with a free slot's number or with another of
+its own entries. The same holds for ``candidate``, which is another entry of the queue.
+``issue_position`` is ``allocated + issued``. It reaches 6 when every slot has been
+issued, and then no lookup is waiting, so no replay reads the queue.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 28 26
+
+   * - Lines
+     - Read
+     - Used when
+     - Assertion
+   * - ``slot_file`` 121
+     - ``state[cur]``
+     - a slot is allocated (``cur_valid``)
+     - ``current_state``
+   * - ``slot_file`` 148
+     - ``order[issue_position]``
+     - a replayed lookup is issued
+     - ``replay_position``
+   * - ``slot_file`` 153, 154
+     - ``header[candidate]``, ``set[candidate]``
+     - a replayed lookup is issued
+     - ``replay_slot``
+   * - ``slot_file`` 222, 227, 228
+     - ``slot_ctx``, ``hit``, ``way``, ``set`` of ``cur``
+     - the core finishes the slot (write-back or forward)
+     - ``current_slot``
+   * - ``slot_file`` 484, 486, 488, 489
+     - ``scratch``, ``parity``, ``hit``, ``time_hdr``, ``time_ctx`` of ``cur``
+     - the core reads the slot, from ``cur_valid`` to ``slot_done``
+     - ``current_slot``
+   * - ``ring_node`` 214
+     - ``snapshot_counts[beat_address[2:0]]``
+     - a counter is read with a snapshot ready. The case gives 6 and 7 arms of their
+       own, so the bank is read only with 0 to 5.
+     - ``counter_bank``, ``counter_outside_bank``
+
+The assertions stand in ``tb/index_checks.sv`` of the patch, in two checker modules that
+``bind`` attaches to ``slot_file`` and ``ring_node``. Each one fires only in a cycle in
+which its read is used. ``counter_bank`` requires a counter read of 0 to 5 to return that
+bank entry, and ``counter_outside_bank`` requires a read of 6 or 7 to return POOL_FREE or
+TIME and not the bank. Verilator 5 takes the bind, but the sign-off refuses it in the
+bench (``bench/inside``, "2 places where the bench reaches inside the design"). The
+checkers therefore are not in the design file's bench list, and ``make eco-index-bounds``
+runs them as a check of our own. It simulates every run of the copy's bench with the
+checker file added, in four states, and prints ``OWN index_bounds``. It fails on a failed
+assertion or run, and also when some checked read is never used in any run, since its
+assertion would then prove nothing. On the ECO copy all twelve runs passed, and the
+reads were used in 208,232 cycles (``cur`` with a slot allocated), 10,619 (slot
+finished), 913 (replays), 388 (bank reads) and 116 (POOL_FREE and TIME reads).
+
+Each assertion was seen to fail on a copy of the ECO sources with one local edit, run
+through the same script and never committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 22 36
+
+   * - Edit
+     - Assertion
+     - Its line in the log
+   * - ``cur`` forced to 6 or 7
+     - ``current_state``
+     - ``state[cur] read with cur 6 while 1 slots are allocated``
+   * - ``cur`` forced to 6 or 7 in the cycle of ``slot_done``
+     - ``current_slot``
+     - ``current slot read with cur 6 (cur_valid x, slot_done 1)``
+   * - ``issue_position`` raised by 6
+     - ``replay_position``
+     - ``order[issue_position] read with issue_position 10 for a replay``
+   * - ``candidate`` forced to 6 or 7
+     - ``replay_slot``
+     - ``header[candidate] and set[candidate] read with candidate 6 for a replay``
+   * - bank read with the index plus one
+     - ``counter_bank``
+     - ``counter 0 read as 00000000, bank holds 000003e8``
+   * - the arm for index 6 taken out
+     - ``counter_outside_bank``
+     - ``snapshot_counts[6] read past the six-entry bank (xxxxxxxx, expected 00000080)``
+
+Every edited copy failed the check with ``OWN index_bounds`` 6 or 12, and the bench
+itself failed in the same runs. The replay assertions fail only in the six runs that
+replay lookups (``table``, ``backpressure``, ``parity``, both reset runs and ``host``).
+
+What was run
+~~~~~~~~~~~~
+
+On the ECO copy, ``signoff run signoff/lovell_toe_eco1.toml --only lock,design,bench``
+passed all twelve runs, and ``--only coverage,mutants`` passed with the same figures as
+release 1.0: 100% of 1,134 lines, 506 of 507 branches (the same open branch in
+``slot_file``), 30 of 30 mutants over all modules and 20 of 20 in control logic. The
+sign-off set aside mutant 90, the pool check of store rule 2 described below, by rule
+without proof and drew another, so no mutant survived. Only one mutant of the draw lies
+in the five new gates (``res_valid`` stuck at 0), and ``latency`` kills it. ``make
+eco-erratum`` and ``make eco-index-bounds`` gave the results above.
+
+Not run: the gate-level runs of the ECO netlist with this bench, a second mutant draw,
+and the whole ECO sign-off. CI runs neither ``eco-erratum`` nor ``eco-index-bounds``.
+
 Coverage and mutants
 --------------------
 
@@ -680,8 +943,26 @@ ring beats, about 28 us of simulated time, on the microprogram load. The two
 back-to-back loads of ``microcode`` add about 4,100 more, and its three later programs
 about 3,100.
 
+The ECO bench adds 43 us of simulated time to ``reset_core`` and 12 us to
+``reset_ring``. The twelve runs of the sign-off's own builds, run one after the other on
+the same machine, took 6.35 s of processor time against 5.95 s for the 1.0 bench, with
+``reset_core`` at 0.9 s. The sign-off's figure ``rtl_simulation_s``, which adds up wall
+times of runs that share the machine, read 7.9 s on the final run and 9.0 s on a busier
+one, where the 1.0 bench read 6.2 s.
+
 Open items
 ----------
+
+The ECO bench leaves three points open:
+
+* The index checkers run outside the sign-off's bench, because it refuses ``bind``, and
+  neither CI nor ``make signoff`` runs ``make eco-index-bounds``.
+* The bench moves each reset pin well between edges, so the later entry that the
+  specification allows for a fall close to an edge is never exercised. ``rst_n`` is held
+  for 24 cycles, at least two ``ring_clk`` cycles, because the specification's statement
+  that the ring side sees a core reset two to three ``ring_clk`` cycles after it takes
+  effect cannot hold for a reset shorter than one ``ring_clk`` cycle.
+* The sign-off's wall-time figure for the twelve runs can pass 8 s on a busy machine.
 
 The first version of the bench held the result and miss links to the AXI-style rule
 that valid stays high until the beat is taken. ``backpressure`` and ``reset_core``
