@@ -947,8 +947,8 @@ The ECO bench adds 43 us of simulated time to ``reset_core`` and 12 us to
 ``reset_ring``. The twelve runs of the sign-off's own builds, run one after the other on
 the same machine, took 6.35 s of processor time against 5.95 s for the 1.0 bench, with
 ``reset_core`` at 0.9 s. The sign-off's figure ``rtl_simulation_s``, which adds up wall
-times of runs that share the machine, read 7.9 s on the final run and 9.0 s on a busier
-one, where the 1.0 bench read 6.2 s.
+times of runs that share the machine, read 7.2 s, 8.0 s and 9.0 s in three runs of the
+final bench, as the machine's load varied, and 6.2 s for the 1.0 bench.
 
 Open items
 ----------
