@@ -727,7 +727,10 @@ asserted alone.
      - The ring side keeps running, and every ring beat is answered. The ring side
        sees the core side's reset two to three ``ring_clk`` cycles after it takes
        effect and its end two to three ``ring_clk`` cycles after it ends, and in
-       between STATUS[3] reads 1 and command writes are refused with BUSY. A ring
+       between STATUS[3] reads 1 and command writes are refused with BUSY. This
+       needs the reset to stay in effect over at least two rising edges of
+       ``ring_clk``. A shorter core reset may pass unseen by the ring side, and a
+       command taken during it is then not refused. A ring
        command taken before that, and still in flight at the reset, is carried out
        again after it, with the same data, so it may take effect twice.
 
