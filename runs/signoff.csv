@@ -17,3 +17,21 @@ lovell_toe,synth_cells,26580
 lovell_toe,throughput_excess_cycles,-21.12
 lovell_toe,timed_endpoints,48799
 lovell_toe,wire_length_um,435767
+lovell_toe_eco1,bench_cycles_per_segment,16
+lovell_toe_eco1,bench_dependent_alu_cycles,1
+lovell_toe_eco1,bench_header_to_context_cycles,6
+lovell_toe_eco1,bench_slots,6
+lovell_toe_eco1,cell_area_um2,6069.92
+lovell_toe_eco1,core_area_um2,26335.9
+lovell_toe_eco1,die_area_um2,27216
+lovell_toe_eco1,excepted_endpoints,9668
+lovell_toe_eco1,exceptions,13
+lovell_toe_eco1,hold_slack_ns,0.007251
+lovell_toe_eco1,max_delays_ns,1
+lovell_toe_eco1,period_ns,1.111
+lovell_toe_eco1,power_mw,85.8563
+lovell_toe_eco1,setup_slack_ns,0.050102
+lovell_toe_eco1,synth_cells,26493
+lovell_toe_eco1,throughput_excess_cycles,-21.12
+lovell_toe_eco1,timed_endpoints,48799
+lovell_toe_eco1,wire_length_um,436144
