@@ -855,8 +855,11 @@ without proof and drew another, so no mutant survived. Only one mutant of the dr
 in the five new gates (``res_valid`` stuck at 0), and ``latency`` kills it. ``make
 eco-erratum`` and ``make eco-index-bounds`` gave the results above.
 
-Not run: the gate-level runs of the ECO netlist with this bench, a second mutant draw,
-and the whole ECO sign-off. CI runs neither ``eco-erratum`` nor ``eco-index-bounds``.
+The release run of 1.1 (``runs/19_release_1_1.rst``) then ran the whole ECO sign-off
+with this bench, the gate-level runs of both netlists included, and ``make signoff`` ran
+``eco-index-bounds`` and the erratum run as the ECO level's own checks. Both passed.
+Not run: a second mutant draw. CI runs neither ``eco-erratum`` nor
+``eco-index-bounds``.
 
 Coverage and mutants
 --------------------
@@ -955,13 +958,12 @@ Open items
 
 The ECO bench leaves three points open:
 
-* The index checkers run outside the sign-off's bench, because it refuses ``bind``, and
-  neither CI nor ``make signoff`` runs ``make eco-index-bounds``.
+* The index checkers run outside the sign-off's bench, because it refuses ``bind``.
+  ``make signoff`` runs them as an own check of the ECO level, and CI does not.
 * The bench moves each reset pin well between edges, so the later entry that the
   specification allows for a fall close to an edge is never exercised. ``rst_n`` is held
-  for 24 cycles, at least two ``ring_clk`` cycles, because the specification's statement
-  that the ring side sees a core reset two to three ``ring_clk`` cycles after it takes
-  effect cannot hold for a reset shorter than one ``ring_clk`` cycle.
+  for 24 cycles, at least two ``ring_clk`` cycles, because the ring side sees a core
+  reset only if it lasts over two ``ring_clk`` edges, as the specification now says.
 * The sign-off's wall-time figure for the twelve runs can pass 8 s on a busy machine.
 
 The first version of the bench held the result and miss links to the AXI-style rule

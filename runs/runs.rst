@@ -40,8 +40,15 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        checkout, M8 grid, mix
 21     whole sign-off, clean       6 slots, 26,580   0 (+98)  0       +7.3      0         0      6,069       16_release_1_0
        checkout, release 1.0
-22     sign-off timing (slack),    6 slots, 26,594   0 (+98)  0       +7.3      n/a       0      n/a         17_paths_trace
+22     sign-off timing (slack),    6 slots, 26,580   0 (+98)  0       +7.3      n/a       0      n/a         17_paths_trace
        worst-path report traced
+23     ECO stage and finish, 13    ECO 1, 26,587     0 (+28)  0       +6.5      0         0      n/a         18_eco1_layout
+       trials (first -313.9)
+24     whole ECO sign-off, 1.0     ECO 1, 26,587     0 (+50)  0       +7.3      0         0      6,070       18_eco1_layout
+       bench (record failed)
+25     whole sign-off, clean       1.0, 26,580 and   0 (+98,  0       +7.3      0         0      6,069,      19_release_1_1
+       checkout, both levels,      ECO 1, 26,587     +50)                                        6,070
+       record written
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
