@@ -153,6 +153,43 @@ with the memories' clock pins (the project's own check), against the specificati
 insertion delay, so that the block's registers line up with their neighbours', because
 the port budgets below count from that mean.
 
+Release 1.1
+-----------
+
+Release 1.1 hands off the views of ECO 1 (``build/handoff_eco1``), built by
+``make handoff`` from the ECO's final database and the parasitics of its own sign-off
+run. Pins, outline, placement, clock tree and scan chains are those of 1.0, so the
+figures of these notes hold for 1.1 as well, with two exceptions: the ECO's seven cells
+add to the instance counts, and the five handshake outputs now start at their reset
+synchronizer too (Port timing). In the release
+run ``make handoff-check`` passed all 21 steps on the views of both levels. The SS view
+of 1.1 agreed with the ECO's own port timing within 0.7 ps in every port group, under
+the same three parent constraints as 1.0. The largest external delay that setup
+allows on each output group's worst port, at SS, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Output group (worst port)
+     - 1.0 view, ps
+     - 1.1 view, ps
+   * - header link (``hdr_ready``)
+     - 839.1
+     - 667.5
+   * - result link (1.1: ``res_valid``)
+     - 838.7
+     - 634.4
+   * - miss/install link (``miss_valid``)
+     - 810.9
+     - 659.8
+   * - ring (1.1: ``ring_out_valid``)
+     - 9,735.0
+     - 9,707.5
+
+Each is the view's figure, which the read-back prints beside the sign-off's, and in
+1.1 the worst port of each of these groups is its handshake output.
+
 Resets
 ------
 
