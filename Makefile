@@ -313,9 +313,9 @@ paths: $(FINAL).def
 	  grep -q "report_paths: $$mode $$corner written" $(LOGS)/paths_$$run.log; \
 	done
 
-# The README's picture of the final layout, committed from this target
-picture: $(FINAL).def
-	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(FINAL).def -rd out=doc/layout.png
+# The README's picture of the released layout, committed from this target
+picture: $(ECO_FINAL).def
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO_FINAL).def -rd out=doc/layout.png
 
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its
