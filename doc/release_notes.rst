@@ -1,5 +1,149 @@
-Lovell-TOE release 1.0
-======================
+Lovell-TOE releases
+===================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, a functional fix made on the routed 1.0
+database. It is the commit tagged ``v1.1``, which changes nothing that is built from
+``a09a7b9``. ``make signoff`` in fresh clones of ``a09a7b9`` (writing the record) and of
+``2211564`` (judging it) rebuilt the 1.0 database, made the ECO on it, and printed
+SIGNOFF PASS for both levels,
+``lovell_toe`` and ``lovell_toe_eco1``, with every own check passing on each and the
+ECO's ``frozen`` check judged (``runs/19_release_1_1.rst``). The ECO's views are the
+hand-off of 1.1. The 1.0 views stay buildable beside them.
+
+What changed
+~~~~~~~~~~~~
+
+* The five handshake outputs (``hdr_ready``, ``inst_ready``, ``res_valid``,
+  ``miss_valid``, ``ring_out_valid``) pass an AND gate with the synchronized reset of
+  their clock. No beat now crosses a port at an edge at which its reset is in effect.
+* The interface specification's Resets section states, port by port and for each reset
+  alone, which beats are taken, which are answered and which are cut. The reference
+  model follows it.
+* The ECO is a patch of a copy and a script on the 1.0 database. ``eco/rtl.patch`` and
+  ``eco/bench.patch`` change a copy of the sources, and ``flow/eco.tcl`` adds seven cells
+  in filler sites (the five gates, and an inverter and a buffer that bring the core
+  reset to the east ports in time), moves no cell of 1.0, and routes only the 15 nets
+  whose pins change. The scan chains and the clock tree are those of 1.0
+  (``runs/18_eco1_layout.rst``).
+* The bench's ``reset_core`` and ``reset_ring`` runs offer a beat on every edge around
+  each reset's assertion. Assertions bound into ``slot_file`` and ``ring_node`` check,
+  over every run of the bench, that the reads that synthesis warns about (SV-276) stay
+  inside their arrays whenever their value is used (``make eco-index-bounds``, an own
+  check of the ECO level, ``doc/verification.rst``).
+* ``make signoff``, ``make handoff`` and ``make handoff-check`` cover both levels, and CI
+  runs the ECO's lock, design and bench groups as well.
+* ``make paths`` now times in OpenROAD and reads the same slack as the sign-off in every
+  path group (``runs/17_paths_trace.rst``).
+
+Erratum of 1.0
+~~~~~~~~~~~~~~
+
+In 1.0, ``hdr_ready`` and ``inst_ready`` are registers cleared by the synchronized
+reset, so each is still high in the cycle in which that reset is already low. A header
+or install beat offered then is transferred at the edge at which the reset takes
+effect, which also clears the register that holds it, and it is never answered. The
+ring behaves alike: ``ring_out_valid`` is still high in the first cycle of a ring reset,
+and a ring beat that arrives one edge before the ring reset takes effect is dropped.
+The 1.0 interface specification also contradicted itself, saying both that those
+readies are low during the reset and that beats taken before it takes effect are still
+answered.
+
+The case that shows it is the ECO's bench run on the 1.0 RTL (``make eco-erratum``).
+Its ``reset_core`` run offers a header and an install beat on every edge around the
+fall of ``rst_n``, and ``reset_ring`` does the same on ``ring_in`` around
+``ring_rst_n``. Both fail on 1.0, and the other ten runs pass::
+
+    ERROR: rst_n case 0: hdr: header 1 (conn b28cc030f3da96b61709cf02 seq 09d342d5)
+           transferred at E, where rst_n is in effect
+    ERROR: rst_n case 0: inst: INSTALL middle beat a10100000c81932477c4b735ca02aa37
+           transferred at E, where rst_n is in effect
+    ERROR: ring_rst_n case 0: ring_out: beat 400004005e000001, taken at R-2 and cut,
+           left at R, where ring_rst_n is in effect
+
+On the 1.1 RTL both runs pass. ``make signoff`` runs the erratum as one of the ECO
+level's own checks, which passes only when exactly these two runs fail on 1.0.
+
+Figures
+~~~~~~~
+
+Both levels come from the same run. The ECO changes only the five handshake paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 (``lovell_toe``)
+     - 1.1 (``lovell_toe_eco1``)
+   * - setup slack at SS / TT / FF
+     - +97.6 / +251.1 / +315.2 ps
+     - +50.1 / +149.8 / +212.8 ps
+   * - hold slack at SS / TT / FF
+     - +16.6 / +10.9 / +7.3 ps
+     - +16.6 / +10.9 / +7.3 ps
+   * - shift mode setup at SS
+     - +658.3 ps
+     - +658.3 ps
+   * - worst ``ring_clk`` path at SS
+     - +4,735.4 ps
+     - +4,707.6 ps (``ring_out_valid``)
+   * - skew within ``clk``, port skew
+     - 54.1 ps, 30.8 ps
+     - 54.1 ps, 30.8 ps
+   * - cells in the layout
+     - 26,580
+     - 26,587 (seven added, none moved or removed)
+   * - nets routed again
+     - not applicable (1.0 is the start)
+     - 15, each a net whose pins changed
+   * - frozen: ports, pins, pin order, outline, placement, clock tree
+     - not applicable (1.0 is the start)
+     - unchanged
+   * - IR drop VDD / VSS, power
+     - 1.18% / 2.03%, 85.9 mW
+     - 1.18% / 2.03%, 85.9 mW
+   * - coverage, mutants (all / control)
+     - 100% / 99.8%, 100% / 95%
+     - 100% / 99.8%, 100% / 100%
+   * - beats at an edge in reset (``reset_core``, ``reset_ring``)
+     - both runs fail
+     - none
+
+The worst path of 1.1 is ``miss_valid``, whose reset now comes from the synchronizer
+at the west end over a branch of one inverter and one buffer (``runs/18_eco1_layout.rst``).
+Every other path, and every hold path, is that of 1.0. The ECO's sign-off compares its
+netlist with a synthesis of the patched RTL (26,493 cells), which passed the
+equivalence and RTL checks. The bench figures (16 and 26.88 cycles a segment, six
+cycles from header to context, one cycle per dependent ALU microword) are unchanged.
+
+Open
+~~~~
+
+``signoff/pending`` is empty. Everything that stood open in 1.0 still stands, except
+the trace of ``make paths`` (now equal to the sign-off) and mutant 90, which the
+sign-off set aside on the ECO's draw by its rule for reads that nothing uses, without
+a proof. ECO 1 adds the following.
+
+* The bench's index checkers for the reads that synthesis warns about are bound into
+  the design with ``bind``, which the sign-off's bench refuses. They run as the ECO
+  level's own check ``index_bounds`` in ``make signoff``, and not in CI.
+* The reset-edge cases move the reset pins well between edges, so the later entry
+  of a fall close to an edge (the fourth edge) is never exercised.
+* The ring side sees a core reset only if it lasts over two ``ring_clk`` edges. The
+  specification now says so, and the bench holds ``rst_n`` for 24 cycles.
+* In the ECO's route one new wire passes a clock wire at the technology's spacing
+  where the clock's own rule asks for double spacing (router warning DRT-9933). The
+  deck and the router find no violation there.
+* The bench's twelve runs took 7.2 to 9.0 s of the sign-off's wall time on a busy
+  machine, against the design file's 8 s.
+* The 1.1 hand-off views come from the ECO's database. Their Liberty views were
+  compared with the ECO's port timing under the same three parent constraints as 1.0.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first hand-off of ``lovell_toe`` to chip integration, at commit
 ``6d5c8ec`` (tag ``v1.0``). The block is signed off at the specification's targets:
@@ -11,7 +155,7 @@ that draws the layout picture to ``f767f31``, whose closure run gave the same fi
 (``runs/15_closure_signoff.rst``).
 
 Contents
---------
+~~~~~~~~
 
 The repository holds the RTL and its testbench, the reference model and the two
 protocol models, the constraints for functional and shift mode, the layout flow from
@@ -47,7 +191,7 @@ pins, timing exceptions and the constraints that a parent must add to the timing
 views. The memory map gives every logical array by macro instance and bit slice.
 
 Figures
--------
+~~~~~~~
 
 The README's table gives every target beside its figure. The main ones are setup
 slack +97.6 ps at SS, hold slack +7.3 ps at FF, skew within ``clk`` 57.5 ps with the
@@ -56,7 +200,7 @@ the costliest sustained mix and 16 on in-order traffic, six cycles from header t
 context, one cycle per dependent ALU microword, and 26,580 cells.
 
 Open
-----
+~~~~
 
 ``signoff/pending`` is empty. The following stand open all the same.
 
@@ -83,7 +227,7 @@ Open
   was made at SS only.
 
 Not checked
------------
+~~~~~~~~~~~
 
 * Antenna rules. The ASAP7 technology LEF has none, so neither the sign-off nor the
   flow checks antennas, and nothing stands in for them.
@@ -98,4 +242,7 @@ Not checked
   ``NUM_SLOTS`` 3, so the lowest slot count that the specification allows was not run.
   The block is built with six.
 * The flow's worst-path report (``make paths``) reads 5.5 ps less setup slack at SS
-  than the sign-off on the same layout. The difference was not traced.
+  than the sign-off on the same layout. The difference was not traced for 1.0. It was
+  traced after the release: the layout tool timed two inputs of one gate on the same
+  net as switching together, and ``make paths`` now times in OpenROAD
+  (``runs/17_paths_trace.rst``).

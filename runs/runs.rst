@@ -49,6 +49,9 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
 25     whole sign-off, clean       1.0, 26,580 and   0 (+98,  0       +7.3      0         0      6,069,      19_release_1_1
        checkout, both levels,      ECO 1, 26,587     +50)                                        6,070
        record written
+26     whole sign-off, clean       1.0, 26,580 and   0 (+98,  0       +7.3      0         0      6,069,      19_release_1_1
+       checkout, both levels,      ECO 1, 26,587     +50)                                        6,070
+       record judged
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
