@@ -5,7 +5,7 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with ECO 1, a functional fix made on the routed 1.0
-database. It is the commit tagged ``v1.1``, which changes nothing that is built from
+database. It is commit ``a0f05ec`` (tag ``v1.1``), which changes nothing that is built from
 ``a09a7b9``. ``make signoff`` in fresh clones of ``a09a7b9`` (writing the record) and of
 ``2211564`` (judging it) rebuilt the 1.0 database, made the ECO on it, and printed
 SIGNOFF PASS for both levels,

@@ -86,6 +86,9 @@ It passed in 8.8 minutes with the ECO's lock, design and bench groups added::
 
     ci: 6 passed, 0 failed
 
+The same command on the release commit ``a0f05ec`` passed in 9.4 minutes with the same
+line.
+
 Not checked
 -----------
 
