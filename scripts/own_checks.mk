@@ -10,7 +10,7 @@ OWN_FLOORPLAN ?= $(FLOW)/2_1_floorplan.odb
 OWN_NETLIST ?= $(FLOW)/3_4_placed.v
 OWN_DATABASE ?= $(FLOW)/3_4_placed.odb
 OWN_CLOCK_DATABASE ?= $(FLOW)/4_1_cts.odb
-OWN_SPEF ?=
+OWN_PARASITICS ?=
 OWN_FLOORPLAN_DEF ?= $(FLOW)/2_1_floorplan.def
 OWN_PLACED_DEF ?= $(FLOW)/3_4_placed.def
 OWN_WITHDRAWN ?= $(NETLIST) $(OWN_NETLIST) $(OWN_PLACED_DEF)
@@ -34,7 +34,7 @@ own-scan-shift: $(OWN_MODELS) $(KIT)/mem/masters.txt
 	$(OWN_ENV) scripts/scan_shift $(OWN_NETLIST) $(OWN_MODELS)
 
 own-clock-skew: $(KIT)/mem/masters.txt
-	$(OWN_ENV) scripts/clock_skew $(OWN_CLOCK_DATABASE) $(OWN_SPEF)
+	$(OWN_ENV) scripts/clock_skew $(OWN_CLOCK_DATABASE) $(OWN_PARASITICS)
 
 own-slvt-share: $(KIT)/mem/masters.txt
 	$(OWN_ENV) scripts/slvt_share $(OWN_DATABASE)
