@@ -14,7 +14,8 @@ include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
-  eco-index-bounds eco-synth eco FORCE
+  eco-index-bounds eco-synth eco eco2 eco2-masks own-ndr-spacing own-ndr-spacing-1-1 \
+  ndr-spacing-case FORCE
 
 all: place
 
@@ -26,14 +27,15 @@ help:
 	@echo "signoff-timing               sign-off's slack, electrical and clock checks on the final layout"
 	@echo "paths                        worst paths and the one-cycle loops, with sign-off's parasitics"
 	@echo "picture                      doc/layout.png from the final layout"
-	@echo "ci                           sign-off's RTL groups of both levels, then the CI flow and its checks"
+	@echo "ci                           sign-off's RTL groups of the levels, then the CI flow and its checks"
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
 	@echo "eco-source eco-synth eco     ECO 1: the patched copy of the sources, its synthesis, its layout"
 	@echo "eco-erratum eco-index-bounds ECO 1: its bench on the 1.0 RTL, which must fail its reset runs,"
 	@echo "                             and the index checks on the copy's bench"
-	@echo "signoff                      both levels to GDS, the whole sign-off run of each and the own checks"
+	@echo "eco2 eco2-masks              ECO 2: the metal-only route on 1.1, and the GDS layers that it changes"
+	@echo "signoff                      all three levels to GDS, the whole sign-off run of each and the own checks"
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -277,13 +279,16 @@ HANDOFF_CHECK_OUT ?= $(BUILD)/handoff_check
 HANDOFF_CHECK_RUN = PNR_RUN="$(PNR_RUN)" PNR_UNMATCHED='$(PNR_UNMATCHED)' TIMER_RUN="$(TIMER_RUN)" \
   PLATFORM_DIR=$(KIT) DESIGN_NAME=$(DESIGN_NAME) scripts/handoff_check
 
-# Both levels' views are read back, each against its own sign-off run.
+# Every level's views are read back, each against its own sign-off run.
 handoff-check: $(KIT)/mem/masters.txt
 	HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_FULL)/report.json HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)
 	HANDOFF_SIGNOFF_REPORT=$(ECO_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(ECO_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(ECO_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO_NAME)
+	HANDOFF_SIGNOFF_REPORT=$(ECO2_SIGNOFF_FULL)/report.json \
+	  HANDOFF_SIGNOFF_TIMING=$(ECO2_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
+	  $(HANDOFF_CHECK_RUN) $(ECO2_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO2_NAME)
 
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
@@ -314,8 +319,8 @@ paths: $(FINAL).def
 	done
 
 # The README's picture of the released layout, committed from this target
-picture: $(ECO_FINAL).def
-	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO_FINAL).def -rd out=doc/layout.png
+picture: $(ECO2_FINAL).def
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=doc/layout.png
 
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its
@@ -364,15 +369,27 @@ CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 # The ECO's RTL groups run on the patched copy of the sources.
 ECO_CI_CHECKS := lock,design,bench
 
+# ECO 2 has the RTL and bench of ECO 1, so only its lock is compared.
+ECO2_CI_CHECKS := lock
+
+# The non-default spacing check on its written case, where it must find one place
+NDR_SPACING_CASE := tests/cases/ndr_spacing_near.def
+
+ndr-spacing-case: $(KIT)/mem/masters.txt
+	@status=0; scripts/ndr_spacing $(TECH_LEF) $(NDR_SPACING_CASE) || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "ndr-spacing-case: the check gave status $$status, not 1"; exit 1; fi
+
 ci:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	$(CI_MAKE) eco-source
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO_NAME)
+	signoff run $(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS) --only $(ECO2_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO2_NAME)
 	$(CI_MAKE) ci-place
 	$(CI_MAKE) equiv
 	$(CI_MAKE) early EARLY_OUT=$(BUILD)/signoff_ci_early
 	$(CI_MAKE) ci-floorplan
-	@echo "ci: 6 passed, 0 failed"
+	$(CI_MAKE) ndr-spacing-case
+	@echo "ci: 8 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # ECO 1: the reset-edge fix, made on the routed 1.0 database
@@ -511,6 +528,101 @@ $(ECO_HANDOFF)/manifest.txt: $(STAMPS)/eco_handoff.sha
 handoff: $(ECO_HANDOFF)/manifest.txt
 
 # ---------------------------------------------------------------------------
+# ECO 2: metal only, on the routed 1.1 database. Wherever another net's wire stands
+# nearer to a clock wire than the clock's non-default rule allows, that net is routed
+# again with the rule kept. RTL, bench, cells and connections are those of 1.1.
+
+ECO2_NAME := eco2
+ECO2_BUILD := $(BUILD)/$(ECO2_NAME)
+ECO2_FLOW := $(ECO2_BUILD)/flow
+ECO2_FINAL := $(ECO2_FLOW)/6_final
+TECH_LEF := $(KIT)/lef/tech.lef
+
+# The places found on the 1.1 database. The check must fail there, with places to mend.
+ECO2_PLACES := $(ECO2_BUILD)/places_1_1.txt
+
+$(STAMPS)/eco2_places.sha: $(ECO_FINAL).def scripts/ndr_spacing FORCE
+	$(stamp)
+$(ECO2_PLACES): $(STAMPS)/eco2_places.sha
+	@mkdir -p $(@D)
+	status=0; scripts/ndr_spacing $(TECH_LEF) $(ECO_FINAL).def > $@.next || status=$$?; \
+	cat $@.next; \
+	if [ $$status -ne 1 ] || ! grep -qE '^OWN ndr_spacing [1-9][0-9]* ' $@.next; then \
+	  echo "eco2: the check found no place to mend on 1.1 (status $$status)"; exit 1; fi
+	mv $@.next $@
+
+$(STAMPS)/eco2_route.sha: $(ECO_FINAL).odb $(ECO2_PLACES) flow/eco2.tcl $(FLOW_LIBRARY) FORCE
+	$(stamp)
+$(ECO2_FLOW)/5_2_route.odb: $(STAMPS)/eco2_route.sha
+	@mkdir -p $(ECO2_FLOW)/logs
+	ECO_START=$(ECO_FINAL).odb ECO2_PLACES=$(ECO2_PLACES) RESULTS_DIR=$(ECO2_FLOW) $(PNR_RUN) flow/eco2.tcl 2>&1 \
+	  | tee $(ECO2_FLOW)/logs/5_2_route.odb.log
+
+$(STAMPS)/eco2_final.sha: $(ECO2_FLOW)/5_2_route.odb flow/finish.tcl $(FLOW_LIBRARY) $(call hooks,finish finish_check) \
+    FORCE
+	$(stamp)
+$(ECO2_FINAL).odb: $(STAMPS)/eco2_final.sha
+	RESULTS_DIR=$(ECO2_FLOW) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO2_FLOW)/logs/6_final.odb.log
+
+$(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).spef: $(ECO2_FINAL).odb ;
+
+$(STAMPS)/eco2_final_gds.sha: $(ECO2_FINAL).def flow/gds.py $(KIT)/mem/masters.txt FORCE
+	$(stamp)
+$(ECO2_FINAL).gds: $(STAMPS)/eco2_final_gds.sha
+	$(GDS_MERGE) -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=$@ 2>&1 | tee $(ECO2_FLOW)/logs/6_final.gds.log
+
+eco2: $(ECO2_FINAL).gds $(ECO2_FINAL).v eco
+
+# Layers whose GDS shapes differ between 1.1 and 1.2, read layer by layer
+ECO2_MASKS := $(ECO2_BUILD)/masks.txt
+eco2-masks: $(ECO_FINAL).gds $(ECO2_FINAL).gds
+	klayout -zz -r scripts/gds_layers.py -rd a=$(ECO_FINAL).gds -rd b=$(ECO2_FINAL).gds -rd lyt=$(KIT)/rules/asap7.lyt \
+	  | tee $(ECO2_MASKS)
+
+# The non-default spacing check: on a level's final DEF it must pass, and on the 1.1
+# database, which ECO 2 mends, it must fail.
+own-ndr-spacing: $(KIT)/mem/masters.txt
+	scripts/ndr_spacing $(TECH_LEF) $(OWN_PLACED_DEF)
+
+own-ndr-spacing-1-1: $(KIT)/mem/masters.txt
+	@mkdir -p $(OWN)
+	@status=0; scripts/ndr_spacing $(TECH_LEF) $(ECO_FINAL).def > $(OWN)/ndr_spacing_1_1.log || status=$$?; \
+	cat $(OWN)/ndr_spacing_1_1.log >&2; \
+	places=$$(sed -n 's/^OWN ndr_spacing \([0-9][0-9]*\) .*/\1/p' $(OWN)/ndr_spacing_1_1.log); \
+	if [ $$status -eq 1 ] && [ -n "$$places" ] && [ "$$places" -ge 1 ]; then \
+	  echo "OWN ndr_spacing_on_1_1 $$places 1 PASS"; \
+	else echo "OWN ndr_spacing_on_1_1 $${places:-none} 1 FAIL"; exit 1; fi
+
+# Sign-off of ECO 2 and its hand-off views. It judges the RTL, bench and synthesis of 1.1.
+ECO2_CONFIG := signoff/$(DESIGN_NAME)_$(ECO2_NAME).toml
+ECO2_SIGNOFF_VARS := -D layout=$(ECO2_FLOW) -D netlist=$(ECO_NETLIST)
+ECO2_SIGNOFF_FULL := $(BUILD)/signoff_$(ECO2_NAME)
+ECO2_SIGNOFF_OWN := $(BUILD)/own_$(ECO2_NAME)
+
+ECO2_HANDOFF := $(BUILD)/handoff_$(ECO2_NAME)
+ECO2_HANDOFF_SPEF ?= $(ECO2_SIGNOFF_FULL)/parasitics/SS.spef
+ECO2_HANDOFF_CHECK_DIR ?= $(ECO2_HANDOFF)
+
+$(ECO2_HANDOFF_SPEF):
+	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
+	@exit 1
+
+$(STAMPS)/eco2_handoff.sha: $(ECO2_FINAL).odb $(ECO2_FINAL).def $(ECO2_FINAL).gds $(ECO2_FINAL).v $(ECO2_HANDOFF_SPEF) \
+    flow/handoff.tcl $(FLOW_LIBRARY) constraints/shift.sdc FORCE
+	$(stamp)
+
+$(ECO2_HANDOFF)/manifest.txt: HANDOFF = $(ECO2_HANDOFF)
+$(ECO2_HANDOFF)/manifest.txt: HANDOFF_SPEF = $(ECO2_HANDOFF_SPEF)
+$(ECO2_HANDOFF)/manifest.txt: HANDOFF_FINAL = $(ECO2_FINAL)
+$(ECO2_HANDOFF)/manifest.txt: HANDOFF_RESULTS = $(ECO2_FLOW)
+$(ECO2_HANDOFF)/manifest.txt: HANDOFF_LOGS = $(ECO2_FLOW)/logs
+$(ECO2_HANDOFF)/manifest.txt: HANDOFF_SIGNOFF_LOG = $(ECO2_SIGNOFF_FULL).log
+$(ECO2_HANDOFF)/manifest.txt: $(STAMPS)/eco2_handoff.sha
+	$(handoff_recipe)
+
+handoff: $(ECO2_HANDOFF)/manifest.txt
+
+# ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
 # checks on the final layout with sign-off's extracted parasitics. The run's failure is
 # judged only after the own checks, so that the summary holds both.
@@ -529,7 +641,7 @@ define signoff_level
 	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log || true
 	$(MAKE) --no-print-directory own-checks OWN=$(3) OWN_CHECKS="$(OWN_CHECKS) $(6)" \
 	  OWN_NETLIST=$(4).v OWN_DATABASE=$(4).odb OWN_CLOCK_DATABASE=$(4).odb \
-	  OWN_SPEF=$(2)/parasitics/SS.spef OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
+	  OWN_PARASITICS=$(2)/parasitics OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
 	  OWN_PLACED_DEF=$(4).def OWN_WITHDRAWN="$(5) $(4).v $(4).def $(4).gds" || true
 endef
 
@@ -540,15 +652,19 @@ define signoff_summary
 	  cat $(SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
 	  echo "LEVEL $(DESIGN_NAME)_$(ECO_NAME)"; \
 	  grep '^SIGNOFF ' $(ECO_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
-	  cat $(ECO_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
+	  cat $(ECO_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
+	  echo "LEVEL $(DESIGN_NAME)_$(ECO2_NAME)"; \
+	  grep '^SIGNOFF ' $(ECO2_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
+	  cat $(ECO2_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
 endef
 
-signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco
-	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST))
+signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2
+	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing)
 	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum)
+	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1)
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
-	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 2
+	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 3
 	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------
