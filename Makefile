@@ -14,7 +14,7 @@ include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
-  eco-index-bounds eco-synth eco eco2 eco2-masks own-ndr-spacing own-ndr-spacing-1-1 \
+  eco-index-bounds eco-synth eco eco2 eco2-masks eco2-moves own-ndr-spacing own-ndr-spacing-1-1 \
   ndr-spacing-case FORCE
 
 all: place
@@ -35,6 +35,7 @@ help:
 	@echo "eco-erratum eco-index-bounds ECO 1: its bench on the 1.0 RTL, which must fail its reset runs,"
 	@echo "                             and the index checks on the copy's bench"
 	@echo "eco2 eco2-masks              ECO 2: the metal-only route on 1.1, and the GDS layers that it changes"
+	@echo "eco2-moves                   ECO 2: the piece moves tried first, each held to the rule check"
 	@echo "signoff                      all three levels to GDS, the whole sign-off run of each and the own checks"
 
 # ---------------------------------------------------------------------------
@@ -572,6 +573,20 @@ $(ECO2_FINAL).gds: $(STAMPS)/eco2_final_gds.sha
 	$(GDS_MERGE) -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=$@ 2>&1 | tee $(ECO2_FLOW)/logs/6_final.gds.log
 
 eco2: $(ECO2_FINAL).gds $(ECO2_FINAL).v eco
+
+# The smaller fix that was tried first: only the piece of the net beside the clock moves
+# sideways by whole tracks, with its ends joined again on the layer below (M2, V2 and M3
+# would change). Each candidate is written as a DEF and held to the router's rule check.
+# On 1.1 every track within four to either side is taken by another net along the
+# piece, so the stage routes the net again whole (runs/20_eco2_layout.rst).
+ECO2_MOVES := $(ECO2_BUILD)/moves
+eco2-moves: $(ECO2_PLACES)
+	rm -rf $(ECO2_MOVES)
+	python3 flow/eco2_wire.py $(TECH_LEF) $(ECO2_PLACES) $(ECO_FINAL).def $(ECO2_MOVES) 4
+	for candidate in $(ECO2_MOVES)/candidate_*.def; do \
+	  ECO2_CANDIDATE=$$candidate $(PNR_RUN) flow/eco2_check.tcl 2>&1 | grep '^eco2_check: '; \
+	  grep -A2 '^violation type' $$candidate.drc | head -3; \
+	done | tee $(ECO2_MOVES)/summary.txt
 
 # Layers whose GDS shapes differ between 1.1 and 1.2, read layer by layer
 ECO2_MASKS := $(ECO2_BUILD)/masks.txt

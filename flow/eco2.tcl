@@ -1,13 +1,19 @@
 # ECO 2 on the 1.1 final database, metal only: at every place where another net's wire
 # stands nearer to a clock wire than the clock's non-default rule allows, the other
-# net's wire is routed again, and no cell or connection changes.
+# net is routed again, and no cell or connection changes.
 #
 # The places come from the non-default spacing check on the 1.1 database (ECO2_PLACES).
-# For each, the wire of the net beside the clock is taken up; the clock's wire stays.
-# While the router runs, a keep-out on the place's layer surrounds the clock's shapes
-# there by the rule's spacing less the layer's own, so that the new wire, which keeps
-# the layer's spacing to the keep-out, keeps the rule's spacing to the clock. Every
-# other net's wires are held, and the keep-outs are taken away after the route.
+# At each, the net beside the clock loses its wire and is routed again; the clock's
+# wire stays. The router keeps the rule's spacing only to wires that it may move, and
+# every other wire is held here, so a keep-out ring on the place's layer stands in for
+# the rule while the router runs: one database unit wide, the layer's spacing away
+# from the clock's shapes there. No wire fits between ring and clock, and a wire
+# outside keeps the layer's spacing to the ring, so it keeps more than the rule's
+# spacing to the clock. The router counts the ring's pieces as places where the rule
+# is not kept beside fixed wires (DRT-9933); the ring is taken away after the route.
+#
+# Moving only the piece of the net beside the clock would change fewer layers
+# (make eco2-moves); on 1.1 no track near it was free, so the net is routed whole.
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 set reports $results/reports
@@ -110,10 +116,7 @@ foreach place $places {
   if {$other ni $rerouted} {
     lappend rerouted $other
   }
-  # Keep-out: a ring one database unit wide, the layer's spacing away from the clock's
-  # shapes at the place. No wire fits between the ring and the clock, and a wire outside
-  # keeps the layer's spacing to the ring, so it stays further from the clock than the
-  # rule asks. Where the clock's own wire crosses the ring, the ring leaves it the
+  # Keep-out ring; where the clock's own wire crosses the ring, the ring leaves it the
   # layer's spacing, so that the held clock wire meets no keep-out.
   set layer_spacing [$layer getSpacing]
   if {[dbu [expr {$spacing / 1000.0}]] <= $layer_spacing} {
@@ -126,13 +129,15 @@ foreach place $places {
     [list $left $bottom [expr {$left + 1}] $top] [list [expr {$right - 1}] $bottom $right $top] \
     [list $left $bottom $right [expr {$bottom + 1}]] [list $left [expr {$top - 1}] $right $top]]
   set own [own_shapes $rule_net $layer $layer_spacing]
+  set pieces 0
   foreach side $sides {
     foreach piece [subtract $side $own] {
       lappend keepouts [odb::dbObstruction_create $block $layer {*}$piece]
+      incr pieces
     }
   }
-  puts [format "eco2: %s on %s beside %s: keep-out ring round %s, %s routed again" $rule_name \
-    $layer_name $other_name [join $box " "] $other_name]
+  puts [format "eco2: %s on %s beside %s: keep-out ring of %d pieces round %s, %s routed again" \
+    $rule_name $layer_name $other_name $pieces [join $box " "] $other_name]
 }
 
 # Layers that each rerouted net uses now; the route keeps to their range.
