@@ -395,3 +395,34 @@ the reads that synthesis reports as possibly out of range, which need no change.
        indexes 6 and 7 arms of their own.
      - ``make eco-index-bounds`` (six bound assertions over the twelve runs, each seen to
        fail on an edited copy)
+
+ECO 2
+-----
+
+The route of ECO 1 leaves one wire nearer to a clock wire than the clock tree's own
+rule allows. No sign-off check judges that rule, so the project checks it itself, and
+ECO 2 mends the place on the routed 1.1 database with metal alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E3
+     - In the 1.1 database the signal net ``u_ring_node._0836_``, routed again by ECO 1,
+       runs on M3 18 nm from the M3 metal of a via of the clock trunk
+       ``clknet_1_0_0_ring_clk``, whose rule ``CTS_NDR_0`` asks for 36 nm there
+       (at 10.746 to 10.764 um, 40.459 to 40.493 um). The router had held the clock's
+       wire and warned once. The coupling onto that clock net is not bounded
+       by the rule that the tree was built with.
+     - minor
+     - ECO 2 routes ``u_ring_node._0836_`` again, alone, with every other wire held and a
+       keep-out that holds the rule's spacing round the clock's shapes at the place; the
+       clock's wire stays. No cell or connection changes. 1.0 held no such place.
+     - ``own-ndr-spacing`` (1 place on 1.1, 0 on 1.0 and 1.2), ``own-ndr-spacing-1-1``
+       and ``ndr-spacing-case`` (the check fails where it must), ``frozen`` of the ECO 2
+       level

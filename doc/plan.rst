@@ -1035,6 +1035,11 @@ sink, macros included.
 ``ring_clk`` enters beside ``clk`` and gets its own small tree in the west zone, for
 about 300 flops.
 
+The trunk nets that keep the double-spaced rule (``CTS_NDR_0``: twice the layer's
+spacing, 36 nm on M1 to M3, 48 nm on M4 and M5, 64 nm on M6 and M7) are 65 at release
+1.0. The own check ``ndr_spacing`` holds every other wire to that spacing on the final
+layout, since no sign-off check judges it; how an ECO keeps it is under ECO routes below.
+
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
 
@@ -1147,3 +1152,40 @@ still rebuilds the 1.0 database. The fix is ECO 1: the RTL, bench and model chan
 are patches in ``eco/`` that ``make`` applies to a copy, and ``flow/eco.tcl`` makes the
 change on the routed 1.0 database with seven new cells in filler sites, no cell of 1.0
 moved and only the 15 nets whose pins change routed again.
+
+After release 1.1 the new check of the clock's double-spaced rule found one place in
+the 1.1 database where a wire of ECO 1 stands at the layer's spacing beside a clock
+trunk's via. ECO 2 mends it with metal alone on the routed 1.1 database
+(``flow/eco2.tcl``): no RTL, bench, patch or cell changes, and one net is routed again.
+
+ECO routes
+~~~~~~~~~~
+
+An ECO on a routed database routes only the nets that it touches, with every other
+net's wires held (wire type ``FIXED`` while the router runs, the old type after), so
+that nothing else moves. The router keeps a non-default rule's spacing only to wires
+that it may move. Beside a held clock wire it draws the new wire at the layer's own
+spacing and warns, as it did once in ECO 1 (``tools/README.rst`` quotes the warning).
+A later ECO keeps the clock's rule as ECO 2 does:
+
+1. Run ``scripts/ndr_spacing`` on the ECO's routed DEF. Each place it lists names the
+   clock net, the layer, the other net and the box of the clock's shapes there.
+2. Take up the other net's wire, and put a keep-out ring round the clock's shapes on
+   that layer: one database unit wide, the layer's spacing away from them, and cut
+   where the clock's own wire crosses it, so that the held clock meets no keep-out. No
+   wire fits between ring and clock, and any wire outside keeps the layer's spacing to
+   the ring, so it keeps more than the rule's spacing to the clock. A keep-out that
+   covers the clock's shapes themselves shorts with the held clock wire, and the route
+   does not close.
+3. Route the net again with everything else held. The router's warning then counts the
+   ring's pieces, which are held and stand at the layer's spacing from the clock; the
+   stage prints their number, and takes the keep-outs away after the route.
+4. Run the check again on the final DEF: it must find no place (``make signoff`` runs it
+   on the 1.0 and ECO 2 levels).
+
+Freeing the clock nets instead, so that the router may move them, made it write 116
+pieces of the clock trunks as tapered wire. Keeping the fewest masks asks for moving
+only the piece of wire beside the clock, which would change M2, V2 and M3 alone.
+``make eco2-moves`` tries that for ECO 2's place, track by track; on 1.1 every track
+within four to either side was taken by another net along the piece, so the net was
+routed again whole, which changes every layer that it has wire or vias on.

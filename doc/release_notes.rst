@@ -135,7 +135,7 @@ a proof. ECO 1 adds the following.
 * The ring side sees a core reset only if it lasts over two ``ring_clk`` edges. The
   specification now says so, and the bench holds ``rst_n`` for 24 cycles.
 * In the ECO's route one new wire passes a clock wire at the technology's spacing
-  where the clock's own rule asks for double spacing (router warning DRT-9933). The
+  where the clock's own rule asks for double spacing (a warning of the router). The
   deck and the router find no violation there.
 * The bench's twelve runs took 7.2 to 9.0 s of the sign-off's wall time on a busy
   machine, against the design file's 8 s.

@@ -9,8 +9,8 @@
 # the rule while the router runs: one database unit wide, the layer's spacing away
 # from the clock's shapes there. No wire fits between ring and clock, and a wire
 # outside keeps the layer's spacing to the ring, so it keeps more than the rule's
-# spacing to the clock. The router counts the ring's pieces as places where the rule
-# is not kept beside fixed wires (DRT-9933); the ring is taken away after the route.
+# spacing to the clock. The router warns that the rule is not kept beside the ring's
+# pieces, which are held; the ring is taken away after the route.
 #
 # Moving only the piece of the net beside the clock would change fewer layers
 # (make eco2-moves); on 1.1 no track near it was free, so the net is routed whole.
