@@ -290,6 +290,9 @@ handoff-check: $(KIT)/mem/masters.txt
 	HANDOFF_SIGNOFF_REPORT=$(ECO2_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(ECO2_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(ECO2_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO2_NAME)
+	@if cmp $(ECO_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef; then \
+	  echo "handoff-check: the ECO 2 LEF abstract is the same as 1.1's"; \
+	else echo "handoff-check: the ECO 2 LEF abstract differs from 1.1's, which a metal-only ECO must keep"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
