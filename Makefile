@@ -322,10 +322,6 @@ paths: $(FINAL).def
 	  grep -q "report_paths: $$mode $$corner written" $(LOGS)/paths_$$run.log; \
 	done
 
-# The README's picture of the released layout, committed from this target
-picture: $(ECO2_FINAL).def
-	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=doc/layout.png
-
 # ---------------------------------------------------------------------------
 # CI: the flow through global placement and the scan stitch, held to its
 # constraints, macros and supplies in both modes
@@ -639,6 +635,10 @@ $(ECO2_HANDOFF)/manifest.txt: $(STAMPS)/eco2_handoff.sha
 	$(handoff_recipe)
 
 handoff: $(ECO2_HANDOFF)/manifest.txt
+
+# The README's picture of the released layout, committed from this target
+picture: $(ECO2_FINAL).def
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=doc/layout.png
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
