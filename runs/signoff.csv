@@ -35,3 +35,21 @@ lovell_toe_eco1,synth_cells,26493
 lovell_toe_eco1,throughput_excess_cycles,-21.12
 lovell_toe_eco1,timed_endpoints,48799
 lovell_toe_eco1,wire_length_um,436144
+lovell_toe_eco2,bench_cycles_per_segment,16
+lovell_toe_eco2,bench_dependent_alu_cycles,1
+lovell_toe_eco2,bench_header_to_context_cycles,6
+lovell_toe_eco2,bench_slots,6
+lovell_toe_eco2,cell_area_um2,6069.92
+lovell_toe_eco2,core_area_um2,26335.9
+lovell_toe_eco2,die_area_um2,27216
+lovell_toe_eco2,excepted_endpoints,9668
+lovell_toe_eco2,exceptions,13
+lovell_toe_eco2,hold_slack_ns,0.007251
+lovell_toe_eco2,max_delays_ns,1
+lovell_toe_eco2,period_ns,1.111
+lovell_toe_eco2,power_mw,85.8564
+lovell_toe_eco2,setup_slack_ns,0.050102
+lovell_toe_eco2,synth_cells,26493
+lovell_toe_eco2,throughput_excess_cycles,-21.12
+lovell_toe_eco2,timed_endpoints,48799
+lovell_toe_eco2,wire_length_um,436144
