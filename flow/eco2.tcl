@@ -181,11 +181,17 @@ foreach net [$block getNets] {
     $net setWireType FIXED
   }
 }
+# The router keeps the layer range that it is given as the block's own, so the block's
+# range of 1.1 (M2 to M7) is put back after the route for later stages and ECOs.
+set block_layers [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer]]
 puts "eco2: routing [llength $rerouted] nets on $bottom to $top"
 detailed_route -output_drc $reports/5_2_drc.rpt -bottom_routing_layer $bottom -top_routing_layer $top
 foreach {net type} $held {
   $net setWireType $type
 }
+$block setMinRoutingLayer [lindex $block_layers 0]
+$block setMaxRoutingLayer [lindex $block_layers 1]
+puts "eco2: the block's routing layers stay [join $block_layers { to }]"
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
