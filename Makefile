@@ -15,7 +15,7 @@ include tools/tools.mk
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
   eco-index-bounds eco-synth eco eco2 eco2-masks eco2-moves own-ndr-spacing own-ndr-spacing-1-1 \
-  ndr-spacing-case FORCE
+  ndr-spacing-case handoff-lef FORCE
 
 all: place
 
@@ -290,9 +290,14 @@ handoff-check: $(KIT)/mem/masters.txt
 	HANDOFF_SIGNOFF_REPORT=$(ECO2_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(ECO2_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(ECO2_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO2_NAME)
+	$(MAKE) --no-print-directory handoff-lef
+
+# A metal-only ECO keeps the abstract: the ECO 2 LEF must be 1.1's, byte for byte
+handoff-lef:
+	@test -s $(ECO_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef && test -s $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef
 	@if cmp $(ECO_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef; then \
-	  echo "handoff-check: the ECO 2 LEF abstract is the same as 1.1's"; \
-	else echo "handoff-check: the ECO 2 LEF abstract differs from 1.1's, which a metal-only ECO must keep"; exit 1; fi
+	  echo "handoff-lef: the ECO 2 LEF abstract is the same as 1.1's"; \
+	else echo "handoff-lef: the ECO 2 LEF abstract differs from 1.1's, which a metal-only ECO must keep"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
