@@ -190,6 +190,24 @@ allows on each output group's worst port, at SS, is:
 Each is the view's figure, which the read-back prints beside the sign-off's, and in
 1.1 the worst port of each of these groups is its handshake output.
 
+Release 1.2
+-----------
+
+Release 1.2 hands off the views of ECO 2 (``build/handoff_eco2``), built by
+``make handoff`` from the ECO 2 final database and the parasitics of its own sign-off
+run. ECO 2 changes the wires of one net, ``u_ring_node._0836_``, the ring reset's
+inverted net, so that no wire stands nearer to a clock trunk than the clock tree's
+double-spacing rule allows; cells, connections, pins and outline are those of 1.1.
+The LEF abstract is byte for byte that of 1.1, and ``make handoff-check`` fails if it
+differs. The netlist is 1.1's. The timing views differ from 1.1's only where that net
+is: the ring output group's worst port, ``ring_out_valid``, allows 9,701.9 ps of
+external delay at SS in the 1.2 view against 9,707.5 ps in 1.1, and the ring inputs'
+hold bound moves by 0.3 ps. Every other group's figures are those of 1.1 above. In the
+release run ``make handoff-check`` passed all 21 steps on the views of each of the
+three levels and found the 1.2 LEF equal to 1.1's, and the SS view of 1.2 agreed with
+the ECO 2 level's own port timing within 0.7 ps in every port group, under the same
+three parent constraints.
+
 Resets
 ------
 

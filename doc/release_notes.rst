@@ -1,6 +1,136 @@
 Lovell-TOE releases
 ===================
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 with ECO 2, a metal-only revision made on the routed 1.1
+database. It is the commit that brings this text (its hash is in ``runs/21_release_1_2.rst``), which changes nothing that is built from ``32fe5e6``
+(tagged ``v1.2`` where it was made; earlier tags did not survive landing).
+``make signoff`` in fresh clones of
+``2b95020`` (writing the record) and of ``32fe5e6`` (judging it) rebuilt the 1.0 database,
+made ECO 1 on it and ECO 2 on that, and printed SIGNOFF PASS for all three levels,
+``lovell_toe``, ``lovell_toe_eco1`` and ``lovell_toe_eco2``, with every own check
+passing on each and ``frozen`` judged on both ECO levels (``runs/21_release_1_2.rst``).
+The ECO 2 views are the hand-off of 1.2. The 1.0 and 1.1 views stay buildable beside
+them.
+
+What changed
+~~~~~~~~~~~~
+
+* The clock tree's trunk nets carry a rule (``CTS_NDR_0``) that asks other wires to
+  keep twice the layer's spacing from them. In 1.1 one wire that ECO 1 routed again,
+  the ring reset net ``u_ring_node._0836_``, ran on M3 18 nm from the M3 metal of a via
+  of ``clknet_1_0_0_ring_clk``, where the rule asks for 36 nm. No sign-off check judges
+  the rule, so nothing bounded the coupling onto that clock net.
+* A new own check, ``ndr_spacing`` (``scripts/ndr_spacing``), lists every such place in
+  a final DEF. It finds none in 1.0, that one place in 1.1, and none in 1.2. It runs on
+  the 1.0 and 1.2 levels in ``make signoff``, it must fail on the 1.1 database there
+  (``ndr_spacing_on_1_1``), and CI runs it on a written case where it must fail.
+* ECO 2 (``flow/eco2.tcl``) routes that net again, alone, with every other wire held
+  and a keep-out that holds the rule's spacing round the clock's shapes; the clock's
+  wire stays. No cell is added, removed, moved or resized, no connection changes, and
+  the fill is that of 1.1. RTL, bench and synthesis are those of 1.1
+  (``runs/20_eco2_layout.rst``).
+* The own clock-skew check reads each corner's own parasitics (it read the slow
+  corner's file for TT and FF as well). ASAP7 has one set of extraction rules, so the
+  three files are the same and no figure moved.
+* ``make signoff``, ``make handoff`` and ``make handoff-check`` cover all three levels,
+  and the read-back fails if the 1.2 LEF abstract differs from 1.1's. CI compares ECO
+  2's lock as well.
+
+Masks
+~~~~~
+
+The 1.1 and 1.2 GDS differ on nine layers, which are the masks that change: M1, M2,
+M3, M4 and M5, and V1, V2, V3 and V4. They are every layer that the rerouted net has
+wire or vias on; M1 changes only by the metal of one via that lands on a pin. The cell
+layers, V0, M6 to M9, V5 to V8 and the pin, label and boundary layers are unchanged,
+and the ECO level's ``frozen`` check holds M6 to M9, Pad and V5 to V9 unchanged. A move
+of only the piece of wire beside the clock would have changed M2, V2 and M3 alone, but
+every track within four of it was taken by another net along its length.
+
+Figures
+~~~~~~~
+
+All three levels come from the same run. ECO 2 changes one net's wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.0 (``lovell_toe``)
+     - 1.1 (``lovell_toe_eco1``)
+     - 1.2 (``lovell_toe_eco2``)
+   * - setup slack at SS / TT / FF
+     - +97.6 / +251.1 / +315.2 ps
+     - +50.1 / +149.8 / +212.8 ps
+     - +50.1 / +149.8 / +212.8 ps
+   * - hold slack at SS / TT / FF
+     - +16.6 / +10.9 / +7.3 ps
+     - +16.6 / +10.9 / +7.3 ps
+     - +16.6 / +10.9 / +7.3 ps
+   * - shift mode setup at SS
+     - +658.3 ps
+     - +658.3 ps
+     - +658.3 ps
+   * - worst ``ring_clk`` path at SS
+     - +4,735.4 ps
+     - +4,707.6 ps
+     - +4,702.1 ps (the rerouted net is on it)
+   * - skew within ``clk``, port skew; own skew SS / TT / FF
+     - 54.1, 30.8 ps; 57.5 / 43.5 / 37.4 ps
+     - 54.1, 30.8 ps; 57.5 / 43.5 / 37.4 ps
+     - 54.1, 30.8 ps; 57.5 / 43.5 / 37.4 ps
+   * - places where another wire is nearer to a clock trunk than its rule allows
+     - 0
+     - 1
+     - 0
+   * - cells in the layout; cells added, removed, resized, moved
+     - 26,580
+     - 26,587; 7, 0, 0, 0
+     - 26,587; 0, 0, 0, 0
+   * - nets routed again
+     - not applicable (the start)
+     - 15
+     - 1 (``u_ring_node._0836_``)
+   * - masks changed from the level before
+     - not applicable
+     - not compared (ECO 1 adds cells, so the base layers change too)
+     - 9: M1 to M5, V1 to V4
+   * - IR drop VDD / VSS, power
+     - 1.18% / 2.03%, 85.9 mW
+     - 1.18% / 2.03%, 85.9 mW
+     - 1.18% / 2.03%, 85.9 mW
+   * - coverage, mutants (all / control)
+     - 100% / 99.8%, 100% / 95%
+     - 100% / 99.8%, 100% / 100%
+     - 100% / 99.8%, 100% / 100%
+
+The bench figures (16 and 26.88 cycles a segment, six cycles from header to context, one
+cycle per dependent ALU microword) are those of 1.1, since RTL and bench are 1.1's.
+ECO 2's sign-off compares its netlist with the same synthesis of the patched RTL
+(26,493 cells) as 1.1, and the equivalence and RTL checks passed.
+
+Open
+~~~~
+
+``signoff/pending`` is empty. Everything that stood open in 1.1 still stands, except
+the wire beside the clock, which ECO 2 mends. ECO 2 adds the following.
+
+* Nine masks change for one place, where a move of the piece alone would have changed
+  three; no free track was found near it.
+* The rule check of the keep-out method rests on the router's own behaviour: it keeps a
+  rule's spacing only to wires that it may move. A later ECO must run the spacing check
+  after its route, as ``make signoff`` does.
+* The spacing check reads the DEF that the final database writes, and judges metal
+  layers only; the rule gives no cut spacing. It takes the DEF's tapered pieces as
+  outside the rule, as the DEF defines them.
+* The keep-out ring makes the router warn once for each of its pieces (five), which are
+  held at the layer's spacing from the clock while it routes; the check after the route
+  finds no place.
+
 Release 1.1
 -----------
 

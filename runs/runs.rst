@@ -52,6 +52,14 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
 26     whole sign-off, clean       1.0, 26,580 and   0 (+98,  0       +7.3      0         0      6,069,      19_release_1_1
        checkout, both levels,      ECO 1, 26,587     +50)                                        6,070
        record judged
+27     ECO 2 stage and finish, 4   ECO 2, 26,587     0 (+50)  0       +7.3      0         0      n/a         20_eco2_layout
+       tries and 6 piece moves
+28     whole sign-off, clean       1.0, ECO 1 and    0 (+98,  0       +7.3      0         0      6,069,      21_release_1_2
+       checkout, three levels,     ECO 2             +50,                                        6,070,
+       record written                                +50)                                        6,070
+29     whole sign-off, clean       1.0, ECO 1 and    0 (+98,  0       +7.3      0         0      6,069,      21_release_1_2
+       checkout, three levels,     ECO 2             +50,                                        6,070,
+       record judged                                 +50)                                        6,070
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
