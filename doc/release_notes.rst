@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 is release 1.1 with ECO 2, a metal-only revision made on the routed 1.1
-database. It is the commit that brings this text (its hash is in ``runs/21_release_1_2.rst``), which changes nothing that is built from ``32fe5e6``
+database. It is commit ``209c6d5``, which changes nothing that is built from ``32fe5e6``
 (tagged ``v1.2`` where it was made; earlier tags did not survive landing).
 ``make signoff`` in fresh clones of
 ``2b95020`` (writing the record) and of ``32fe5e6`` (judging it) rebuilt the 1.0 database,

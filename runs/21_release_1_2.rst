@@ -118,3 +118,9 @@ It now compares ECO 2's lock as well, and runs the clock-spacing check on
 ``tests/cases/ndr_spacing_near.def``, where it finds its one place and fails as it
 must. An earlier run on ``41e25f6``, beside the record run, had passed in 14.1 minutes.
 ECO 2's lock joins CI, which stays well under 20 minutes.
+
+The release commit is ``209c6d5``, which adds the documents of this release to
+``c434207`` and changes nothing that is built from ``32fe5e6``. CI on it, in a fresh
+clone with an empty environment, passed in 9.7 minutes::
+
+    ci: 8 passed, 0 failed
