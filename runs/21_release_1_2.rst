@@ -97,7 +97,7 @@ The manifests give commit ``32fe5e6`` with no local change. In the SS view of 1.
 port group agreed with the ECO 2 level's own timing within 0.7 ps. Against 1.1 only the
 ring groups moved: the ring outputs allow 9,701.9 ps of external delay at SS
 (``ring_out_valid``; 1.1: 9,707.5) and the ring inputs 9,804.5 ps (1.1: 9,804.9). The
-LEF comparison was then made a target of its own, ``handoff-lef`` (``c434207``), which
+LEF comparison was then made a target of its own, ``handoff-lef`` (``dd41ecc``), which
 ``handoff-check`` runs: on these views it passes, and on a copy of the 1.2 LEF with
 ``hdr_valid`` dropped (``tests/cases/handoff_check_lef_pin_dropped.sed``) it fails::
 
@@ -120,7 +120,7 @@ must. An earlier run on ``41e25f6``, beside the record run, had passed in 14.1 m
 ECO 2's lock joins CI, which stays well under 20 minutes.
 
 The release commit is ``209c6d5``, which adds the documents of this release to
-``c434207`` and changes nothing that is built from ``32fe5e6``. CI on it, in a fresh
+``dd41ecc`` and changes nothing that is built from ``32fe5e6``. CI on it, in a fresh
 clone with an empty environment, passed in 9.7 minutes::
 
     ci: 8 passed, 0 failed
