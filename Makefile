@@ -9,6 +9,9 @@ DESIGN_NAME := lovell_toe
 BUILD := build
 KIT := $(BUILD)/kit
 FLOW := $(BUILD)/flow
+# A level of its own names its constraints' folder and its layout settings (flow/setup.tcl)
+CONSTRAINTS_DIR ?= constraints
+LEVEL_SETTINGS ?=
 
 include tools/tools.mk
 
@@ -44,7 +47,9 @@ help:
 # recipe always runs but rewrites the file only when a hash changes, so a step is
 # redone for new content and never for a new date alone.
 
-STAMPS := $(BUILD)/stamps
+STAMPS ?= $(BUILD)/stamps
+# The kit is one for every level
+KIT_STAMPS := $(BUILD)/stamps
 
 define stamp
 	@mkdir -p $(@D)
@@ -57,10 +62,10 @@ FORCE:
 # ---------------------------------------------------------------------------
 # Run-time kit with the block's memory set
 
-$(STAMPS)/kit.sha: flow/kit_setup.sh FORCE
+$(KIT_STAMPS)/kit.sha: flow/kit_setup.sh FORCE
 	$(stamp)
 
-$(KIT)/mem/masters.txt: $(STAMPS)/kit.sha
+$(KIT)/mem/masters.txt: $(KIT_STAMPS)/kit.sha
 	bash flow/kit_setup.sh $(KIT)
 
 kit: $(KIT)/mem/masters.txt
@@ -68,8 +73,12 @@ kit: $(KIT)/mem/masters.txt
 # ---------------------------------------------------------------------------
 # RTL
 
+# A level may synthesize a patched copy of the sources: SYNTH_SOURCE_ROOT is the folder
+# that holds the copy's rtl/, named as in the file list.
 RTL_FILE_LIST ?= rtl/files.f
-RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^[-+]/d' $(RTL_FILE_LIST) 2>/dev/null)
+SYNTH_SOURCE_ROOT ?= .
+RTL_LISTED = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^[-+]/d' $(RTL_FILE_LIST) 2>/dev/null)
+RTL_FILES = $(patsubst ./%,%,$(addprefix $(SYNTH_SOURCE_ROOT)/,$(RTL_LISTED)))
 
 # Simulation, bench and model targets go here
 
@@ -88,16 +97,17 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN_NAME).v
 SOURCE_DIR := $(SYNTH_DIR)/source
 SOURCE_LIST := $(SYNTH_DIR)/files.f
 
-$(STAMPS)/synth.sha: $(KIT)/mem/masters.txt $(RTL_FILE_LIST) $(RTL_FILES) constraints/func.sdc tools/synth.tcl FORCE
+$(STAMPS)/synth.sha: $(KIT)/mem/masters.txt $(RTL_FILE_LIST) $(RTL_FILES) $(CONSTRAINTS_DIR)/func.sdc tools/synth.tcl FORCE
 	$(stamp)
 
 $(NETLIST): $(STAMPS)/synth.sha
 	rm -rf $(SYNTH_DIR)/stages $(SOURCE_DIR)
 	mkdir -p $(SOURCE_DIR)
-	for dir in $(sort $(dir $(RTL_FILES))); do mkdir -p $(SOURCE_DIR)/$$dir; cp -r $$dir/. $(SOURCE_DIR)/$$dir; done
+	for dir in $(sort $(dir $(RTL_LISTED))); do \
+	  mkdir -p $(SOURCE_DIR)/$$dir; cp -r $(SYNTH_SOURCE_ROOT)/$$dir/. $(SOURCE_DIR)/$$dir; done
 	sed -e 's:^\([^-+/#[:space:]]\):$(SOURCE_DIR)/\1:' -e 's:^+incdir+:+incdir+$(SOURCE_DIR)/:' $(RTL_FILE_LIST) > $(SOURCE_LIST)
 	KIT=$(KIT) THREADS=$(THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
-	  $(SYNTH_RUN) $(DESIGN_NAME) $(SOURCE_LIST) constraints/func.sdc $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	  $(SYNTH_RUN) $(DESIGN_NAME) $(SOURCE_LIST) $(CONSTRAINTS_DIR)/func.sdc $(SYNTH_DIR) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	scripts/check_withdrawn $@
 
 synth: $(NETLIST)
@@ -111,13 +121,14 @@ SCAN_SYNC_FIRST ?= *.stage1$$*
 export DESIGN_NAME
 export PLATFORM_DIR := $(KIT)
 export RESULTS_DIR := $(FLOW)
-export CONSTRAINTS_DIR := constraints
+export CONSTRAINTS_DIR
+export LEVEL_SETTINGS
 export FLOW_DIR := flow
 export FLOW_HOOKS
 export NETLIST
 export SCAN_SYNC_FIRST
 
-FLOW_LIBRARY := flow/setup.tcl constraints/func.sdc
+FLOW_LIBRARY := flow/setup.tcl $(CONSTRAINTS_DIR)/func.sdc $(LEVEL_SETTINGS)
 LOGS := $(FLOW)/logs
 
 define stage
@@ -133,7 +144,10 @@ $(STAMPS)/2_1_floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_LIBRARY) $(cal
 $(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call stage,flow/floorplan.tcl)
 
-$(STAMPS)/2_2_pins.sha: $(FLOW)/2_1_floorplan.odb flow/pins.tcl $(FLOW_LIBRARY) $(call hooks,pins) FORCE
+# A level that copies another's pins names that level's pins DEF in LEVEL_PINS_FROM.
+LEVEL_PINS_FROM ?=
+export LEVEL_PINS_FROM
+$(STAMPS)/2_2_pins.sha: $(FLOW)/2_1_floorplan.odb flow/pins.tcl $(FLOW_LIBRARY) $(LEVEL_PINS_FROM) $(call hooks,pins) FORCE
 	$(stamp)
 $(FLOW)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
 	$(call stage,flow/pins.tcl)
@@ -241,7 +255,7 @@ $(HANDOFF_SPEF):
 	@exit 1
 
 $(STAMPS)/handoff.sha: $(FINAL).odb $(FINAL).def $(FINAL).gds $(FINAL).v $(HANDOFF_SPEF) flow/handoff.tcl \
-    $(FLOW_LIBRARY) constraints/shift.sdc FORCE
+    $(FLOW_LIBRARY) $(CONSTRAINTS_DIR)/shift.sdc FORCE
 	$(stamp)
 
 define handoff_recipe
@@ -333,7 +347,7 @@ paths: $(FINAL).def
 
 CI_STAGE := 3_3_scan_stitch
 
-$(STAMPS)/ci_checks.sha: $(FLOW)/$(CI_STAGE).odb flow/checks.tcl constraints/shift.sdc FORCE
+$(STAMPS)/ci_checks.sha: $(FLOW)/$(CI_STAGE).odb flow/checks.tcl $(CONSTRAINTS_DIR)/shift.sdc FORCE
 	$(stamp)
 $(FLOW)/$(CI_STAGE).v: $(STAMPS)/ci_checks.sha
 	@mkdir -p $(LOGS)
@@ -646,6 +660,80 @@ picture: $(ECO2_FINAL).def
 	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=doc/layout.png
 
 # ---------------------------------------------------------------------------
+# The 1 GHz speed grade: release 1.2's function (the 1.0 sources with ECO 1's patches and
+# any of the grade's own, applied after them to a copy) implemented again from synthesis
+# at clk 1.0 ns, on 1.2's die, pins and macro placement. The stage rules above run for it
+# in a make of their own, with the grade's build folder, constraints and layout settings,
+# so that the 900 MHz levels' stages and databases are left as they are.
+
+GRADE_NAME := 1ghz
+GRADE_BUILD := $(BUILD)/$(GRADE_NAME)
+GRADE_SOURCE := $(GRADE_BUILD)/source
+GRADE_PATCHES := $(sort $(wildcard grade/*.patch))
+GRADE_DESIGN := $(GRADE_BUILD)/design.json
+GRADE_PERIOD_NS := 1.0
+GRADE_CONSTRAINTS := constraints/$(GRADE_NAME)
+GRADE_SETTINGS := flow/grade_$(GRADE_NAME).tcl
+GRADE_FLOW := $(GRADE_BUILD)/flow
+GRADE_FINAL := $(GRADE_FLOW)/6_final
+GRADE_NETLIST := $(GRADE_FLOW)/synth/$(DESIGN_NAME).v
+# 1.0's pins stage, whose signal pins every later level keeps; the grade copies them
+GRADE_PINS_FROM := $(FLOW)/2_2_pins.def
+
+GRADE_MAKE = $(MAKE) --no-print-directory FLOW=$(GRADE_FLOW) STAMPS=$(GRADE_BUILD)/stamps \
+  CONSTRAINTS_DIR=$(GRADE_CONSTRAINTS) LEVEL_SETTINGS=$(GRADE_SETTINGS) SYNTH_SOURCE_ROOT=$(GRADE_SOURCE) \
+  LEVEL_PINS_FROM=$(GRADE_PINS_FROM)
+
+$(STAMPS)/grade_source.sha: $(ECO_PATCHES) $(GRADE_PATCHES) scripts/grade_design.py $(shell find $(ECO_COPIED) -type f) FORCE
+	$(stamp)
+
+# The copy's design file names the copy and gives clk the grade's period and target
+$(GRADE_DESIGN): $(STAMPS)/grade_source.sha
+	rm -rf $(GRADE_SOURCE)
+	mkdir -p $(GRADE_SOURCE)
+	cp -r $(ECO_COPIED) $(GRADE_SOURCE)/
+	for patch in $(ECO_PATCHES) $(GRADE_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(GRADE_SOURCE) < $$patch; done
+	python3 scripts/grade_design.py $(GRADE_SOURCE)/design.json $(GRADE_SOURCE) clk $(GRADE_PERIOD_NS) \
+	  $(GRADE_CONSTRAINTS)/func.sdc $@
+
+grade-source: $(GRADE_DESIGN)
+
+GRADE_STAGES := synth floorplan place cts grt route final gds ci-place
+.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt-1-2 release-1-2-sums
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN) $(GRADE_PINS_FROM)
+	$(GRADE_MAKE) $*
+
+$(GRADE_PINS_FROM): $(FLOW)/2_2_pins.odb ;
+
+grade: grade-gds
+	$(GRADE_MAKE) $(GRADE_FINAL).v
+
+# The grade's sign-off: its configuration names its own build folder
+GRADE_CONFIG := signoff/$(DESIGN_NAME)_$(GRADE_NAME).toml
+GRADE_SIGNOFF_FULL := $(BUILD)/signoff_$(GRADE_NAME)
+GRADE_SIGNOFF_OWN := $(BUILD)/own_$(GRADE_NAME)
+
+# The index bound checkers on every run of the grade's bench, at the grade's period
+grade-index-bounds: $(GRADE_DESIGN)
+	$(OWN_ENV) scripts/index_bounds $(GRADE_DESIGN) $(GRADE_SOURCE)/tb/index_checks.sv
+
+# The 900 MHz levels rebuild to release 1.2's final DEF and GDS. The checksums were taken
+# from the 1.2 release build (make release-1-2-sums there); a changed or missing file fails.
+RELEASE_1_2_SUMS ?= signoff/release_1_2.sha256
+own-rebuilt-1-2:
+	@mkdir -p $(OWN)
+	@status=0; sha256sum -c $(RELEASE_1_2_SUMS) > $(OWN)/rebuilt_1_2.log 2>&1 || status=$$?; \
+	cat $(OWN)/rebuilt_1_2.log >&2; \
+	total=$$(grep -vc '^\#' $(RELEASE_1_2_SUMS) || true); same=$$(grep -c ': OK$$' $(OWN)/rebuilt_1_2.log || true); \
+	if [ $$status -eq 0 ] && [ "$$total" -gt 0 ] && [ "$$same" -eq "$$total" ]; then \
+	  echo "OWN rebuilt_1_2 $$same $$total PASS"; \
+	else echo "OWN rebuilt_1_2 $$same $$total FAIL"; exit 1; fi
+
+release-1-2-sums: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds
+	{ echo "# Final DEF and GDS of the 900 MHz levels, written by make release-1-2-sums on the release 1.2 build"; \
+	  sha256sum $^; } > $(RELEASE_1_2_SUMS)
+
+# ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
 # checks on the final layout with sign-off's extracted parasitics. The run's failure is
 # judged only after the own checks, so that the summary holds both.
@@ -659,12 +747,14 @@ SIGNOFF_FLAGS ?=
 
 # One level: the sign-off run, then the own checks on its final layout with the run's
 # parasitics. $(1) configuration, $(2) out folder, $(3) own checks' folder, $(4) final
-# database without suffix, $(5) synthesized netlist, $(6) own checks of the level alone
+# database without suffix, $(5) synthesized netlist, $(6) own checks of the level alone,
+# $(7) the level's layout folder where its floorplan is its own (1.0's by default)
 define signoff_level
 	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log || true
 	$(MAKE) --no-print-directory own-checks OWN=$(3) OWN_CHECKS="$(OWN_CHECKS) $(6)" \
 	  OWN_NETLIST=$(4).v OWN_DATABASE=$(4).odb OWN_CLOCK_DATABASE=$(4).odb \
-	  OWN_PARASITICS=$(2)/parasitics OWN_FLOORPLAN=$(FLOW)/2_1_floorplan.odb \
+	  OWN_PARASITICS=$(2)/parasitics OWN_FLOORPLAN=$(or $(7),$(FLOW))/2_1_floorplan.odb \
+	  OWN_FLOORPLAN_DEF=$(or $(7),$(FLOW))/2_1_floorplan.def \
 	  OWN_PLACED_DEF=$(4).def OWN_WITHDRAWN="$(5) $(4).v $(4).def $(4).gds" || true
 endef
 
@@ -678,16 +768,20 @@ define signoff_summary
 	  cat $(ECO_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
 	  echo "LEVEL $(DESIGN_NAME)_$(ECO2_NAME)"; \
 	  grep '^SIGNOFF ' $(ECO2_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
-	  cat $(ECO2_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
+	  cat $(ECO2_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
+	  echo "LEVEL $(DESIGN_NAME)_$(GRADE_NAME)"; \
+	  grep '^SIGNOFF ' $(GRADE_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
+	  cat $(GRADE_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
 endef
 
-signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2
+signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade
 	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing)
 	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum)
 	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1)
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt-1-2,$(GRADE_FLOW))
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
-	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 3
+	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 4
 	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------

@@ -59,12 +59,21 @@ foreach inst [$block getInsts] {
   }
 }
 set tree_cells {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+# The tree builder sizes its buffers among every loaded flavour. Where SLVT is loaded it
+# is barred while the tree is built, so that the tree stays in the flops' flavour.
+if {"SL" in $flavours} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+}
 # The gated branches are short and sit among the slot file's registers, where a
 # double-spaced rule on their upper nets would take tracks that the band can't spare.
 clock_tree_synthesis -clk_nets $gated_nets -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells -max_skew 40 \
   -apply_ndr none
 clock_tree_synthesis -clk_nets [list clknet_trunk_centre [[[$block findBTerm ring_clk] getNet] getName]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_cells -max_skew 40
+if {"SL" in $flavours} {
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_layout_dont_use
+}
 
 # Scan order by clock leaf
 # The chains were stitched by location before the tree existed, so a scan input often

@@ -7,12 +7,68 @@ source $::env(FLOW_DIR)/setup.tcl
 # and 0.55 leaves room for the routes and the repairs.
 set density 0.55
 
+# Anchors from the level's settings: each instance that matches a pattern is fixed in
+# the nearest free sites of the row at (x, y) before the first global placement, in the
+# order found, side by side eastward.
+proc anchor_cells {} {
+  global anchors
+  set block [ord::get_db_block]
+  foreach {pattern x y} $anchors {
+    set insts {}
+    foreach inst [$block getInsts] {
+      if {[string match $pattern [$inst getName]]} {
+        lappend insts $inst
+      }
+    }
+    if {[llength $insts] == 0} {
+      error "place: no instance matches the anchor $pattern"
+    }
+    set row NULL
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {[um [$box xMin]] <= $x && $x < [um [$box xMax]] && [um [$box yMin]] <= $y && $y < [um [$box yMax]]} {
+        set row $candidate
+      }
+    }
+    if {$row eq "NULL"} {
+      error "place: no row under the anchor $pattern at ($x, $y)"
+    }
+    set site [[$row getSite] getWidth]
+    set row_box [$row getBBox]
+    set left [expr {[$row_box xMin] + int((round($x * [$block getDbUnitsPerMicron]) - [$row_box xMin]) / $site) * $site}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $insts] {
+      set width [[$inst getMaster] getWidth]
+      # The next sites that no placed cell, tap or macro takes
+      while {1} {
+        set clash 0
+        foreach other [$block getInsts] {
+          if {![$other isPlaced] || $other eq $inst} continue
+          set box [$other getBBox]
+          if {[$box xMin] < $left + $width && $left < [$box xMax] && [$box yMin] < [$row_box yMax] \
+              && [$row_box yMin] < [$box yMax]} {
+            set clash 1
+            set left [expr {[$row_box xMin] + int(ceil(double([$box xMax] - [$row_box xMin]) / $site)) * $site}]
+            break
+          }
+        }
+        if {!$clash} break
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $left [$row_box yMin]
+      $inst setPlacementStatus FIRM
+      puts [format "place: %s anchored at (%.3f, %.3f)" [$inst getName] [um $left] [um [$row_box yMin]]]
+      set left [expr {$left + $width}]
+    }
+  }
+}
+
 switch $::env(PLACE_STEP) {
   global {
     load_stage 3_1_scan_swap
     set_layout_dont_use
     hook place_global
 
+    anchor_cells
     global_placement -density $density -skip_io
 
     save_stage 3_2_global

@@ -5,8 +5,18 @@ set results $::env(RESULTS_DIR)
 set constraints $::env(CONSTRAINTS_DIR)
 file mkdir $results
 
-# Flavours in use, flops first
+# Level settings
+# The 900 MHz levels run on the defaults below. A level of its own (the 1 GHz grade) names
+# a Tcl file in LEVEL_SETTINGS that sets these variables again.
+#   flavours      threshold flavours that the stages load and may use, flops first
+#   pins_from     a DEF whose signal pin shapes the pins stage copies; empty: place by zone
+#   anchors       {instance-pattern x y} triples that global placement starts from, fixed
 set flavours {L R}
+set pins_from ""
+set anchors {}
+if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
+  source $::env(LEVEL_SETTINGS)
+}
 
 proc kit_lefs {} {
   global platform flavours
@@ -52,6 +62,11 @@ proc read_corner_libs {} {
 proc set_layout_dont_use {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
   set_dont_use {DFFHQN*_ASAP7_75t_R SDFH*_ASAP7_75t_R}
+  # Flops and the clock tree stay in the first flavour; SLVT, where loaded, serves logic only.
+  global flavours
+  if {"SL" in $flavours} {
+    set_dont_use {DFFHQN*_ASAP7_75t_SL SDFH*_ASAP7_75t_SL}
+  }
 }
 
 # Parasitic estimates
