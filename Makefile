@@ -304,7 +304,11 @@ handoff-check: $(KIT)/mem/masters.txt
 	HANDOFF_SIGNOFF_REPORT=$(ECO2_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(ECO2_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(ECO2_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO2_NAME)
+	HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_FULL)/report.json \
+	  HANDOFF_SIGNOFF_TIMING=$(GRADE_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
+	  $(HANDOFF_CHECK_RUN) $(GRADE_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(GRADE_NAME)
 	$(MAKE) --no-print-directory handoff-lef
+	$(MAKE) --no-print-directory handoff-grade-lef
 
 # A metal-only ECO keeps the abstract: the ECO 2 LEF must be 1.1's, byte for byte
 handoff-lef:
@@ -329,16 +333,20 @@ signoff-timing: $(FINAL).def $(FINAL).gds $(NETLIST)
 # that share one net as switching together, which sign-off does not.
 PATHS := $(BUILD)/paths
 PATHS_RUNS := func_SS shift_SS func_TT func_FF shift_FF
+# The level whose paths are reported; grade-paths sets these for the 1 GHz grade
+PATHS_FINAL = $(FINAL)
+PATHS_PARASITICS = $(SIGNOFF_FULL)/parasitics
+PATHS_CONSTRAINTS = $(CONSTRAINTS_DIR)
 
-paths: $(FINAL).def
+paths: $(PATHS_FINAL).def
 	@mkdir -p $(PATHS) $(LOGS)
 	for run in $(PATHS_RUNS); do \
 	  mode=$${run%_*}; corner=$${run#*_}; \
-	  test -s $(SIGNOFF_FULL)/parasitics/$$corner.spef; \
-	  PATHS_DATABASE=$(FINAL).def PATHS_SPEF=$(SIGNOFF_FULL)/parasitics/$$corner.spef PATHS_CORNER=$$corner \
-	    PATHS_MODE=$$mode PATHS_OUT=$(PATHS) PLATFORM_DIR=$(KIT) $(TIMER_RUN) scripts/report_paths.tcl 2>&1 \
-	    | tee $(LOGS)/paths_$$run.log; \
-	  grep -q "report_paths: $$mode $$corner written" $(LOGS)/paths_$$run.log; \
+	  test -s $(PATHS_PARASITICS)/$$corner.spef; \
+	  PATHS_DATABASE=$(PATHS_FINAL).def PATHS_SPEF=$(PATHS_PARASITICS)/$$corner.spef PATHS_CORNER=$$corner \
+	    PATHS_MODE=$$mode PATHS_OUT=$(PATHS) PATHS_CONSTRAINTS=$(PATHS_CONSTRAINTS) PLATFORM_DIR=$(KIT) \
+	    $(TIMER_RUN) scripts/report_paths.tcl 2>&1 | tee $(PATHS)/paths_$$run.log; \
+	  grep -q "report_paths: $$mode $$corner written" $(PATHS)/paths_$$run.log; \
 	done
 
 # ---------------------------------------------------------------------------
@@ -391,6 +399,9 @@ ECO_CI_CHECKS := lock,design,bench
 # ECO 2 has the RTL and bench of ECO 1, so only its lock is compared.
 ECO2_CI_CHECKS := lock
 
+# The 1 GHz grade's RTL groups run on its own copy of the sources, at its period.
+GRADE_CI_CHECKS := lock,design,bench
+
 # The non-default spacing check on its written case, where it must find one place
 NDR_SPACING_CASE := tests/cases/ndr_spacing_near.def
 
@@ -408,7 +419,13 @@ ci:
 	$(CI_MAKE) early EARLY_OUT=$(BUILD)/signoff_ci_early
 	$(CI_MAKE) ci-floorplan
 	$(CI_MAKE) ndr-spacing-case
-	@echo "ci: 8 passed, 0 failed"
+	$(CI_MAKE) grade-source
+	signoff run $(GRADE_CONFIG) --only $(GRADE_CI_CHECKS) --out $(BUILD)/signoff_ci_$(GRADE_NAME)
+	$(CI_MAKE) grade-ci-place
+	$(CI_MAKE) grade-equiv
+	$(CI_MAKE) grade-early EARLY_OUT=$(BUILD)/signoff_ci_early_$(GRADE_NAME)
+	$(CI_MAKE) grade-ci-floorplan
+	@echo "ci: 13 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # ECO 1: the reset-edge fix, made on the routed 1.0 database
@@ -698,8 +715,9 @@ $(GRADE_DESIGN): $(STAMPS)/grade_source.sha
 
 grade-source: $(GRADE_DESIGN)
 
-GRADE_STAGES := synth floorplan place cts grt route final gds ci-place
-.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt-1-2 release-1-2-sums
+GRADE_STAGES := synth floorplan place cts grt route final gds ci-place equiv ci-floorplan
+.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt-1-2 release-1-2-sums grade-early \
+  handoff-grade-lef grade-paths
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN) $(GRADE_PINS_FROM)
 	$(GRADE_MAKE) $*
 
@@ -710,6 +728,10 @@ grade: grade-gds
 
 # The grade's sign-off: its configuration names its own build folder
 GRADE_CONFIG := signoff/$(DESIGN_NAME)_$(GRADE_NAME).toml
+
+# Early sign-off on the grade's CI flow
+grade-early: $(GRADE_DESIGN) $(GRADE_PINS_FROM)
+	$(GRADE_MAKE) early SIGNOFF_CONFIG=$(GRADE_CONFIG) EARLY_OUT=$(EARLY_OUT)
 GRADE_SIGNOFF_FULL := $(BUILD)/signoff_$(GRADE_NAME)
 GRADE_SIGNOFF_OWN := $(BUILD)/own_$(GRADE_NAME)
 
@@ -728,6 +750,44 @@ own-rebuilt-1-2:
 	if [ $$status -eq 0 ] && [ "$$total" -gt 0 ] && [ "$$same" -eq "$$total" ]; then \
 	  echo "OWN rebuilt_1_2 $$same $$total PASS"; \
 	else echo "OWN rebuilt_1_2 $$same $$total FAIL"; exit 1; fi
+
+# The grade's worst paths with its own sign-off run's parasitics
+grade-paths:
+	$(MAKE) --no-print-directory paths PATHS=$(BUILD)/paths_$(GRADE_NAME) PATHS_FINAL=$(GRADE_FINAL) \
+	  PATHS_PARASITICS=$(GRADE_SIGNOFF_FULL)/parasitics PATHS_CONSTRAINTS=$(GRADE_CONSTRAINTS)
+
+# The grade's hand-off views, written as those of the 900 MHz levels with the grade's
+# constraints and layout settings
+GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_NAME)
+GRADE_HANDOFF_SPEF ?= $(GRADE_SIGNOFF_FULL)/parasitics/SS.spef
+GRADE_HANDOFF_CHECK_DIR ?= $(GRADE_HANDOFF)
+
+$(GRADE_HANDOFF_SPEF):
+	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
+	@exit 1
+
+$(STAMPS)/grade_handoff.sha: $(GRADE_FINAL).odb $(GRADE_FINAL).def $(GRADE_FINAL).gds $(GRADE_FINAL).v \
+    $(GRADE_HANDOFF_SPEF) flow/handoff.tcl flow/setup.tcl $(GRADE_SETTINGS) $(GRADE_CONSTRAINTS)/func.sdc \
+    $(GRADE_CONSTRAINTS)/shift.sdc FORCE
+	$(stamp)
+
+$(GRADE_HANDOFF)/manifest.txt: HANDOFF = $(GRADE_HANDOFF)
+$(GRADE_HANDOFF)/manifest.txt: HANDOFF_SPEF = $(GRADE_HANDOFF_SPEF)
+$(GRADE_HANDOFF)/manifest.txt: HANDOFF_FINAL = $(GRADE_FINAL)
+$(GRADE_HANDOFF)/manifest.txt: HANDOFF_RESULTS = $(GRADE_FLOW)
+$(GRADE_HANDOFF)/manifest.txt: HANDOFF_LOGS = $(GRADE_FLOW)/logs
+$(GRADE_HANDOFF)/manifest.txt: HANDOFF_SIGNOFF_LOG = $(GRADE_SIGNOFF_FULL).log
+$(GRADE_HANDOFF)/manifest.txt: CONSTRAINTS_DIR = $(GRADE_CONSTRAINTS)
+$(GRADE_HANDOFF)/manifest.txt: LEVEL_SETTINGS = $(GRADE_SETTINGS)
+$(GRADE_HANDOFF)/manifest.txt: LEVEL_PINS_FROM = $(GRADE_PINS_FROM)
+$(GRADE_HANDOFF)/manifest.txt: $(STAMPS)/grade_handoff.sha
+	$(handoff_recipe)
+
+handoff: $(GRADE_HANDOFF)/manifest.txt
+
+# The grade is a drop-in for 1.2: its LEF abstract keeps 1.2's size, pins and pin shapes
+handoff-grade-lef:
+	scripts/lef_abstract_compare $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(GRADE_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef
 
 release-1-2-sums: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds
 	{ echo "# Final DEF and GDS of the 900 MHz levels, written by make release-1-2-sums on the release 1.2 build"; \

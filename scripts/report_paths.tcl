@@ -1,6 +1,6 @@
 # Worst paths of a final layout at one corner and mode, in a session of their own
 # (PATHS_DATABASE, PATHS_SPEF, PATHS_CORNER SS, TT or FF, PATHS_MODE func or shift,
-# PATHS_OUT), for the run records
+# PATHS_OUT, PATHS_CONSTRAINTS the level's constraints folder), for the run records
 source [file dirname [info script]]/read_design.tcl
 
 set corner $::env(PATHS_CORNER)
@@ -12,11 +12,9 @@ set prefix $out/${mode}_$corner
 # Design, one corner's Liberty and the extracted wires
 read_design $::env(PATHS_DATABASE)
 set platform $::env(PLATFORM_DIR)
-foreach flavour {L R} {
-  set vt [dict get {L LVT R RVT} $flavour]
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
-    read_liberty $platform/lib/$corner/${group}_${vt}_$corner.lib
-  }
+# Every flavour's cells, since a level may use SLVT
+foreach lib [lsort [glob $platform/lib/$corner/*.lib]] {
+  read_liberty $lib
 }
 foreach lib [lsort [glob $platform/mem/*.lib]] {
   read_liberty $lib
@@ -25,7 +23,7 @@ foreach lib [lsort [glob $platform/mem/*.lib]] {
 # is read, so the extracted wires go in first, as in sign-off.
 read_spef $::env(PATHS_SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $::env(PATHS_CONSTRAINTS)/$mode.sdc
 
 # Every path group's worst path, both checks
 report_checks -path_delay max -group_path_count 1 -fields {fanout capacitance slew} -digits 1 \
@@ -55,5 +53,13 @@ if {$mode eq "func"} {
   }
   report_checks -path_delay max -from $bypass -to $bypass -fields {fanout capacitance slew} -digits 1 \
     > $prefix.alu_bypass.rpt
+
+  # Worst path into the bypass register from anywhere, and into the pool's read enable
+  report_checks -path_delay max -to $bypass -fields {fanout capacitance slew} -digits 1 > $prefix.bypass_in.rpt
+  set pool_read [get_pins -quiet u_ooo_engine.u_pool.u_macro/ren_in]
+  if {[llength $pool_read] != 1} {
+    error "report_paths: no read enable pin on the pool macro"
+  }
+  report_checks -path_delay max -to $pool_read -fields {fanout capacitance slew} -digits 1 > $prefix.pool_read.rpt
 }
 puts "report_paths: $mode $corner written to $out"
