@@ -691,6 +691,11 @@ to and including the second rising edge after its pin rises (or the third). We c
 the edge at which ``rst_n`` takes effect E and the one at which ``ring_rst_n`` takes
 effect R.
 
+At power-up the registers hold no defined state until the reset takes effect, so a
+port may show a beat at the edges before E (or R), and the neighbours must ignore
+every port of the block until then. The rules below hold for a reset asserted on a
+running block.
+
 No beat crosses a port of a reset's clock at an edge at which that reset is in
 effect. The readies and valids that the block drives fall in the cycle before the
 first such edge, and ``ring_in_valid`` is ignored at each of them. A beat taken before
