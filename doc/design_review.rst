@@ -426,3 +426,59 @@ ECO 2 mends the place on the routed 1.1 database with metal alone.
      - ``own-ndr-spacing`` (1 place on 1.1, 0 on 1.0 and 1.2), ``own-ndr-spacing-1-1``
        and ``ndr-spacing-case`` (the check fails where it must), ``frozen`` of the ECO 2
        level
+
+1 GHz speed grade
+-----------------
+
+The plan of the 1 GHz speed grade was read against the requirements, the grade's
+limits and the released design's documents, constraints, scripts and run records, and
+its budgets were recomputed at 1.0 ns. The other port groups hold there, by estimates
+from the 1.1 and 1.2 views less 111 ps: the header inputs have about +123 ps,
+``hdr_ready`` +112 ps, ``res_ready`` +222 ps and the miss/install inputs +26 ps. The
+access and setup times of the memories fit the tag and context reads, and the bound of
+one period on the crossings holds. Hold at FF, skew and the shift mode do not change
+with the period, and the cycle counts of the goals rest on RTL that the grade leaves
+as it is. The table gives the three faults that were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade's starting figures were those of 1.0, but the grade implements the RTL
+       of 1.2. There the worst ``clk`` path is ``miss_valid``, cut by the synchronized
+       core reset, which comes from the synchronizer at the west end across about
+       300 um to the east pins. It has +50.1 ps at 1.111 ns and, since the 610 ps
+       budget is absolute, about -61 ps at 1.0 ns. ``inst_ready`` is on the same branch
+       and ``res_valid`` keeps only about +23 ps. The best sizing of that branch in
+       ECO 1 stopped at about +53 ps at 1.111 ns, so sizing alone can't close it.
+     - serious
+     - The grade starts from the figures of 1.2 and plans the reset's path to the cut
+       outputs. Both synchronizer stages are fixed before global placement in the
+       middle of the strip, 111 to 164 um from the pins of the cut outputs, and
+       ``rst_n`` reaches the first stage inside its 1000 ps bound. The fallback is an
+       RTL change in which each cut output comes straight from a flop and keeps the
+       behaviour of ECO 1 cycle for cycle.
+     - the grade's first placed timing at SS with the slack of each cut output
+       (``runs/22_grade_1ghz.rst``), ``+test=reset_core`` and ``+test=reset_ring`` on
+       the grade's RTL and netlists in the sign-off of ``lovell_toe_1ghz``
+   * - G2
+     - The margin of the ALU bypass loop was given for the loop alone (+154.1 ps at
+       1.111 ns). The worst path into its register ``u_pcore.bypass_value`` starts at
+       ``operand_b`` and has +120.4 ps at 1.111 ns, about +9 ps at 1.0 ns.
+     - minor
+     - The register is a named closure target beside the read enable of the pool.
+     - ``make grade-paths`` (reports ``alu_bypass``, ``bypass_in``, ``pool_read`` and
+       ``tag_compare``), ``runs/22_grade_1ghz.rst``
+   * - G3
+     - The memory power for the grade's IR analysis was the 900 MHz figure. Full
+       activity at 1 GHz is 11% more accesses, so the unscaled figure would make the
+       analysis kinder than at 900 MHz (an estimate of 2.26% against 2.14% on VSS).
+     - minor
+     - The grade's limits take 3.34 mW per single-port macro and 4.45 mW for the pool.
+     - sign-off ``ir`` check of ``lovell_toe_1ghz``

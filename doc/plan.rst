@@ -1189,3 +1189,163 @@ only the piece of wire beside the clock, which would change M2, V2 and M3 alone.
 ``make eco2-moves`` tries that for ECO 2's place, track by track; on 1.1 every track
 within four to either side was taken by another net along the piece, so the net was
 routed again whole, which changes every layer that it has wire or vias on.
+
+The 1 GHz speed grade
+---------------------
+
+The 1 GHz speed grade is the same block with ``clk`` at 1.0 ns. It has the function of
+release 1.2, which is the 1.0 sources with the patches of ECO 1, ``NUM_SLOTS`` at 6, the
+same microcode and the same bench. It is a level of its own, ``lovell_toe_1ghz``, and a
+drop-in for the 900 MHz block, with the same die (326.214 by 83.430 um), the same pins
+and the same macro placement and power grid. The pins are copied shape for shape from
+the pins stage of 1.0, which every 900 MHz level keeps. ``ring_clk`` and the shift
+mode stay at 10 ns.
+
+The grade is not an ECO. It is implemented again from synthesis in ``build/1ghz``, with
+its constraints in ``constraints/1ghz/`` and its layout settings in
+``flow/grade_1ghz.tcl``, while the 900 MHz levels rebuild as before. The settings load
+SLVT for logic only. Flops, clock gates and the clock tree stay LVT, which
+``flow/setup.tcl`` and ``flow/cts.tcl`` enforce, and the SLVT share stays within the
+specification's 32% of instances. Any RTL change for the grade would be a patch of its
+own, applied after those of ECO 1 to a copy, and must keep every cycle count of the
+specification, so both one-cycle loops stay one cycle and header-to-context stays
+within six cycles.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+The clock tree is built the same way on the same floorplan, so its two branches below
+the spine split are still about 230 ps and the clock OCV stays 23 ps. A path therefore
+has 1000 - 33 - 80 - 23 = 864 ps. The port budgets are absolute and keep their values
+in ps, so everything that the period loses is lost inside the block. The table gives
+what each port leaves inside as the period less the external delay and the 33 ps
+uncertainty, which is the required time that timing reports at a port register on
+the mean clock arrival. The port table above also charges 59 ps for a register half
+the skew window off the mean and for OCV, and by that count the miss/install outputs
+keep 298 ps, or 180 ps of wire once the flop and the port buffer are paid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Budget (ps)
+     - At 1111 ps
+     - At 1000 ps
+   * - one-cycle path, after uncertainty, skew window and clock OCV
+     - 975
+     - 864
+   * - left by the tag read (633 ps, estimate)
+     - 342
+     - 231
+   * - left by the ALU chain (759 ps, estimate)
+     - 216
+     - 105
+   * - inside, header link (445 ps outside)
+     - 633
+     - 522
+   * - inside, result link (500 ps outside)
+     - 578
+     - 467
+   * - inside, miss/install link (610 ps outside)
+     - 468
+     - 357
+   * - inside, ring (5 ns outside, on ``ring_clk``)
+     - 4967
+     - 4967
+   * - inside, scan ports in func (30% of the period outside)
+     - 745
+     - 667
+   * - crossings and raw resets (``set_max_delay``)
+     - 1000
+     - 1000
+
+The tag read keeps 231 ps for wire and placement, with its compare inside one channel.
+The ALU chain as budgeted keeps 105 ps, about what its longest wire takes, but the RTL
+splits it at the operand register, and the execute loop (about 600 ps) and the read
+stage (about 555 ps) keep 264 and 309 ps. The bound on the crossings and the raw reset
+pins stays 1000 ps, which is now exactly one ``clk`` period. Shift keeps its 3 ns port
+budgets at 10 ns.
+
+Reset to the cut outputs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst path of release 1.2 is one that 1.0 does not have. ECO 1 cuts ``hdr_ready``,
+``inst_ready``, ``res_valid`` and ``miss_valid`` with the synchronized core reset, and
+``ring_out_valid`` with the ring reset, which is not critical at 10 ns. At 900 MHz the
+core reset synchronizer stood near ``rst_n`` at the west end, with its second stage at
+x = 23.3 um, about 300 um from the east pins. There ``miss_valid`` kept +50.1 ps at
+1.111 ns, which is about -61 ps at 1.0 ns, ``inst_ready`` hangs on the same branch,
+and ``res_valid`` keeps only about +23 ps. The best sizing of that branch in ECO 1
+reached about +53 ps at 1.111 ns, so sizing alone can't close it.
+
+In the grade we move the synchronizer to the middle of the strip. The placement script
+places the cells named in the ``anchors`` setting before global placement (procedure
+``anchor_cells`` in ``flow/place.tcl``) and fixes them there. The grade's setting puts
+both stages in the row at y = 45.900 um, just above the context row, with
+``u_rst_sync.stage1`` at x = 189.972 um and ``u_rst_sync.stage2`` at x = 191.322 um.
+The raw ``rst_n`` then runs about 214 um from its pin to the first stage, inside its
+1000 ps bound. The table gives the grade's first placed run (stage ``3_4_placed``, SS,
+placement parasitics, ideal clocks), with the Manhattan distance from the second stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 18 14 14
+
+   * - Path
+     - Pin (um)
+     - Distance (um)
+     - Slack (ps)
+     - Bound (ps)
+   * - ``miss_valid``
+     - east edge, (326.172, 47.244)
+     - 136
+     - +107.0
+     - 357
+   * - ``inst_ready``
+     - east edge, (326.172, 50.508)
+     - 139
+     - +105.5
+     - 357
+   * - ``res_valid``
+     - north edge, (64.716, 83.388)
+     - 164
+     - +100.8
+     - 467
+   * - ``hdr_ready``
+     - south edge, (255.948, 0.042)
+     - 111
+     - +160.7
+     - 522
+   * - ``rst_n`` to ``u_rst_sync.stage1``
+     - west edge, (0.042, 70.284)
+     - 214 to the first stage
+     - +652.7
+     - 1000
+
+On ``miss_valid`` the second stage takes 70.6 ps from clock to QN, an SLVT ``INVx5``
+that drives the four cut gates takes 36.9 ps, the ``AND2x2`` 68.7 ps and the port
+buffer (``BUFx2``) 72.9 ps, so the output arrives at 250.0 ps against 357.0 ps
+required. The worst ``clk`` path of that run was +56.9 ps, into
+``u_conn_table.s2_id[62]``, so the reset no longer sets the block's timing. With these
+margins at placement no RTL change was needed, and the grade has no patch of its own.
+Had placement not closed the paths, the fallback was an RTL change in which each cut
+output comes straight from a flop and keeps the behaviour of ECO 1 cycle for cycle.
+
+Closure targets
+~~~~~~~~~~~~~~~
+
+Two paths of the 1.0 layout lose nearly all their margin at 1.0 ns, and we name them
+as closure targets. The read enable of the pool (``u_ooo_engine.u_pool.u_macro/ren_in``)
+had +97.6 ps at 1.111 ns, the worst ``clk`` path of 1.0, and reads about -13 ps at
+1.0 ns. The worst path into the ALU bypass loop's register ``u_pcore.bypass_value``
+starts at ``operand_b`` and had +120.4 ps, about +9 ps at 1.0 ns. We expect
+placement, sizing and SLVT to close both. ``make grade-paths`` reports, on the grade's
+final layout with its sign-off parasitics, both one-cycle loops (the tag compare and
+the ALU bypass loop), the worst path into the bypass register and the worst path into
+the pool's read enable. The grade's run record, ``runs/22_grade_1ghz.rst``, gives the
+figures.
+
+The IR analysis of the grade takes the memory power at 1 GHz. Full activity at 1 GHz
+is 11% more accesses than at 900 MHz, so the specification's 3 and 4 mW become 3.34 mW
+per single-port macro and 4.45 mW for the pool (estimates). Logic power rises with the
+clock too, so the drop is judged again at the new activity.
