@@ -965,6 +965,15 @@ The ECO bench leaves three points open:
   for 24 cycles, at least two ``ring_clk`` cycles, because the ring side sees a core
   reset only if it lasts over two ``ring_clk`` edges, as the specification now says.
 * The sign-off's wall-time figure for the twelve runs can pass 8 s on a busy machine.
+* At power-up the bench judges the ports at E-2 and E-1 as it does after a fall on a
+  running block, but there the registers still hold the random start of a gate-level
+  run. A start that leaves ``res_valid`` high at E-1 makes a descriptor with no header
+  outstanding, and every run fails. Of the sign-off's four starts, the 1 GHz grade's
+  synthesized netlist fails from the first random one; 1.2's synthesized netlist passed
+  its three, and fails from seeds 5, 8, 10 and 11 of the first twelve on ``latency``.
+  The specification leaves the ports undefined until E at power-up. The bench should
+  skip the port checks before the first E, and is locked while the grade is closed, so
+  the grade's miss stands in ``signoff/pending``.
 
 The first version of the bench held the result and miss links to the AXI-style rule
 that valid stays high until the beat is taken. ``backpressure`` and ``reset_core``
