@@ -717,7 +717,7 @@ grade-source: $(GRADE_DESIGN)
 
 GRADE_STAGES := synth floorplan place cts grt route final gds ci-place equiv ci-floorplan
 .PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt-1-2 release-1-2-sums grade-early \
-  handoff-grade-lef grade-paths
+  handoff-grade-lef grade-paths picture-grade
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN) $(GRADE_PINS_FROM)
 	$(GRADE_MAKE) $*
 
@@ -750,6 +750,10 @@ own-rebuilt-1-2:
 	if [ $$status -eq 0 ] && [ "$$total" -gt 0 ] && [ "$$same" -eq "$$total" ]; then \
 	  echo "OWN rebuilt_1_2 $$same $$total PASS"; \
 	else echo "OWN rebuilt_1_2 $$same $$total FAIL"; exit 1; fi
+
+# The picture of the grade's layout beside 1.2's
+picture-grade:
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(GRADE_FINAL).def -rd out=doc/layout_1ghz.png
 
 # The grade's worst paths with its own sign-off run's parasitics
 grade-paths:
