@@ -17,6 +17,24 @@ lovell_toe,synth_cells,26580
 lovell_toe,throughput_excess_cycles,-21.12
 lovell_toe,timed_endpoints,48799
 lovell_toe,wire_length_um,435767
+lovell_toe_1ghz,bench_cycles_per_segment,16
+lovell_toe_1ghz,bench_dependent_alu_cycles,1
+lovell_toe_1ghz,bench_header_to_context_cycles,6
+lovell_toe_1ghz,bench_slots,6
+lovell_toe_1ghz,cell_area_um2,6039.3
+lovell_toe_1ghz,core_area_um2,26335.9
+lovell_toe_1ghz,die_area_um2,27216
+lovell_toe_1ghz,excepted_endpoints,9668
+lovell_toe_1ghz,exceptions,13
+lovell_toe_1ghz,hold_slack_ns,0.004933
+lovell_toe_1ghz,max_delays_ns,1
+lovell_toe_1ghz,period_ns,1
+lovell_toe_1ghz,power_mw,95.3034
+lovell_toe_1ghz,setup_slack_ns,0.049937
+lovell_toe_1ghz,synth_cells,26879
+lovell_toe_1ghz,throughput_excess_cycles,-21.12
+lovell_toe_1ghz,timed_endpoints,48799
+lovell_toe_1ghz,wire_length_um,420884
 lovell_toe_eco1,bench_cycles_per_segment,16
 lovell_toe_eco1,bench_dependent_alu_cycles,1
 lovell_toe_eco1,bench_header_to_context_cycles,6
