@@ -208,6 +208,34 @@ three levels and found the 1.2 LEF equal to 1.1's, and the SS view of 1.2 agreed
 the ECO 2 level's own port timing within 0.7 ps in every port group, under the same
 three parent constraints.
 
+Release 1.3: the 1 GHz grade
+----------------------------
+
+The 1 GHz speed grade (level ``lovell_toe_1ghz``) is a drop-in for the 900 MHz block
+with ``clk`` at 1.0 ns. ``make handoff`` writes its views into ``build/handoff_1ghz``
+from the grade's final database and the parasitics of its own sign-off run, with the
+same files as the other levels. The grade is a new layout, so everything inside the
+outline differs from 1.2: netlist (26,879 cells from synthesis at 1.0 ns), placement,
+clock tree, routing and the obstructions of the LEF abstract. What the chip sees at the
+boundary does not:
+
+* The LEF abstract has 1.2's size, pins and pin shapes, the M9 supply pins included.
+  ``make handoff-check`` compares the two abstracts (``handoff-grade-lef``) and fails
+  on any difference in them.
+* The port budgets are the same absolute delays as at 900 MHz (445, 500 and 610 ps,
+  5 ns on the ring), counted from the mean ``clk`` arrival at the registers, which is
+  359.7 ps at SS in the grade against 374.2 ps in 1.2. The scan ports of chains 0 to
+  6 keep 30% of the period in functional mode, 300 ps.
+* ``rst_n`` and ``ring_rst_n`` keep a bound of one ``clk`` period, 1.0 ns. The core
+  reset's synchronizer stands in the middle of the strip, so ``rst_n`` runs about
+  210 um inside the block to reach it.
+
+Three points differ for the chip. The grade uses SLVT cells (2.1% of its standard
+cells, 737 instances), so its GDS holds the SLVT implant layers that the 900 MHz levels
+do not. Power on the workload at TT is 95.3 mW against 85.9 mW, and the static drop at
+full activity is 1.32% on VDD and 2.26% on VSS, with the memories' power scaled to 1 GHz
+(3.34 and 4.45 mW).
+
 Resets
 ------
 

@@ -1,6 +1,94 @@
 Lovell-TOE releases
 ===================
 
+Release 1.3
+-----------
+
+Release 1.3 adds the 1 GHz speed grade, ``lovell_toe_1ghz``, beside the three 900 MHz
+levels of 1.2, which it leaves as they are. The grade is release 1.2's function with
+``clk`` at 1.0 ns, implemented again from synthesis on 1.2's die, pins and macro
+placement, as a drop-in for the 900 MHz block. ``make signoff`` now rebuilds and judges
+all four levels (``runs/23_release_1_3.rst``). The 900 MHz levels give SIGNOFF PASS
+with release 1.2's final DEF and GDS. The grade meets every timing target at 1.0 ns and
+gives SIGNOFF OPEN, with one item open, so the 1 GHz grade is not signed off.
+
+What changed
+~~~~~~~~~~~~
+
+* The grade's constraints (``constraints/1ghz/``) are the 900 MHz ones with ``clk`` at
+  1000 ps and the scan ports' functional budget at 300 ps. The port budgets keep their
+  absolute values, and every exception keeps its reason at 1.0 ns.
+* The stage scripts are shared and read the level's settings (``flow/grade_1ghz.tcl``):
+  SLVT for logic only, 1.0's signal pins copied shape for shape, and the core reset
+  synchronizer anchored in the middle of the strip, so that the handshake outputs that
+  ECO 1 cuts with the synchronized reset meet their absolute budgets. No RTL changes.
+* ``flow/cts.tcl`` bars SLVT while the tree is built, because the tree builder sizes
+  its buffers among every loaded flavour; the first route had 947 SLVT tree buffers.
+* New own checks: ``rebuilt_1_2`` holds the 900 MHz levels to 1.2's checksums, and
+  ``lef_abstract`` (run by ``make handoff-check``) holds the grade's LEF abstract to
+  1.2's size, pins and pin shapes.
+* The interface specification says that the ports are undefined at power-up until the
+  reset takes effect, and the neighbours must ignore them until then.
+* CI adds the grade's lock, design and bench, its flow through the scan stitch with its
+  gates, its equivalence proof and its early run.
+
+Figures
+~~~~~~~
+
+The 900 MHz levels' figures are those of 1.2. The grade's, from the record run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.2 (``lovell_toe_eco2``, 900 MHz)
+     - 1 GHz grade (``lovell_toe_1ghz``)
+   * - setup slack at SS / TT / FF
+     - +50.1 / +149.8 / +212.8 ps
+     - +49.9 / +158.7 / +214.1 ps
+   * - hold slack at SS / TT / FF
+     - +16.6 / +10.9 / +7.3 ps
+     - +16.1 / +10.7 / +4.9 ps
+   * - shift mode setup at SS
+     - +658.3 ps
+     - +645.4 ps
+   * - skew within ``clk``, port skew; own skew SS / TT / FF
+     - 54.1, 30.8 ps; 57.5 / 43.5 / 37.4 ps
+     - 36.6, 19.6 ps; 38.1 / 28.0 / 25.3 ps
+   * - SLVT share
+     - 0%
+     - 2.1%
+   * - IR drop VDD / VSS, power at TT
+     - 1.18% / 2.03%, 85.9 mW
+     - 1.32% / 2.26%, 95.3 mW
+   * - cells from synthesis
+     - 26,493
+     - 26,879
+   * - coverage, mutants (all / control)
+     - 100% / 99.8%, 100% / 100%
+     - 100% / 99.8%, 100% / 100%
+
+The bench figures (16 and 26.88 cycles a segment, six cycles from header to context,
+one cycle per dependent ALU microword) are those of 1.2, since RTL and bench are 1.2's.
+
+Open
+~~~~
+
+``signoff/pending`` holds one row, the grade's gate-level runs of its synthesized
+netlist. The bench judges the ports at the two edges of power-up before the reset takes
+effect, where the registers still hold the random start, and the grade's synthesized
+netlist fails there from the first random start that the sign-off draws. The final
+netlist passes from every start drawn. 1.2's synthesized netlist fails the same way
+from other starts (5, 8, 10 and 11 of the first twelve on ``latency``), which the
+sign-off does not draw. The bench is locked while the grade is closed. Everything that
+stood open in 1.2 still stands, and the grade adds:
+
+* The router wrote one place of the clock trunks' rule as tapered wire in the grade
+  (``DRT-9920``), which the own spacing check does not judge and can't locate.
+* The grade's memory views are the same typical-only estimates, with their power scaled
+  to 1 GHz.
+
 Release 1.2
 -----------
 
