@@ -37,16 +37,16 @@ check has nothing to judge. The summary::
 All 61 own-check lines of the four levels passed. The 900 MHz levels' figures equal
 those of release 1.2, and their final DEF and GDS have 1.2's checksums:
 
-=============================  ====================================================
-File                           SHA-256 (first 16), in 1.2 and in this run
-=============================  ====================================================
-``build/flow/6_final.def``     ``7dac6cc25c872193``
-``build/flow/6_final.gds``     ``602a6be13fb147dd``
-``build/eco1/flow/6_final.def``  ``d1370c06617a55b7``
-``build/eco1/flow/6_final.gds``  ``9122a1cdc7ebe5af``
-``build/eco2/flow/6_final.def``  ``d9c10cc014900559``
-``build/eco2/flow/6_final.gds``  ``61375567d902a364``
-=============================  ====================================================
+==================================  ============================================
+File                                SHA-256 (first 16), in 1.2 and in this run
+==================================  ============================================
+``build/flow/6_final.def``          ``7dac6cc25c872193``
+``build/flow/6_final.gds``          ``602a6be13fb147dd``
+``build/eco1/flow/6_final.def``     ``d1370c06617a55b7``
+``build/eco1/flow/6_final.gds``     ``9122a1cdc7ebe5af``
+``build/eco2/flow/6_final.def``     ``d9c10cc014900559``
+``build/eco2/flow/6_final.gds``     ``61375567d902a364``
+==================================  ============================================
 
 The grade's final DEF and GDS equal those of the second route in the project's own
 build (``5e183eb7...`` and ``704a8ffe...``), so the grade rebuilds exactly too. Its

@@ -60,6 +60,16 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
 29     whole sign-off, clean       1.0, ECO 1 and    0 (+98,  0       +7.3      0         0      6,069,      21_release_1_2
        checkout, three levels,     ECO 2             +50,                                        6,070,
        record judged                                 +50)                                        6,070
+30     1 GHz placement, reset      1 GHz, 26,893     0 (+57)  0       n/a       n/a       n/a    15,104 (a)  22_grade_1ghz
+       synchronizer anchored
+31     1 GHz route, sign-off       1 GHz             0 (+48)  0       +7.3      0         0      n/a         22_grade_1ghz
+       timing (3 checks)
+32     1 GHz whole sign-off of     1 GHz             0 (+48)  0       +7.3      0         0      6,063       22_grade_1ghz
+       run 31 (gatesim fails)
+33     whole sign-off, clean       1.0, ECO 1,       0 (+98,  0       +4.9      0         0      6,069,      23_release_1_3
+       checkout, four levels,      ECO 2, 1 GHz      +50,                                        6,070,
+       record written                                +50,                                        6,070,
+                                                     +50)                                        6,039
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
