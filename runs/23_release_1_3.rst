@@ -75,23 +75,31 @@ cells from synthesis, wire length      26,879, 420,884 um
 
 The worst paths at the final layout with the run's parasitics (``make grade-paths``):
 
-===========================================  ========  ==============================================
-Path                                         Slack     From, to
-===========================================  ========  ==============================================
-worst clk setup at SS                        +49.9 ps  ``inst_data[127]`` to
-                                                       ``u_miss_link.inst_data_q[127]``, through the
-                                                       port's delay cell and a hold cell
-worst clk hold at FF                         +4.9 ps   ``u_result_out.queue_data[115]`` to
-                                                       ``u_slot_file.g_slot[5].g_word[2].scratch_reg[8]``
-tag compare (one-cycle loop)                 +118.1 ps ``u_conn_table.u_tag_w1_lo.u_macro`` to
-                                                       ``u_conn_table.s3_hit``
-ALU bypass loop (one-cycle loop)             +172.8 ps ``u_pcore.bypass_value[9]`` to
-                                                       ``u_pcore.bypass_value[27]``
-worst path into ``u_pcore.bypass_value``     +102.8 ps ``u_pcore.execute_bypass_b`` to
-                                                       ``u_pcore.bypass_value[27]``
-pool's read enable                           +80.7 ps  ``u_ooo_engine.n_start[5]`` to
-                                                       ``u_ooo_engine.u_pool.u_macro/ren_in``
-===========================================  ========  ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Path
+     - Slack
+     - From, to
+   * - worst clk setup at SS
+     - +49.9 ps
+     - ``inst_data[127]`` to ``u_miss_link.inst_data_q[127]``, through the port's delay cell and a hold cell
+   * - worst clk hold at FF
+     - +4.9 ps
+     - ``u_result_out.queue_data[115]`` to ``u_slot_file.g_slot[5].g_word[2].scratch_reg[8]`` (scan input)
+   * - tag compare (one-cycle loop)
+     - +118.1 ps
+     - ``u_conn_table.u_tag_w1_lo.u_macro`` to ``u_conn_table.s3_hit``
+   * - ALU bypass loop (one-cycle loop)
+     - +172.8 ps
+     - ``u_pcore.bypass_value[9]`` to ``u_pcore.bypass_value[27]``
+   * - worst path into ``u_pcore.bypass_value``
+     - +102.8 ps
+     - ``u_pcore.execute_bypass_b`` to ``u_pcore.bypass_value[27]``
+   * - pool's read enable
+     - +80.7 ps
+     - ``u_ooo_engine.n_start[5]`` to ``u_ooo_engine.u_pool.u_macro/ren_in``
 
 The cut outputs, each from ``u_rst_sync.stage2``, from the sign-off's own timing at
 SS: ``miss_valid`` +101.9 ps, ``inst_ready`` +115.2 ps, ``res_valid`` +150.4 ps and
