@@ -236,6 +236,35 @@ do not. Power on the workload at TT is 95.3 mW against 85.9 mW, and the static d
 full activity is 1.32% on VDD and 2.26% on VSS, with the memories' power scaled to 1 GHz
 (3.34 and 4.45 mW).
 
+In the record build ``make handoff-check`` passed all 21 steps on the grade's views,
+and its SS view agreed with the grade's own port timing within 1.0 ps in every port
+group. The largest external delay that setup allows on each output group's worst port
+at SS, in the grade's view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Output group (worst port)
+     - 1.2 view, ps
+     - 1 GHz view, ps
+   * - header link (``hdr_ready``)
+     - 667.5
+     - 630.6
+   * - result link (``res_valid``)
+     - 634.4
+     - 649.9
+   * - miss/install link (``miss_valid``)
+     - 659.8
+     - 711.5
+   * - ring (``ring_out_valid``)
+     - 9,701.9
+     - 9,726.9
+
+The 1 GHz figures are read against a 1.0 ns period and the 1.2 figures against
+1.111 ns, so each group keeps its absolute budget (445, 500 and 610 ps) with room to
+spare at both grades.
+
 Resets
 ------
 

@@ -105,3 +105,20 @@ The cut outputs, each from ``u_rst_sync.stage2``, from the sign-off's own timing
 SS: ``miss_valid`` +101.9 ps, ``inst_ready`` +115.2 ps, ``res_valid`` +150.4 ps and
 ``hdr_ready`` +186.3 ps. At the first placement they read +107.0, +105.5, +100.8 and
 +160.7 ps.
+
+Hand-off
+--------
+
+``make handoff THREADS=4`` in the record clone wrote the views of the four levels in
+2.8 minutes, the grade's into ``build/handoff_1ghz``. ``make handoff-check THREADS=4``
+then read them back in 31.6 minutes::
+
+    handoff_check: 21 passed, 0 failed        (1.0, 1.1, 1.2 and 1 GHz, each)
+    handoff-lef: the ECO 2 LEF abstract is the same as 1.1's
+    lef_abstract: macro lovell_toe SIZE 326.214 BY 83.43, 931 pins and 959 pin shapes compared, all alike
+    OWN lef_abstract 0 0 PASS
+
+The grade's SS Liberty view agreed with the grade's own port timing within 1.0 ps in
+every port group (the largest, +1.0 ps, on the hold side of the miss/install inputs).
+The manifests give the commit "with local changes", because the record run had
+written ``runs/signoff.csv`` in the clone.
