@@ -8,7 +8,8 @@ Release 1.3 adds the 1 GHz speed grade, ``lovell_toe_1ghz``, beside the three 90
 levels of 1.2, which it leaves as they are. The grade is release 1.2's function with
 ``clk`` at 1.0 ns, implemented again from synthesis on 1.2's die, pins and macro
 placement, as a drop-in for the 900 MHz block. ``make signoff`` now rebuilds and judges
-all four levels (``runs/23_release_1_3.rst``). The 900 MHz levels give SIGNOFF PASS
+all four levels (``runs/23_release_1_3.rst``): the record run of ``5aa91a6`` wrote the
+record, and the confirming run of ``dca3945`` judged it. The 900 MHz levels give SIGNOFF PASS
 with release 1.2's final DEF and GDS. The grade meets every timing target at 1.0 ns and
 gives SIGNOFF OPEN, with one item open, so the 1 GHz grade is not signed off.
 

@@ -106,6 +106,26 @@ SS: ``miss_valid`` +101.9 ps, ``inst_ready`` +115.2 ps, ``res_valid`` +150.4 ps 
 ``hdr_ready`` +186.3 ps. At the first placement they read +107.0, +105.5, +100.8 and
 +160.7 ps.
 
+Confirming run
+--------------
+
+``make signoff THREADS=8`` in a fresh clone of ``dca3945``, which holds the record,
+beside the project and without ``--record``, so that the lock and the record were
+judged on all four levels. It took 129.4 minutes, partly beside the hand-off read-back
+and CI, and the clone had no local change after it::
+
+    SIGNOFF PASS lovell_toe: 29 passed; not applicable: frozen, antenna, rebuilt,
+    levels, faults
+    SIGNOFF PASS lovell_toe_eco1: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+    SIGNOFF PASS lovell_toe_eco2: 30 passed; not applicable: antenna, rebuilt,
+    levels, faults
+    SIGNOFF OPEN lovell_toe_1ghz (not signed off): 28 passed; open: gatesim; not
+    applicable: frozen, antenna, rebuilt, levels, faults
+
+All 61 own-check lines passed with the record run's figures, ``rebuilt_1_2`` 6 of 6
+among them, and every level's final DEF and GDS have the record run's checksums.
+
 Hand-off
 --------
 
