@@ -4,7 +4,7 @@ Lovell-TOE releases
 Release 1.3
 -----------
 
-Release 1.3 adds the 1 GHz speed grade, ``lovell_toe_1ghz``, beside the three 900 MHz
+Release 1.3 is commit ``e21281d``, which changes nothing that is built from ``5aa91a6``. It adds the 1 GHz speed grade, ``lovell_toe_1ghz``, beside the three 900 MHz
 levels of 1.2, which it leaves as they are. The grade is release 1.2's function with
 ``clk`` at 1.0 ns, implemented again from synthesis on 1.2's die, pins and macro
 placement, as a drop-in for the 900 MHz block. ``make signoff`` now rebuilds and judges
