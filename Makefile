@@ -18,7 +18,7 @@ include tools/tools.mk
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
   eco-index-bounds eco-synth eco eco2 eco2-masks eco2-moves own-ndr-spacing own-ndr-spacing-1-1 \
-  ndr-spacing-case handoff-lef FORCE
+  ndr-spacing-case handoff-lef bench-powerup-case own-powerup-case FORCE
 
 all: place
 
@@ -39,7 +39,7 @@ help:
 	@echo "                             and the index checks on the copy's bench"
 	@echo "eco2 eco2-masks              ECO 2: the metal-only route on 1.1, and the GDS layers that it changes"
 	@echo "eco2-moves                   ECO 2: the piece moves tried first, each held to the rule check"
-	@echo "signoff                      all three levels to GDS, the whole sign-off run of each and the own checks"
+	@echo "signoff                      every level to GDS, the whole sign-off run of each and the own checks"
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -480,6 +480,29 @@ eco-erratum:
 eco-index-bounds: $(ECO_DESIGN)
 	$(OWN_ENV) scripts/index_bounds $(ECO_DESIGN) $(ECO_SOURCE)/tb/index_checks.sv
 
+# The power-up case: the ECO copy with res_valid held high at E and the edge after it at
+# power-up, on which every run of the ECO bench must fail at E
+POWERUP_CASE := tests/cases/powerup_beat_at_entry.v
+POWERUP_BUILD := $(BUILD)/powerup_case
+POWERUP_SOURCE := $(POWERUP_BUILD)/source
+POWERUP_OUT := $(BUILD)/signoff_powerup_case
+BENCH_RUNS = $(shell sed -n 's/^ *"+\(test=[a-z_]*\)",\{0,1\}$$/\1/p' design.json)
+
+bench-powerup-case: $(ECO_DESIGN)
+	rm -rf $(POWERUP_BUILD) $(POWERUP_OUT)
+	mkdir -p $(POWERUP_BUILD)
+	cp -r $(ECO_SOURCE) $(POWERUP_SOURCE)
+	sed -i -E 's/^module lovell_toe\b/module lovell_toe_inner/' $(POWERUP_SOURCE)/rtl/lovell_toe.sv
+	cp $(POWERUP_CASE) $(POWERUP_SOURCE)/rtl/
+	sed -E -e 's#$(ECO_SOURCE)/#$(POWERUP_SOURCE)/#g' \
+	  -e 's#"($(POWERUP_SOURCE)/rtl)/lovell_toe.sv"#"\1/lovell_toe.sv", "\1/$(notdir $(POWERUP_CASE))"#' \
+	  $(ECO_DESIGN) > $(POWERUP_BUILD)/design.json
+	grep -q '$(notdir $(POWERUP_CASE))' $(POWERUP_BUILD)/design.json
+	signoff run $(ECO_CONFIG) -D design_file=$(POWERUP_BUILD)/design.json --only bench --out $(POWERUP_OUT) \
+	  > $(POWERUP_OUT).log 2>&1 || true
+	scripts/check_erratum --label "the power-up case" --message "at E, where rst_n is in effect" \
+	  $(POWERUP_OUT) $(BENCH_RUNS)
+
 # The erratum as one of the ECO level's own checks: its figure is the number of runs
 # that fail on the 1.0 RTL as they must.
 own-erratum:
@@ -488,6 +511,15 @@ own-erratum:
 	cat $(OWN)/erratum.log >&2; \
 	if [ $$status -eq 0 ]; then echo "OWN erratum_on_1_0 $(words $(ERRATUM_FAILS)) $(words $(ERRATUM_FAILS)) PASS"; \
 	else echo "OWN erratum_on_1_0 none $(words $(ERRATUM_FAILS)) FAIL"; exit 1; fi
+
+# The power-up case as one of the ECO level's own checks: its figure is the number of runs
+# that fail at E as they must
+own-powerup-case:
+	@mkdir -p $(OWN)
+	@status=0; $(MAKE) --no-print-directory bench-powerup-case > $(OWN)/powerup_case.log 2>&1 || status=$$?; \
+	cat $(OWN)/powerup_case.log >&2; \
+	if [ $$status -eq 0 ]; then echo "OWN powerup_case $(words $(BENCH_RUNS)) $(words $(BENCH_RUNS)) PASS"; \
+	else echo "OWN powerup_case none $(words $(BENCH_RUNS)) FAIL"; exit 1; fi
 
 # Synthesis of the patched RTL, which the ECO's equivalence proof compares with the
 # edited layout. It reads its own copy of the sources, as the 1.0 synthesis does.
@@ -716,7 +748,7 @@ $(GRADE_DESIGN): $(STAMPS)/grade_source.sha
 grade-source: $(GRADE_DESIGN)
 
 GRADE_STAGES := synth floorplan place cts grt route final gds ci-place equiv ci-floorplan
-.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt-1-2 release-1-2-sums grade-early \
+.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt release-1-3-sums grade-early \
   handoff-grade-lef grade-paths picture-grade
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN) $(GRADE_PINS_FROM)
 	$(GRADE_MAKE) $*
@@ -739,17 +771,17 @@ GRADE_SIGNOFF_OWN := $(BUILD)/own_$(GRADE_NAME)
 grade-index-bounds: $(GRADE_DESIGN)
 	$(OWN_ENV) scripts/index_bounds $(GRADE_DESIGN) $(GRADE_SOURCE)/tb/index_checks.sv
 
-# The 900 MHz levels rebuild to release 1.2's final DEF and GDS. The checksums were taken
-# from the 1.2 release build (make release-1-2-sums there); a changed or missing file fails.
-RELEASE_1_2_SUMS ?= signoff/release_1_2.sha256
-own-rebuilt-1-2:
+# Every level rebuilds to release 1.3's final DEF and GDS. The checksums were taken from
+# the 1.3 record build (make release-1-3-sums there); a changed or missing file fails.
+RELEASE_SUMS ?= signoff/release_1_3.sha256
+own-rebuilt:
 	@mkdir -p $(OWN)
-	@status=0; sha256sum -c $(RELEASE_1_2_SUMS) > $(OWN)/rebuilt_1_2.log 2>&1 || status=$$?; \
-	cat $(OWN)/rebuilt_1_2.log >&2; \
-	total=$$(grep -vc '^\#' $(RELEASE_1_2_SUMS) || true); same=$$(grep -c ': OK$$' $(OWN)/rebuilt_1_2.log || true); \
+	@status=0; sha256sum -c $(RELEASE_SUMS) > $(OWN)/rebuilt.log 2>&1 || status=$$?; \
+	cat $(OWN)/rebuilt.log >&2; \
+	total=$$(grep -vc '^\#' $(RELEASE_SUMS) || true); same=$$(grep -c ': OK$$' $(OWN)/rebuilt.log || true); \
 	if [ $$status -eq 0 ] && [ "$$total" -gt 0 ] && [ "$$same" -eq "$$total" ]; then \
-	  echo "OWN rebuilt_1_2 $$same $$total PASS"; \
-	else echo "OWN rebuilt_1_2 $$same $$total FAIL"; exit 1; fi
+	  echo "OWN rebuilt_1_3 $$same $$total PASS"; \
+	else echo "OWN rebuilt_1_3 $$same $$total FAIL"; exit 1; fi
 
 # The picture of the grade's layout beside 1.2's
 picture-grade:
@@ -793,9 +825,10 @@ handoff: $(GRADE_HANDOFF)/manifest.txt
 handoff-grade-lef:
 	scripts/lef_abstract_compare $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(GRADE_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef
 
-release-1-2-sums: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds
-	{ echo "# Final DEF and GDS of the 900 MHz levels, written by make release-1-2-sums on the release 1.2 build"; \
-	  sha256sum $^; } > $(RELEASE_1_2_SUMS)
+release-1-3-sums: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds \
+    $(GRADE_FINAL).def $(GRADE_FINAL).gds
+	{ echo "# Final DEF and GDS of the four levels, written by make release-1-3-sums on the release 1.3 record build"; \
+	  sha256sum $^; } > $(RELEASE_SUMS)
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
@@ -840,12 +873,12 @@ endef
 
 signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade
 	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing)
-	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum)
+	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum own-powerup-case)
 	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1)
-	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt-1-2,$(GRADE_FLOW))
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt,$(GRADE_FLOW))
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
-	@test $$(grep -cE '^SIGNOFF (PASS|OPEN) ' $(SIGNOFF_SUMMARY)) -eq 4
+	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 4
 	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------
