@@ -18,6 +18,10 @@ PNR_UNMATCHED := ^\[WARNING STA-[0-9]+\] .*( not found\.| does nothing:)
 SIM ?= poppy
 SIM_RUN = bash tools/sim_run.sh
 
+# Two-state binary from random register starts, as the sign-off's gate runs:
+# SIM_VERILATE build FOLDER TOP TIMESCALE SOURCE_OR_LIST..., then SIM_VERILATE run FOLDER START PLUSARG...
+SIM_VERILATE = bash tools/sim_verilate.sh
+
 # Equivalence
 EQUIV ?= eqcheck
 EQUIV_RUN = bash tools/equiv.sh
