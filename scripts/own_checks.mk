@@ -15,7 +15,7 @@ OWN_FLOORPLAN_DEF ?= $(FLOW)/2_1_floorplan.def
 OWN_PLACED_DEF ?= $(FLOW)/3_4_placed.def
 OWN_WITHDRAWN ?= $(NETLIST) $(OWN_NETLIST) $(OWN_PLACED_DEF)
 
-OWN_ENV = SIM_RUN="$(SIM_RUN)" PNR_RUN="$(PNR_RUN)" PLATFORM_DIR=$(KIT) OWN_BUILD=$(OWN)
+OWN_ENV = SIM_RUN="$(SIM_RUN)" SIM_VERILATE="$(SIM_VERILATE)" PNR_RUN="$(PNR_RUN)" PLATFORM_DIR=$(KIT) OWN_BUILD=$(OWN)
 OWN_CHECKS := own-reset-netlist own-scan-shift own-clock-skew own-slvt-share own-utilization \
   own-withdrawn own-floorplan
 
@@ -80,3 +80,83 @@ own-checks:
 	done < $(OWN)/measured.txt > $(OWN)/results.txt
 	@cat $(OWN)/results.txt
 	@! grep -q ' FAIL$$' $(OWN)/results.txt
+
+# ---------------------------------------------------------------------------
+# The bench from many random register starts on each level's synthesized and final
+# netlists, where the sign-off's gate runs take three. The netlists are no
+# prerequisites, so a missing one fails its check instead of starting the flow.
+
+GATE_STARTS := $(BUILD)/gate_starts
+GATE_STARTS_COUNT ?= 12
+GATE_STARTS_TESTS ?= latency,reset_core
+GATE_STARTS_CASE := tests/cases/powerup_beat_at_entry.v
+
+# Period of a design file's first clock, read when the recipe runs
+first_period = $$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(1))
+
+# $(1) netlist, $(2) design file, $(3) out folder under $(GATE_STARTS)
+gate_starts = $(OWN_ENV) THREADS=$(THREADS) scripts/gate_starts $(2) $(1) $(OWN_MODELS) "$(call first_period,$(2))" \
+  $(GATE_STARTS_COUNT) $(GATE_STARTS_TESTS) $(GATE_STARTS)/$(3)
+
+# One level: $(1) its name, $(2) design file, $(3) synthesized netlist, $(4) final netlist.
+# The final netlist runs even where the synthesized one fails.
+define gate_starts_level
+	@status=0; \
+	$(call gate_starts,$(3),$(2),$(1)_synth) || status=1; \
+	$(call gate_starts,$(4),$(2),$(1)_final) || status=1; \
+	exit $$status
+endef
+
+# Each level's check, to be named among that level's own checks
+GATE_STARTS_1_0 := own-gate-starts-1-0
+GATE_STARTS_ECO := own-gate-starts-$(ECO_NAME)
+GATE_STARTS_ECO2 := own-gate-starts-$(ECO2_NAME)
+GATE_STARTS_GRADE := own-gate-starts-$(GRADE_NAME)
+GATE_STARTS_CHECKS := $(GATE_STARTS_1_0) $(GATE_STARTS_ECO) $(GATE_STARTS_ECO2) $(GATE_STARTS_GRADE)
+
+.PHONY: gate-starts gate-starts-case $(GATE_STARTS_CHECKS)
+
+$(GATE_STARTS_1_0): $(OWN_MODELS)
+	$(call gate_starts_level,1_0,design.json,$(NETLIST),$(FINAL).v)
+
+$(GATE_STARTS_ECO): $(OWN_MODELS) $(ECO_DESIGN)
+	$(call gate_starts_level,$(ECO_NAME),$(ECO_DESIGN),$(ECO_NETLIST),$(ECO_FINAL).v)
+
+# ECO 2 is metal only, so its synthesized netlist is ECO 1's
+$(GATE_STARTS_ECO2): $(OWN_MODELS) $(ECO_DESIGN)
+	$(call gate_starts_level,$(ECO2_NAME),$(ECO_DESIGN),$(ECO_NETLIST),$(ECO2_FINAL).v)
+
+$(GATE_STARTS_GRADE): $(OWN_MODELS) $(GRADE_DESIGN)
+	$(call gate_starts_level,$(GRADE_NAME),$(GRADE_DESIGN),$(GRADE_NETLIST),$(GRADE_FINAL).v)
+
+# All eight netlists, each level run whatever the one before gave
+gate-starts: $(OWN_MODELS) $(ECO_DESIGN) $(GRADE_DESIGN)
+	@mkdir -p $(GATE_STARTS)
+	@began=$$(date +%s); \
+	for check in $(GATE_STARTS_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || true; \
+	done 2>&1 | tee $(GATE_STARTS)/gate_starts.log; \
+	grep '^OWN ' $(GATE_STARTS)/gate_starts.log > $(GATE_STARTS)/results.txt || true; \
+	passed=$$(grep -c ' PASS$$' $(GATE_STARTS)/results.txt || true); \
+	echo "gate-starts: $$passed of $(words $(GATE_STARTS_CHECKS) $(GATE_STARTS_CHECKS)) netlists passed in $$(( $$(date +%s) - began )) s"; \
+	test "$$passed" -eq $(words $(GATE_STARTS_CHECKS) $(GATE_STARTS_CHECKS))
+
+# The case wraps a copy of the grade's synthesized netlist, renamed, in a top that
+# drives res_valid high at E and the edge after it. The check must fail there with a
+# measured count, so that a check which has gone blind is seen.
+GATE_STARTS_CASE_OUT := $(GATE_STARTS)/case_$(basename $(notdir $(GATE_STARTS_CASE)))
+
+gate-starts-case: $(OWN_MODELS) $(GRADE_DESIGN)
+	@mkdir -p $(GATE_STARTS_CASE_OUT)
+	@test "$$(grep -cE '^module $(DESIGN_NAME)[ (]' $(GRADE_NETLIST))" = 1
+	sed -E 's/^module $(DESIGN_NAME)([ (])/module $(DESIGN_NAME)_inner\1/' $(GRADE_NETLIST) > $(GATE_STARTS_CASE_OUT).v
+	cat $(GATE_STARTS_CASE) >> $(GATE_STARTS_CASE_OUT).v
+	@status=0; \
+	$(call gate_starts,$(GATE_STARTS_CASE_OUT).v,$(GRADE_DESIGN),$(notdir $(GATE_STARTS_CASE_OUT))) \
+	  > $(GATE_STARTS_CASE_OUT).log || status=$$?; \
+	cat $(GATE_STARTS_CASE_OUT).log; \
+	read -r passed total <<< "$$(sed -n 's/^OWN gate_starts_[a-z0-9_]* \([0-9][0-9]*\) \([0-9][0-9]*\) [A-Z]*$$/\1 \2/p' \
+	  $(GATE_STARTS_CASE_OUT).log)"; \
+	if [ -z "$$total" ] || [ $$status -gt 1 ]; then echo "OWN gate_starts_case none 1 FAIL"; exit 1; \
+	elif [ $$status -eq 1 ]; then echo "OWN gate_starts_case $$(( total - passed )) 1 PASS"; \
+	else echo "OWN gate_starts_case 0 1 FAIL"; exit 1; fi
