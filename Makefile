@@ -18,7 +18,7 @@ include tools/tools.mk
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
   eco-index-bounds eco-synth eco eco2 eco2-masks eco2-moves own-ndr-spacing own-ndr-spacing-1-1 \
-  ndr-spacing-case handoff-lef bench-powerup-case own-powerup-case FORCE
+  ndr-spacing-case handoff-lef bench-powerup-case own-powerup-case slots slots-short FORCE
 
 all: place
 
@@ -34,9 +34,12 @@ help:
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
+	@echo "gate-starts                  the bench on the eight netlists of the four levels from 12 random starts"
+	@echo "gate-starts-case             the same on a netlist with a power-up fault, which must fail"
 	@echo "eco-source eco-synth eco     ECO 1: the patched copy of the sources, its synthesis, its layout"
 	@echo "eco-erratum eco-index-bounds ECO 1: its bench on the 1.0 RTL, which must fail its reset runs,"
 	@echo "                             and the index checks on the copy's bench"
+	@echo "slots slots-short            the bench of 1.0 and of ECO 1 at 3, 4 and 5 slots, and a few runs at 3"
 	@echo "eco2 eco2-masks              ECO 2: the metal-only route on 1.1, and the GDS layers that it changes"
 	@echo "eco2-moves                   ECO 2: the piece moves tried first, each held to the rule check"
 	@echo "signoff                      every level to GDS, the whole sign-off run of each and the own checks"
@@ -81,6 +84,22 @@ RTL_LISTED = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^[-+]/d' $(RTL_FILE_LIS
 RTL_FILES = $(patsubst ./%,%,$(addprefix $(SYNTH_SOURCE_ROOT)/,$(RTL_LISTED)))
 
 # Simulation, bench and model targets go here
+
+# The bench at the smaller slot counts that the specification allows, both 1.0's and
+# ECO 1's, each on a copy of its RTL whose package sets NUM_SLOTS. The short set at three
+# slots measures the rate against 64 cycles and runs the sweeps that three slots change.
+SLOTS_OUT := $(BUILD)/slots
+SLOT_COUNTS := 3 4 5
+SLOTS_SHORT_RUNS := workload mix order reset_core
+SLOTS_RUN = SIM_RUN="$(SIM_RUN)" scripts/slots
+
+slots:
+	$(MAKE) --no-print-directory eco-source
+	$(SLOTS_RUN) $(SLOTS_OUT) "$(SLOT_COUNTS)" all 1.0=design.json $(ECO_NAME)=$(ECO_DESIGN)
+
+slots-short:
+	$(MAKE) --no-print-directory eco-source
+	$(SLOTS_RUN) $(SLOTS_OUT)_short 3 "$(SLOTS_SHORT_RUNS)" 1.0=design.json $(ECO_NAME)=$(ECO_DESIGN)
 
 include model/murphi/model.mk
 
@@ -413,6 +432,8 @@ ci:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	$(CI_MAKE) eco-source
 	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO_NAME)
+	$(CI_MAKE) eco-index-bounds OWN=$(BUILD)/own_ci
+	$(CI_MAKE) slots-short
 	signoff run $(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS) --only $(ECO2_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO2_NAME)
 	$(CI_MAKE) ci-place
 	$(CI_MAKE) equiv
@@ -421,11 +442,12 @@ ci:
 	$(CI_MAKE) ndr-spacing-case
 	$(CI_MAKE) grade-source
 	signoff run $(GRADE_CONFIG) --only $(GRADE_CI_CHECKS) --out $(BUILD)/signoff_ci_$(GRADE_NAME)
+	$(CI_MAKE) grade-index-bounds OWN=$(BUILD)/own_ci
 	$(CI_MAKE) grade-ci-place
 	$(CI_MAKE) grade-equiv
 	$(CI_MAKE) grade-early EARLY_OUT=$(BUILD)/signoff_ci_early_$(GRADE_NAME)
 	$(CI_MAKE) grade-ci-floorplan
-	@echo "ci: 13 passed, 0 failed"
+	@echo "ci: 16 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # ECO 1: the reset-edge fix, made on the routed 1.0 database
@@ -872,10 +894,10 @@ define signoff_summary
 endef
 
 signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade
-	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing)
-	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum own-powerup-case)
-	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1)
-	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt,$(GRADE_FLOW))
+	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing $(GATE_STARTS_1_0))
+	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum own-powerup-case $(GATE_STARTS_ECO))
+	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1 $(GATE_STARTS_ECO2))
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt $(GATE_STARTS_GRADE) gate-starts-case,$(GRADE_FLOW))
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
 	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 4

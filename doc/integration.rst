@@ -300,6 +300,21 @@ handshake outputs fall in the cycle before the first such edge.
 
 The interface specification gives the full effect of each reset at the ports.
 
+At power-up the registers hold no defined state until each reset takes effect, so
+the ports of ``clk`` are undefined up to the edge before E and the ring ports up to
+the edge before R. A gate-level run from a random start shows this: ``res_valid`` can
+be high at the second edge. The parent must keep to two rules at power-up:
+
+* Each reset is held low with its clock running for at least the edges up to and
+  including E (or R), that is three rising edges of its clock after the pin is low, or
+  four where the first edge comes too close to the fall.
+* The neighbours ignore every port of the block until then, or are held in reset
+  themselves over the same edges. A neighbour that samples a port earlier can take a
+  beat that the block never sent.
+
+From E (and R) on, the rules above hold as they do for a reset asserted on a running
+block.
+
 Port timing
 -----------
 

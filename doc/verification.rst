@@ -51,7 +51,13 @@ its port and takes its work from queues that the runs fill.
 are held at 0.
 
 Every run starts the same way. Both resets are held, ``ring_rst_n`` is released, then
-``rst_n``. The ring master reads ID and loads the 256 words of ``ucode/receive.hex``,
+``rst_n``. At power-up the registers hold no defined state until a reset takes effect,
+so from time zero to the first E, the edge at which ``rst_n`` first takes effect, the
+bench offers no beat and judges no port of ``clk``. No transfer is counted there, and
+neither the one-cycle offer rule, the unchanged-offer rule nor the scoreboard reads
+those edges. The ring ports are left alone in the same way until the first R. From E
+(and R) on every check runs, the low readies and valids while the reset is in effect
+included, and a reset asserted on a running block is judged at every edge. The ring master reads ID and loads the 256 words of ``ucode/receive.hex``,
 or of ``tests/cases/microcode_check.hex`` in the ``microcode`` run. It writes CS_ADDR
 once, then CS_DATA_LO and CS_DATA_HI for each word, polling STATUS until the command has
 left. It checks that CS_ADDR has wrapped to 0 and writes CTRL with the enable. Each run
@@ -414,7 +420,10 @@ every descriptor and EVICT message with the model is the main check in all of th
        first of them, and the second one at the gap, between two more headers of other
        connections. Over the sweep, the second header must have been accepted at every
        cycle from 8 before to 16 after the first one's descriptor left, or the run fails
-       as a stimulus error.
+       as a stimulus error. With three slots the others keep every slot busy, so the
+       second header waits at the pins for a freed slot. A second sweep then follows
+       with the eight headers 40 cycles apart, which reaches the offsets before the
+       descriptor.
    * - V4
      - Installs that evict wait on ``inst_ready`` for the miss link, while the miss link
        is full of misses that the host must take.
@@ -433,7 +442,9 @@ every descriptor and EVICT message with the model is the main check in all of th
        300 cycles must be answered BUSY, STATUS[3] must follow the timing in the port
        rules, STATUS[1] must be set, and CTRL must still read 1. After the reset, four
        segments of a connection installed then must wait 1,500 cycles with no
-       descriptor and be delivered after a CTRL write, with good tag parity. In
+       descriptor and be delivered after a CTRL write, with good tag parity. All four
+       must be taken while the core is halted, or exactly three with three slots,
+       where the fourth finds every slot full and waits at the pins. In
        ``microcode``, the core is disabled and the whole store is written twice, first
        inverted and then with the check program, sending CS_DATA_LO and CS_DATA_HI in
        turn with no wait. The bench replays the replies in order to know where each
@@ -636,7 +647,8 @@ E-2 and E-1.
      - What the bench checks
    * - Before E
      - Every transfer counts as usual, at E-2 and E-1 too. Descriptors and messages are
-       matched to the model in order.
+       matched to the model in order. The first E at power-up is the exception: no port
+       is judged before it.
    * - E
      - The model is reset. Every header still outstanding is cut and kept in a list, a
        MISS or EVICT message not finished is cut, and the install framing waits for a
@@ -858,8 +870,8 @@ eco-erratum`` and ``make eco-index-bounds`` gave the results above.
 The release run of 1.1 (``runs/19_release_1_1.rst``) then ran the whole ECO sign-off
 with this bench, the gate-level runs of both netlists included, and ``make signoff`` ran
 ``eco-index-bounds`` and the erratum run as the ECO level's own checks. Both passed.
-Not run: a second mutant draw. CI runs neither ``eco-erratum`` nor
-``eco-index-bounds``.
+Not run: a second mutant draw. CI ran neither ``eco-erratum`` nor ``eco-index-bounds``
+then. From release 1.3.1 it runs the index checkers of the ECO copy and of the grade.
 
 Coverage and mutants
 --------------------
@@ -935,6 +947,53 @@ clears. The bench cannot see the last one, because the specification gives no bo
 when a CTRL write reaches the core side. That draw was not run again with the twelve
 runs.
 
+Other slot counts
+-----------------
+
+The specification allows three to six slots, and the bench takes its bounds from
+``NUM_SLOTS``: 48 cycles a segment from four slots on and 64 at three. ``make slots``
+runs the twelve runs of the 1.0 bench and of the ECO 1 bench at three, four and five
+slots in the simulator, each on a copy of its own RTL (``build/slots``) whose package
+sets ``NUM_SLOTS``. A run passes as the sign-off judges one, and must also print
+``FIGURE slots`` with the count of its copy. ``make slots-short`` runs ``workload``,
+``mix``, ``order`` and ``reset_core`` of both benches at three slots only.
+
+Two checks of the bench had assumed four or more slots: the ``order`` run's write-back
+sweep (V3) and the count of headers taken while the core is halted (V5). Both now
+follow ``NUM_SLOTS``, and at six slots every run keeps its stimulus, output and
+figures. ``tests/cases/slots_six_slot_bench.sed`` puts the old assumptions back. On
+the ECO copy's ``tb/lovell_tb_tests.svh``, ``make slots-short`` then fails ``order``
+with ``stimulus: no second header accepted -8 cycles after the first one's
+descriptor`` and ``reset_core`` with ``headers not taken while the core is halted``.
+
+Every run passed at each count, 72 in all. ``make slots`` took 150 to 180 s and ``make
+slots-short`` 15 to 18 s. The throughput figures do not move with the slot count, because the core, not
+the slots, sets the rate in both sustained runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Slots
+     - Runs passed, 1.0 and ECO 1
+     - ``workload``, cycles a segment
+     - ``mix``, cycles a segment
+   * - 3
+     - 12 and 12
+     - 16.00 (limit 64)
+     - 26.88 (limit 64)
+   * - 4
+     - 12 and 12
+     - 16.00 (limit 48)
+     - 26.88 (limit 48)
+   * - 5
+     - 12 and 12
+     - 16.00 (limit 48)
+     - 26.88 (limit 48)
+
+The sign-off's own bench group, in Verilator, also passed both benches at three
+slots on the copies of ``build/slots``. CI runs neither target.
+
 Run times
 ---------
 
@@ -959,21 +1018,13 @@ Open items
 The ECO bench leaves three points open:
 
 * The index checkers run outside the sign-off's bench, because it refuses ``bind``.
-  ``make signoff`` runs them as an own check of the ECO level, and CI does not.
+  ``make signoff`` runs them as an own check of the ECO levels and the grade, and CI
+  runs them on the ECO copy and the grade's copy.
 * The bench moves each reset pin well between edges, so the later entry that the
   specification allows for a fall close to an edge is never exercised. ``rst_n`` is held
   for 24 cycles, at least two ``ring_clk`` cycles, because the ring side sees a core
   reset only if it lasts over two ``ring_clk`` edges, as the specification now says.
 * The sign-off's wall-time figure for the twelve runs can pass 8 s on a busy machine.
-* At power-up the bench judges the ports at E-2 and E-1 as it does after a fall on a
-  running block, but there the registers still hold the random start of a gate-level
-  run. A start that leaves ``res_valid`` high at E-1 makes a descriptor with no header
-  outstanding, and every run fails. Of the sign-off's four starts, the 1 GHz grade's
-  synthesized netlist fails from the first random one; 1.2's synthesized netlist passed
-  its three, and fails from seeds 5, 8, 10 and 11 of the first twelve on ``latency``.
-  The specification leaves the ports undefined until E at power-up. The bench should
-  skip the port checks before the first E, and is locked while the grade is closed, so
-  the grade's miss stands in ``signoff/pending``.
 
 The first version of the bench held the result and miss links to the AXI-style rule
 that valid stays high until the beat is taken. ``backpressure`` and ``reset_core``
