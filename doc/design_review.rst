@@ -482,3 +482,52 @@ as it is. The table gives the three faults that were found.
      - minor
      - The grade's limits take 3.34 mW per single-port macro and 4.45 mW for the pool.
      - sign-off ``ir`` check of ``lovell_toe_1ghz``
+
+Release 1.3.1
+-------------
+
+Release 1.3 left the grade open on its gate-level runs, and the cause lay in the
+bench, not in the design. A reading of the bench against the interface specification
+then asked for every slot count that the specification allows. The table gives the two
+faults, both of the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - At power-up the bench judged the ports of ``clk`` at the two edges before E,
+       where a gate-level run's registers still hold their random start. A start that
+       leaves ``res_valid`` high at E-1 made a descriptor with no header outstanding.
+       The grade's synthesized netlist failed every run from the sign-off's first
+       random start. Of the first twelve starts of ``latency``, the ECO 1 and ECO 2
+       netlists failed four (synthesized) and three (final), the grade's six and one,
+       and 1.0's none, so 1.1 and 1.2 had passed only by the starts that the sign-off
+       draws.
+     - serious
+     - Both benches offer no beat and judge no port of ``clk`` before the first E, nor
+       a ring port before the first R, as the specification (Resets) leaves the ports
+       undefined there. From E on every check runs as before. The integration notes
+       give the power-up rule.
+     - ``make bench-powerup-case`` (``tests/cases/powerup_beat_at_entry.v``: every run
+       must fail at E), the ``gate_starts`` own checks on the eight netlists, and the
+       sign-off's ``gatesim`` of the four levels (``runs/24_release_1_3_1.rst``)
+   * - T2
+     - The specification allows 3 to 6 slots, with 64 cycles a segment at three, but
+       the bench had only run at six. At three slots ``order`` failed its own stimulus
+       check (the write-back sweep never placed the second header just ahead of the
+       first one's descriptor, because the other headers kept every slot busy), and
+       ``reset_core`` expected four headers taken while the core is halted, where
+       three slots take three.
+     - minor
+     - The sweep runs a second time at three slots with the other headers 40 cycles
+       apart, and the halted count is the slot count up to four. Nothing changes at
+       six slots. The RTL passed every run at 3, 4 and 5 slots, so there was no
+       design finding.
+     - ``make slots`` (72 runs), ``make slots-short`` in CI,
+       ``tests/cases/slots_six_slot_bench.sed``

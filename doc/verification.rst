@@ -51,19 +51,21 @@ its port and takes its work from queues that the runs fill.
 are held at 0.
 
 Every run starts the same way. Both resets are held, ``ring_rst_n`` is released, then
-``rst_n``. At power-up the registers hold no defined state until a reset takes effect,
-so from time zero to the first E, the edge at which ``rst_n`` first takes effect, the
-bench offers no beat and judges no port of ``clk``. No transfer is counted there, and
+``rst_n``. The ring master reads ID and loads the 256 words of ``ucode/receive.hex``,
+or of ``tests/cases/microcode_check.hex`` in the ``microcode`` run. It writes CS_ADDR
+once, then CS_DATA_LO and CS_DATA_HI for each word, polling STATUS until the command
+has left. It checks that CS_ADDR has wrapped to 0 and writes CTRL with the enable.
+Each run ends by removing every connection left in the table, so that every context is
+compared once more through its EVICT message, by waiting for the walker to return
+every pool entry, and by a snapshot of the counters.
+
+At power-up the registers hold no defined state until a reset takes effect, so from
+time zero to the first E, the edge at which ``rst_n`` first takes effect, the bench
+offers no beat and judges no port of ``clk``. No transfer is counted there, and
 neither the one-cycle offer rule, the unchanged-offer rule nor the scoreboard reads
 those edges. The ring ports are left alone in the same way until the first R. From E
 (and R) on every check runs, the low readies and valids while the reset is in effect
-included, and a reset asserted on a running block is judged at every edge. The ring master reads ID and loads the 256 words of ``ucode/receive.hex``,
-or of ``tests/cases/microcode_check.hex`` in the ``microcode`` run. It writes CS_ADDR
-once, then CS_DATA_LO and CS_DATA_HI for each word, polling STATUS until the command has
-left. It checks that CS_ADDR has wrapped to 0 and writes CTRL with the enable. Each run
-ends by removing every connection left in the table, so that every context is compared
-once more through its EVICT message, by waiting for the walker to return every pool
-entry, and by a snapshot of the counters.
+included, and a reset asserted on a running block is judged at every edge.
 
 Scoreboard
 ----------
