@@ -67,6 +67,16 @@ those edges. The ring ports are left alone in the same way until the first R. Fr
 (and R) on every check runs, the low readies and valids while the reset is in effect
 included, and a reset asserted on a running block is judged at every edge.
 
+Up to release 1.3 the bench judged E-2 and E-1 at power-up too. A gate-level run
+starts from random register values, and a start that left ``res_valid`` or
+``miss_valid`` high there failed every run. Of the first twelve seeds of ``latency``,
+that bench failed 6 on the grade's synthesized netlist (seed 1 among them, which the
+sign-off draws) and 4 and 3 on the synthesized and final netlists of 1.1 and 1.2. The
+own check ``gate_starts`` now runs ``latency`` and ``reset_core`` from twelve random
+starts on the synthesized and final netlists of every level at each ``make signoff``
+(``signoff/own_checks.rst``), and ``powerup_case`` holds the bench to a beat at E
+(``runs/24_release_1_3_1.rst``).
+
 Scoreboard
 ----------
 
