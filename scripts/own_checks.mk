@@ -154,7 +154,7 @@ gate-starts-case: $(OWN_MODELS) $(GRADE_DESIGN)
 	@status=0; \
 	$(call gate_starts,$(GATE_STARTS_CASE_OUT).v,$(GRADE_DESIGN),$(notdir $(GATE_STARTS_CASE_OUT))) \
 	  > $(GATE_STARTS_CASE_OUT).log || status=$$?; \
-	cat $(GATE_STARTS_CASE_OUT).log; \
+	cat $(GATE_STARTS_CASE_OUT).log >&2; \
 	read -r passed total <<< "$$(sed -n 's/^OWN gate_starts_[a-z0-9_]* \([0-9][0-9]*\) \([0-9][0-9]*\) [A-Z]*$$/\1 \2/p' \
 	  $(GATE_STARTS_CASE_OUT).log)"; \
 	if [ -z "$$total" ] || [ $$status -gt 1 ]; then echo "OWN gate_starts_case none 1 FAIL"; exit 1; \
