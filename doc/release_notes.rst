@@ -1,6 +1,54 @@
 Lovell-TOE releases
 ===================
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a verification release. No mask changes, and nothing that is built
+changes: the RTL, the netlists, the constraints and the layouts of all four levels are
+those of 1.3, and their final DEF and GDS keep 1.3's checksums. The record run of ``da86c3b`` and the confirming run of ``683a905`` gave SIGNOFF
+PASS on every level.
+``make signoff`` from a clean checkout gives SIGNOFF PASS for ``lovell_toe``,
+``lovell_toe_eco1``, ``lovell_toe_eco2`` and ``lovell_toe_1ghz``, with
+``signoff/pending`` empty and every own check passing, so the 1 GHz grade is signed
+off (``runs/24_release_1_3_1.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* Both benches offer no beat and judge no port of ``clk`` from time zero until
+  ``rst_n`` first takes effect (E), and no ring port until R. From E (and R) on every
+  check runs as before. The 1.3 bench judged the ports at E-2 and E-1 at power-up,
+  where a gate-level run still holds its random start, and failed the grade's
+  synthesized netlist from the sign-off's first seed. It also failed the netlists of
+  1.1 and 1.2 from seeds that the sign-off does not draw.
+* The bench runs at 3, 4 and 5 slots (``make slots``), with the bar of 64 cycles a
+  segment at three and 48 from four. Two checks of the bench had assumed four or more
+  slots: the write-back sweep of ``order`` and the count of headers taken while the
+  core is halted in ``reset_core``. Nothing changes at six slots.
+* New own checks: ``gate_starts`` (twelve random starts of ``latency`` and
+  ``reset_core`` on each level's two netlists), ``powerup_case`` (the ECO bench must
+  fail on a beat at E at power-up), ``gate_starts_case`` and ``rebuilt_1_3`` (all four
+  levels against 1.3's checksums, in place of ``rebuilt_1_2``).
+* The integration notes give the power-up rule: each reset low with its clock running
+  up to E (or R), and the neighbours ignoring the block's ports, or held in reset, until
+  then.
+* CI adds the index checkers of the ECO and grade copies and the bench at three slots.
+
+Figures
+~~~~~~~
+
+Every figure of the four levels is that of 1.3 (``runs/signoff.csv`` did not change in
+the record run). The bench figures are the same at 3, 4, 5 and 6 slots: 16.00 cycles a
+segment in ``workload``, 26.88 in ``mix``, 6 cycles from header to context and 1.00
+cycles per dependent ALU microword.
+
+Open
+~~~~
+
+Everything that stood open in 1.3 besides the grade's gate-level runs still stands.
+Coverage, mutants and gate-level runs are judged at six slots only.
+
 Release 1.3
 -----------
 

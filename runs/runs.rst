@@ -74,6 +74,14 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        checkout, four levels,      ECO 2, 1 GHz      +50,                                        6,070,
        record judged                                 +50,                                        6,070,
                                                      +50)                                        6,039
+35     whole sign-off, clean       1.0, ECO 1,       0 (+98,  0       +4.9      0         0      6,069,      24_release_1_3_1
+       checkout, four levels,      ECO 2, 1 GHz      +50,                                        6,070,
+       bench at power-up, record                     +50,                                        6,070,
+       written (unchanged)                           +50)                                        6,039
+36     whole sign-off, clean       1.0, ECO 1,       0 (+98,  0       +4.9      0         0      6,069,      24_release_1_3_1
+       checkout, four levels,      ECO 2, 1 GHz      +50,                                        6,070,
+       record judged                                 +50,                                        6,070,
+                                                     +50)                                        6,039
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
