@@ -6,8 +6,9 @@ Release 1.3.1
 
 Release 1.3.1 is a verification release. No mask changes, and nothing that is built
 changes: the RTL, the netlists, the constraints and the layouts of all four levels are
-those of 1.3, and their final DEF and GDS keep 1.3's checksums. The record run of ``da86c3b`` and the confirming run of ``683a905`` gave SIGNOFF
-PASS on every level.
+those of 1.3, and their final DEF and GDS keep 1.3's checksums. Release 1.3.1 is commit ``48eaeca``, which changes nothing that is built from
+``683a905``. The record run of ``da86c3b`` and the confirming run of ``683a905`` gave
+SIGNOFF PASS on every level.
 ``make signoff`` from a clean checkout gives SIGNOFF PASS for ``lovell_toe``,
 ``lovell_toe_eco1``, ``lovell_toe_eco2`` and ``lovell_toe_1ghz``, with
 ``signoff/pending`` empty and every own check passing, so the 1 GHz grade is signed
