@@ -289,7 +289,7 @@ Record run
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in a fresh clone of ``da86c3b`` (the
 power-up change, the rebuild check on the four levels, ``signoff/pending`` empty)
 beside the project, with an empty build folder. It took 141.1 minutes, with the
-helper runs of this release on the same machine, and ended with exit status 0::
+gate-level and slot runs of this release on the same machine, and ended with exit status 0::
 
     LEVEL lovell_toe
     SIGNOFF PASS lovell_toe: 28 passed; not applicable: frozen, antenna, rebuilt,
