@@ -34,7 +34,7 @@ help:
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
-	@echo "gate-starts                  the bench on the eight netlists of the four levels from 12 random starts"
+	@echo "gate-starts                  the bench on the ten netlists of the five levels from 12 random starts"
 	@echo "gate-starts-case             the same on a netlist with a power-up fault, which must fail"
 	@echo "eco-source eco-synth eco     ECO 1: the patched copy of the sources, its synthesis, its layout"
 	@echo "eco-erratum eco-index-bounds ECO 1: its bench on the 1.0 RTL, which must fail its reset runs,"
@@ -158,18 +158,22 @@ endef
 # Inputs of a stage: the database before it, its script, the shared library and its hooks
 hooks = $(wildcard $(addprefix $(FLOW_HOOKS)/,$(addsuffix .tcl,$(1))))
 
-$(STAMPS)/2_1_floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_LIBRARY) $(call hooks,floorplan) FORCE
+# A level on another outline names its own floorplan and pins scripts.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PINS_SCRIPT ?= flow/pins.tcl
+
+$(STAMPS)/2_1_floorplan.sha: $(NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_LIBRARY) $(call hooks,floorplan) FORCE
 	$(stamp)
 $(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
-	$(call stage,flow/floorplan.tcl)
+	$(call stage,$(FLOORPLAN_SCRIPT))
 
 # A level that copies another's pins names that level's pins DEF in LEVEL_PINS_FROM.
 LEVEL_PINS_FROM ?=
 export LEVEL_PINS_FROM
-$(STAMPS)/2_2_pins.sha: $(FLOW)/2_1_floorplan.odb flow/pins.tcl $(FLOW_LIBRARY) $(LEVEL_PINS_FROM) $(call hooks,pins) FORCE
+$(STAMPS)/2_2_pins.sha: $(FLOW)/2_1_floorplan.odb $(PINS_SCRIPT) $(FLOW_LIBRARY) $(LEVEL_PINS_FROM) $(call hooks,pins) FORCE
 	$(stamp)
 $(FLOW)/2_2_pins.odb: $(STAMPS)/2_2_pins.sha
-	$(call stage,flow/pins.tcl)
+	$(call stage,$(PINS_SCRIPT))
 
 $(STAMPS)/2_3_pdn.sha: $(FLOW)/2_2_pins.odb flow/pdn.tcl $(FLOW_LIBRARY) $(call hooks,pdn) FORCE
 	$(stamp)
@@ -326,8 +330,12 @@ handoff-check: $(KIT)/mem/masters.txt
 	HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(GRADE_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(GRADE_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(GRADE_NAME)
+	HANDOFF_SIGNOFF_REPORT=$(DERIV_SIGNOFF_FULL)/report.json \
+	  HANDOFF_SIGNOFF_TIMING=$(DERIV_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
+	  $(HANDOFF_CHECK_RUN) $(DERIV_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(DERIV_NAME)
 	$(MAKE) --no-print-directory handoff-lef
 	$(MAKE) --no-print-directory handoff-grade-lef
+	$(MAKE) --no-print-directory handoff-$(DERIV_NAME)-lef
 
 # A metal-only ECO keeps the abstract: the ECO 2 LEF must be 1.1's, byte for byte
 handoff-lef:
@@ -405,7 +413,7 @@ early: $(FLOW)/$(CI_STAGE).v
 # can't be judged yet. Misses listed in signoff/pending are reported as open.
 ci-floorplan: $(FLOW)/$(CI_STAGE).v
 	FLOORPLAN_DEF=$(FLOW)/2_1_floorplan.def PLACED_DEF=$(FLOW)/$(CI_STAGE).def PLACEMENT=global \
-	  ROUTE_SCRIPT=flow/route.tcl $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_ci.log
+	  ROUTE_SCRIPT=flow/route.tcl $(OWN_FLOORPLAN_ENV) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan_ci.log
 
 # Coverage runs in CI from RTL freeze on. Each step stops the run when it fails.
 CI_CHECKS := lock,design,bench,mutants,coverage
@@ -853,6 +861,93 @@ release-1-3-sums: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(
 	  sha256sum $^; } > $(RELEASE_SUMS)
 
 # ---------------------------------------------------------------------------
+# The 2:1 derivative: release 1.2's function (ECO 1's copy of the sources) implemented
+# again from synthesis at clk 1.111 ns, on a 2:1 core of the same area with a floorplan
+# and pins of its own. The stage rules above run for it in a make of their own, with its
+# build folder, layout settings and outline scripts.
+
+DERIV_NAME := 2to1
+DERIV_BUILD := $(BUILD)/$(DERIV_NAME)
+DERIV_SETTINGS := flow/level_$(DERIV_NAME).tcl
+DERIV_FLOW := $(DERIV_BUILD)/flow
+DERIV_FINAL := $(DERIV_FLOW)/6_final
+DERIV_NETLIST := $(DERIV_FLOW)/synth/$(DESIGN_NAME).v
+# 1.0's pins, whose bit order within each link the derivative keeps
+DERIV_PINS_FROM := $(FLOW)/2_2_pins.def
+
+DERIV_MAKE = $(MAKE) --no-print-directory FLOW=$(DERIV_FLOW) STAMPS=$(DERIV_BUILD)/stamps \
+  LEVEL_SETTINGS=$(DERIV_SETTINGS) SYNTH_SOURCE_ROOT=$(ECO_SOURCE) LEVEL_PINS_FROM=$(DERIV_PINS_FROM) \
+  FLOORPLAN_SCRIPT=flow/floorplan_$(DERIV_NAME).tcl PINS_SCRIPT=flow/pins_$(DERIV_NAME).tcl \
+  OWN_FLOORPLAN_ENV="$(DERIV_FLOORPLAN_ENV)"
+
+DERIV_STAGES := synth floorplan place cts grt route final gds ci-place equiv ci-floorplan
+.PHONY: $(DERIV_NAME) $(addprefix $(DERIV_NAME)-,$(DERIV_STAGES))
+$(addprefix $(DERIV_NAME)-,$(DERIV_STAGES)): $(DERIV_NAME)-%: $(ECO_DESIGN) $(DERIV_PINS_FROM)
+	$(DERIV_MAKE) $*
+
+$(DERIV_NAME): $(DERIV_NAME)-gds
+	$(DERIV_MAKE) $(DERIV_FINAL).v
+
+# The floorplan check on this outline: 2:1, every halo inside the core, pins only on free
+# spans and each port's register within 20 um of its pin
+DERIV_FLOORPLAN_ENV := FLOORPLAN_ASPECT=2.0 FLOORPLAN_HALOS=1 FLOORPLAN_FREE_SPANS=1 FLOORPLAN_PORT_DISTANCE_UM=20
+
+DERIV_CONFIG := signoff/$(DESIGN_NAME)_$(DERIV_NAME).toml
+DERIV_SIGNOFF_FULL := $(BUILD)/signoff_$(DERIV_NAME)
+DERIV_SIGNOFF_OWN := $(BUILD)/own_$(DERIV_NAME)
+
+# Early sign-off on the derivative's CI flow
+.PHONY: $(DERIV_NAME)-early own-zone-density-$(DERIV_NAME) picture-$(DERIV_NAME) $(DERIV_NAME)-paths handoff-$(DERIV_NAME)-lef
+$(DERIV_NAME)-early: $(ECO_DESIGN) $(DERIV_PINS_FROM)
+	$(DERIV_MAKE) early SIGNOFF_CONFIG=$(DERIV_CONFIG) EARLY_OUT=$(EARLY_OUT)
+
+# Density by zone of the first placement, the slot file's zone held to 60%
+own-zone-density-$(DERIV_NAME): $(KIT)/mem/masters.txt
+	$(OWN_ENV) scripts/zone_density $(DERIV_FLOW)/zones.txt $(DERIV_FLOW)/3_2_global.def
+
+# The picture of the derivative's layout
+picture-$(DERIV_NAME):
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(DERIV_FINAL).def -rd out=doc/layout_$(DERIV_NAME).png \
+	  -rd size=1000x520
+
+# The derivative's worst paths with its own sign-off run's parasitics
+$(DERIV_NAME)-paths:
+	$(MAKE) --no-print-directory paths PATHS=$(BUILD)/paths_$(DERIV_NAME) PATHS_FINAL=$(DERIV_FINAL) \
+	  PATHS_PARASITICS=$(DERIV_SIGNOFF_FULL)/parasitics
+
+# The derivative's hand-off views, written as those of the 900 MHz levels with its own
+# layout settings
+DERIV_HANDOFF := $(BUILD)/handoff_$(DERIV_NAME)
+DERIV_HANDOFF_SPEF ?= $(DERIV_SIGNOFF_FULL)/parasitics/SS.spef
+DERIV_HANDOFF_CHECK_DIR ?= $(DERIV_HANDOFF)
+
+$(DERIV_HANDOFF_SPEF):
+	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
+	@exit 1
+
+$(STAMPS)/deriv_handoff.sha: $(DERIV_FINAL).odb $(DERIV_FINAL).def $(DERIV_FINAL).gds $(DERIV_FINAL).v \
+    $(DERIV_HANDOFF_SPEF) flow/handoff.tcl flow/setup.tcl $(DERIV_SETTINGS) constraints/func.sdc constraints/shift.sdc FORCE
+	$(stamp)
+
+$(DERIV_HANDOFF)/manifest.txt: HANDOFF = $(DERIV_HANDOFF)
+$(DERIV_HANDOFF)/manifest.txt: HANDOFF_SPEF = $(DERIV_HANDOFF_SPEF)
+$(DERIV_HANDOFF)/manifest.txt: HANDOFF_FINAL = $(DERIV_FINAL)
+$(DERIV_HANDOFF)/manifest.txt: HANDOFF_RESULTS = $(DERIV_FLOW)
+$(DERIV_HANDOFF)/manifest.txt: HANDOFF_LOGS = $(DERIV_FLOW)/logs
+$(DERIV_HANDOFF)/manifest.txt: HANDOFF_SIGNOFF_LOG = $(DERIV_SIGNOFF_FULL).log
+$(DERIV_HANDOFF)/manifest.txt: LEVEL_SETTINGS = $(DERIV_SETTINGS)
+$(DERIV_HANDOFF)/manifest.txt: LEVEL_PINS_FROM = $(DERIV_PINS_FROM)
+$(DERIV_HANDOFF)/manifest.txt: $(STAMPS)/deriv_handoff.sha
+	$(handoff_recipe)
+
+handoff: $(DERIV_HANDOFF)/manifest.txt
+
+# The derivative's LEF abstract: its outline, and every pin on its edge and layer
+DERIV_DIE_UM := 231.660 116.910
+handoff-$(DERIV_NAME)-lef:
+	scripts/lef_pins $(DERIV_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(DERIV_DIE_UM)
+
+# ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
 # checks on the final layout with sign-off's extracted parasitics. The run's failure is
 # judged only after the own checks, so that the summary holds both.
@@ -867,10 +962,11 @@ SIGNOFF_FLAGS ?=
 # One level: the sign-off run, then the own checks on its final layout with the run's
 # parasitics. $(1) configuration, $(2) out folder, $(3) own checks' folder, $(4) final
 # database without suffix, $(5) synthesized netlist, $(6) own checks of the level alone,
-# $(7) the level's layout folder where its floorplan is its own (1.0's by default)
+# $(7) the level's layout folder where its floorplan is its own (1.0's by default), $(8) make
+# variables of the level's own checks
 define signoff_level
 	signoff run $(1) $(SIGNOFF_FLAGS) --out $(2) 2>&1 | tee $(2).log || true
-	$(MAKE) --no-print-directory own-checks OWN=$(3) OWN_CHECKS="$(OWN_CHECKS) $(6)" \
+	$(MAKE) --no-print-directory own-checks OWN=$(3) OWN_CHECKS="$(OWN_CHECKS) $(6)" $(8) \
 	  OWN_NETLIST=$(4).v OWN_DATABASE=$(4).odb OWN_CLOCK_DATABASE=$(4).odb \
 	  OWN_PARASITICS=$(2)/parasitics OWN_FLOORPLAN=$(or $(7),$(FLOW))/2_1_floorplan.odb \
 	  OWN_FLOORPLAN_DEF=$(or $(7),$(FLOW))/2_1_floorplan.def \
@@ -890,17 +986,21 @@ define signoff_summary
 	  cat $(ECO2_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
 	  echo "LEVEL $(DESIGN_NAME)_$(GRADE_NAME)"; \
 	  grep '^SIGNOFF ' $(GRADE_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
-	  cat $(GRADE_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
+	  cat $(GRADE_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
+	  echo "LEVEL $(DESIGN_NAME)_$(DERIV_NAME)"; \
+	  grep '^SIGNOFF ' $(DERIV_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
+	  cat $(DERIV_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
 endef
 
-signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade
+signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade $(DERIV_NAME)
 	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing $(GATE_STARTS_1_0))
 	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum own-powerup-case $(GATE_STARTS_ECO))
 	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1 $(GATE_STARTS_ECO2))
 	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt $(GATE_STARTS_GRADE) gate-starts-case,$(GRADE_FLOW))
+	$(call signoff_level,$(DERIV_CONFIG),$(DERIV_SIGNOFF_FULL),$(DERIV_SIGNOFF_OWN),$(DERIV_FINAL),$(DERIV_NETLIST),eco-index-bounds own-ndr-spacing own-zone-density-$(DERIV_NAME) $(GATE_STARTS_DERIV),$(DERIV_FLOW),OWN_FLOORPLAN_ENV="$(DERIV_FLOORPLAN_ENV)")
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
-	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 4
+	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 5
 	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------

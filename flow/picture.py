@@ -9,6 +9,7 @@ import klayout.lay as lay
 kit_dir = os.path.abspath(globals()["kit"])
 def_file = os.path.abspath(globals()["def"])
 out_file = os.path.abspath(globals()["out"])
+width, height = (int(side) for side in globals().get("size", "1200x380").split("x"))
 
 technology = db.Technology()
 technology.load(os.path.join(kit_dir, "rules", "asap7.lyt"))
@@ -34,5 +35,5 @@ for layer in view.each_layer():
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(out_file, 1200, 380)
+view.save_image(out_file, width, height)
 print(f"picture: wrote {out_file}")

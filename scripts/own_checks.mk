@@ -14,6 +14,8 @@ OWN_PARASITICS ?=
 OWN_FLOORPLAN_DEF ?= $(FLOW)/2_1_floorplan.def
 OWN_PLACED_DEF ?= $(FLOW)/3_4_placed.def
 OWN_WITHDRAWN ?= $(NETLIST) $(OWN_NETLIST) $(OWN_PLACED_DEF)
+# Settings of the floorplan check for a level on another outline
+OWN_FLOORPLAN_ENV ?=
 
 OWN_ENV = SIM_RUN="$(SIM_RUN)" SIM_VERILATE="$(SIM_VERILATE)" PNR_RUN="$(PNR_RUN)" PLATFORM_DIR=$(KIT) OWN_BUILD=$(OWN)
 OWN_CHECKS := own-reset-netlist own-scan-shift own-clock-skew own-slvt-share own-utilization \
@@ -56,7 +58,8 @@ own-withdrawn:
 own-floorplan: $(KIT)/mem/masters.txt
 	@mkdir -p $(OWN)
 	FLOORPLAN_DEF=$(OWN_FLOORPLAN_DEF) PLACED_DEF=$(OWN_PLACED_DEF) ROUTE_SCRIPT=flow/route.tcl \
-	  OWN_PENDING=$(OWN_PENDING) $(OWN_ENV) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(OWN)/floorplan.log
+	  OWN_PENDING=$(OWN_PENDING) $(OWN_FLOORPLAN_ENV) $(OWN_ENV) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(OWN)/floorplan.log
 
 # Results
 # Every check runs, and the results are collected before any miss fails the target. A
@@ -112,7 +115,8 @@ GATE_STARTS_1_0 := own-gate-starts-1-0
 GATE_STARTS_ECO := own-gate-starts-$(ECO_NAME)
 GATE_STARTS_ECO2 := own-gate-starts-$(ECO2_NAME)
 GATE_STARTS_GRADE := own-gate-starts-$(GRADE_NAME)
-GATE_STARTS_CHECKS := $(GATE_STARTS_1_0) $(GATE_STARTS_ECO) $(GATE_STARTS_ECO2) $(GATE_STARTS_GRADE)
+GATE_STARTS_DERIV := own-gate-starts-$(DERIV_NAME)
+GATE_STARTS_CHECKS := $(GATE_STARTS_1_0) $(GATE_STARTS_ECO) $(GATE_STARTS_ECO2) $(GATE_STARTS_GRADE) $(GATE_STARTS_DERIV)
 
 .PHONY: gate-starts gate-starts-case $(GATE_STARTS_CHECKS)
 
@@ -129,7 +133,10 @@ $(GATE_STARTS_ECO2): $(OWN_MODELS) $(ECO_DESIGN)
 $(GATE_STARTS_GRADE): $(OWN_MODELS) $(GRADE_DESIGN)
 	$(call gate_starts_level,$(GRADE_NAME),$(GRADE_DESIGN),$(GRADE_NETLIST),$(GRADE_FINAL).v)
 
-# All eight netlists, each level run whatever the one before gave
+$(GATE_STARTS_DERIV): $(OWN_MODELS) $(ECO_DESIGN)
+	$(call gate_starts_level,$(DERIV_NAME),$(ECO_DESIGN),$(DERIV_NETLIST),$(DERIV_FINAL).v)
+
+# All ten netlists, each level run whatever the one before gave
 gate-starts: $(OWN_MODELS) $(ECO_DESIGN) $(GRADE_DESIGN)
 	@mkdir -p $(GATE_STARTS)
 	@began=$$(date +%s); \
