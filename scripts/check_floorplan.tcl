@@ -10,11 +10,50 @@ foreach name {FLOORPLAN_DEF PLACED_DEF ROUTE_SCRIPT} {
   }
 }
 
+# Settings of the level
+# FLOORPLAN_ASPECT is the wanted core aspect. FLOORPLAN_HALOS=1, FLOORPLAN_FREE_SPANS=1
+# and a distance in FLOORPLAN_PORT_DISTANCE_UM each add a target of their own.
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+proc setting_fault {text} {
+  puts "check_floorplan: $text"
+  puts "OWN floorplan none - FAIL"
+  exit 2
+}
+set aspect_target [setting FLOORPLAN_ASPECT 4.0]
+if {![string is double -strict $aspect_target] || $aspect_target <= 0} {
+  setting_fault "FLOORPLAN_ASPECT '$aspect_target' is no positive number"
+}
+foreach name {FLOORPLAN_HALOS FLOORPLAN_FREE_SPANS} {
+  if {[setting $name 0] ni {0 1}} {
+    setting_fault "$name '[setting $name 0]' is neither 0 nor 1"
+  }
+}
+set halos_wanted [setting FLOORPLAN_HALOS 0]
+set spans_wanted [setting FLOORPLAN_FREE_SPANS 0]
+set distance_limit [setting FLOORPLAN_PORT_DISTANCE_UM ""]
+if {$distance_limit ne "" && (![string is double -strict $distance_limit] || $distance_limit <= 0)} {
+  setting_fault "FLOORPLAN_PORT_DISTANCE_UM '$distance_limit' is no positive distance"
+}
+
 # Known misses
 # A row of signoff/pending whose key is one of these turns that target's miss into an
 # open item. Any other row belongs to another check.
 set keys {floorplan_utilization floorplan_aspect floorplan_macros floorplan_keepouts
   floorplan_pins floorplan_layers floorplan_chains}
+if {$halos_wanted} {
+  lappend keys floorplan_halos
+}
+if {$spans_wanted} {
+  lappend keys floorplan_pin_spans
+}
+if {$distance_limit ne ""} {
+  lappend keys floorplan_port_distance
+}
 set pending_list signoff/pending
 if {[info exists ::env(OWN_PENDING)]} {
   set pending_list $::env(OWN_PENDING)
@@ -57,7 +96,7 @@ set db [ord::get_db]
 
 # Starting utilization
 # The floorplan's cells and macros over its core, taps left out, at 53% within a point,
-# in a 4:1 core within 2%.
+# in a core of the wanted aspect within 2%.
 set text [read [set channel [open $::env(FLOORPLAN_DEF)]]]
 close $channel
 regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
@@ -93,14 +132,16 @@ set core_height [expr {double($core_y1 - $core_y0) / $units}]
 set utilization [expr {100.0 * $area / ($core_width * $core_height)}]
 set aspect [expr {$core_width / $core_height}]
 dict set figures floorplan_utilization [list [format %.1f $utilization] 52.0-54.0]
-dict set figures floorplan_aspect [list [format %.2f $aspect] 3.92-4.08]
+set aspect_tolerance [expr {0.02 * $aspect_target}]
+set aspect_limit [format %.2f-%.2f [expr {$aspect_target - $aspect_tolerance}] [expr {$aspect_target + $aspect_tolerance}]]
+dict set figures floorplan_aspect [list [format %.2f $aspect] $aspect_limit]
 if {abs($utilization - 53.0) > 1.0} {
   fail floorplan_utilization [format "starting utilization %.1f%% (53%% wanted)" $utilization]
 } else {
   pass [format "starting utilization %.1f%%" $utilization]
 }
-if {abs($aspect - 4.0) > 0.08} {
-  fail floorplan_aspect [format "core aspect %.2f:1 (4:1 wanted)" $aspect]
+if {abs($aspect - $aspect_target) > $aspect_tolerance} {
+  fail floorplan_aspect [format "core aspect %.2f:1 (%g:1 wanted)" $aspect $aspect_target]
 } else {
   pass [format "core %.1f x %.1f um, %.2f:1" $core_width $core_height $aspect]
 }
@@ -197,6 +238,55 @@ if {$placement eq "global"} {
   }
 }
 
+# Macro halos
+# Each macro with its halo lies inside the core, taken as the die less its 1.08 um
+# margin, and no two halos overlap. Halos that only touch are fine.
+proc halo_box {macro} {
+  set box [$macro getBBox]
+  set units [[ord::get_db_block] getDbUnitsPerMicron]
+  set beside [expr {round(1.0 * $units)}]
+  set above [expr {round(2.0 * $units)}]
+  list [expr {[$box xMin] - $beside}] [expr {[$box yMin] - $above}] \
+    [expr {[$box xMax] + $beside}] [expr {[$box yMax] + $above}]
+}
+if {$halos_wanted} {
+  set margin [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+  set core [list [expr {[$die xMin] + $margin}] [expr {[$die yMin] + $margin}] \
+    [expr {[$die xMax] - $margin}] [expr {[$die yMax] - $margin}]]
+  lassign $core core_x0 core_y0 core_x1 core_y1
+  set halo_faults 0
+  foreach macro $macros {
+    lassign [halo_box $macro] x0 y0 x1 y1
+    set outside {}
+    if {$x0 < $core_x0} { lappend outside [format "west by %.3f um" [um [expr {$core_x0 - $x0}]]] }
+    if {$x1 > $core_x1} { lappend outside [format "east by %.3f um" [um [expr {$x1 - $core_x1}]]] }
+    if {$y0 < $core_y0} { lappend outside [format "south by %.3f um" [um [expr {$core_y0 - $y0}]]] }
+    if {$y1 > $core_y1} { lappend outside [format "north by %.3f um" [um [expr {$y1 - $core_y1}]]] }
+    if {[llength $outside]} {
+      fail floorplan_halos "the halo of [$macro getName] leaves the core [join $outside {, }]"
+      incr halo_faults
+    }
+  }
+  foreach first $macros {
+    foreach second [lrange $macros [expr {[lsearch -exact $macros $first] + 1}] end] {
+      lassign [halo_box $first] a_x0 a_y0 a_x1 a_y1
+      lassign [halo_box $second] b_x0 b_y0 b_x1 b_y1
+      set width [expr {min($a_x1, $b_x1) - max($a_x0, $b_x0)}]
+      set height [expr {min($a_y1, $b_y1) - max($a_y0, $b_y0)}]
+      if {$width > 0 && $height > 0} {
+        fail floorplan_halos [format "the halos of %s and %s overlap by %.3f x %.3f um" \
+          [$first getName] [$second getName] [um $width] [um $height]]
+        incr halo_faults
+      }
+    }
+  }
+  dict set figures floorplan_halos [list $halo_faults 0]
+  if {!$halo_faults} {
+    pass [format "halos of %d macros inside the core (%.3f %.3f %.3f %.3f), none overlapping" \
+      [llength $macros] [um $core_x0] [um $core_y0] [um $core_x1] [um $core_y1]]
+  }
+}
+
 # Pin sides
 proc side {port} {
   global die
@@ -249,6 +339,209 @@ if {$wrong} {
   fail floorplan_pins "$wrong of [llength [$block getBTerms]] pins off their interface's edge"
 } else {
   pass "[llength [$block getBTerms]] pins on their interface's edge"
+}
+
+# Free pin spans
+# A macro whose halo comes within 5 um of a die edge takes the span of that edge along
+# its halo, and no signal pin may stand on it, because no port register fits beside it.
+if {$spans_wanted} {
+  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set taken {}
+  foreach macro $macros {
+    lassign [halo_box $macro] x0 y0 x1 y1
+    if {$y0 - [$die yMin] <= $reach} { lappend taken [list south $x0 $x1 [$macro getName]] }
+    if {[$die yMax] - $y1 <= $reach} { lappend taken [list north $x0 $x1 [$macro getName]] }
+    if {$x0 - [$die xMin] <= $reach} { lappend taken [list west $y0 $y1 [$macro getName]] }
+    if {[$die xMax] - $x1 <= $reach} { lappend taken [list east $y0 $y1 [$macro getName]] }
+  }
+  set on_spans 0
+  foreach port [$block getBTerms] {
+    if {[$port getSigType] in {POWER GROUND}} continue
+    foreach pin [$port getBPins] {
+      set box [$pin getBBox]
+      foreach span $taken {
+        lassign $span edge from to name
+        switch $edge {
+          north { set here [expr {[$box yMax] >= [$die yMax]}]; set low [$box xMin]; set high [$box xMax] }
+          south { set here [expr {[$box yMin] <= [$die yMin]}]; set low [$box xMin]; set high [$box xMax] }
+          east { set here [expr {[$box xMax] >= [$die xMax]}]; set low [$box yMin]; set high [$box yMax] }
+          west { set here [expr {[$box xMin] <= [$die xMin]}]; set low [$box yMin]; set high [$box yMax] }
+        }
+        if {$here && $low < $to && $high > $from} {
+          if {$on_spans < 10} {
+            puts [format "check_floorplan: miss %s stands at %.3f um on the %s edge, on the span %.3f to %.3f um of %s" \
+              [$port getName] [um [expr {($low + $high) / 2}]] $edge [um $from] [um $to] $name]
+          }
+          incr on_spans
+          break
+        }
+      }
+    }
+  }
+  dict set figures floorplan_pin_spans [list $on_spans 0]
+  if {$on_spans} {
+    fail floorplan_pin_spans "$on_spans pins on spans that macros take"
+  } else {
+    pass "[llength $taken] edge spans taken by macros, no signal pin on them"
+  }
+}
+
+# Port registers
+# Each signal port's first register (inputs, forward) or last register (outputs,
+# backward): through buffers, inverters and delay cells, then through at most three
+# levels of other logic. The nearest register found counts, from the pin's centre to
+# the register's centre. Clock gates and memories end the search.
+proc register_cell {master} {
+  expr {![$master isBlock] && [regexp {^(DFF|SDF|ASYNC|DHL|DLL)} [$master getName]]}
+}
+proc searched_cell {master} {
+  expr {![$master isBlock] && ![string match ICG* [$master getName]]}
+}
+proc chain_cell {master} {
+  regexp {^(BUF|INV|CKINV|HB)} [$master getName]
+}
+proc port_registers {start direction} {
+  set registers {}
+  set visited [dict create $start 1]
+  set levels [list [list $start]]
+  for {set level 0} {$level <= 3} {incr level} {
+    set nets [lindex $levels $level]
+    set next {}
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      set net [lindex $nets $index]
+      set cells {}
+      foreach iterm [$net getITerms] {
+        if {$direction eq "forward" ? [$iterm isInputSignal] : [$iterm isOutputSignal]} {
+          if {$direction eq "forward" && [[$iterm getMTerm] getName] eq "CLK"} continue
+          lappend cells [$iterm getInst]
+        }
+      }
+      foreach inst $cells {
+        set master [$inst getMaster]
+        if {[register_cell $master]} {
+          lappend registers $inst
+          continue
+        }
+        if {![searched_cell $master]} continue
+        set chain [chain_cell $master]
+        if {!$chain && $level == 3} continue
+        foreach iterm [$inst getITerms] {
+          if {$direction eq "forward" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+          set other [$iterm getNet]
+          if {$other eq "NULL" || [dict exists $visited $other]} continue
+          dict set visited $other 1
+          if {$chain} {
+            lappend nets $other
+          } else {
+            lappend next $other
+          }
+        }
+      }
+    }
+    lappend levels $next
+  }
+  lsort -unique $registers
+}
+proc port_link {name} {
+  switch -glob $name {
+    hdr_* { return hdr }
+    res_* { return res }
+    miss_* - inst_* { return miss/inst }
+    ring_* { return ring }
+    scan_* { return scan }
+  }
+  return other
+}
+if {$distance_limit ne "" && $placement eq "global"} {
+  puts "check_floorplan: port distances not judged, because the cells of a global placement are not legalized"
+  dict set figures floorplan_port_distance [list none $distance_limit]
+} elseif {$distance_limit ne ""} {
+  set excluded {
+    clk "clock root"
+    ring_clk "clock root"
+    scan_en "drives a buffer tree to every scan flop"
+    rst_n "asynchronous reset into a synchronizer, placed by the timing plan"
+    ring_rst_n "asynchronous reset into a synchronizer, placed by the timing plan"
+  }
+  set distances {}
+  set unreached 0
+  set unused {}
+  foreach port [$block getBTerms] {
+    set name [$port getName]
+    if {[$port getSigType] in {POWER GROUND}} continue
+    if {[dict exists $excluded $name]} {
+      puts "check_floorplan: port distance leaves out $name: [dict get $excluded $name]"
+      continue
+    }
+    set pins [$port getBPins]
+    set net [$port getNet]
+    if {![llength $pins] || $net eq "NULL"} {
+      fail floorplan_port_distance "$name has no pin or no net"
+      incr unreached
+      continue
+    }
+    if {![llength [$net getITerms]]} {
+      lappend unused $name
+      continue
+    }
+    set box [[lindex $pins 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set direction [expr {[$port getIoType] eq "OUTPUT" ? "backward" : "forward"}]
+    set nearest {}
+    foreach register [port_registers $net $direction] {
+      set cell [$register getBBox]
+      set distance [um [expr {abs(([$cell xMin] + [$cell xMax]) / 2.0 - $pin_x) \
+        + abs(([$cell yMin] + [$cell yMax]) / 2.0 - $pin_y)}]]
+      if {![llength $nearest] || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance [$register getName]]
+      }
+    }
+    if {![llength $nearest]} {
+      fail floorplan_port_distance "$name reaches no register"
+      incr unreached
+      continue
+    }
+    lappend distances [list $name {*}$nearest]
+  }
+  if {[llength $unused]} {
+    puts "check_floorplan: port distance leaves out [llength $unused] ports that connect to no cell: [join $unused { }]"
+  }
+  set distances [lsort -real -decreasing -index 1 $distances]
+  # The scan ports are test ports, timed by sign-off in both modes; the stitch chooses
+  # each chain's ends by location in its band, so their distance is shown but not judged.
+  set judged {}
+  foreach entry $distances {
+    if {[port_link [lindex $entry 0]] ne "scan"} { lappend judged $entry }
+  }
+  foreach link {hdr res miss/inst ring scan other} {
+    set figures_of_link {}
+    foreach entry $distances {
+      if {[port_link [lindex $entry 0]] eq $link} { lappend figures_of_link [lindex $entry 1] }
+    }
+    if {![llength $figures_of_link]} continue
+    puts [format "check_floorplan: port distance %-9s %4d ports, worst %6.1f um, mean %6.1f um" $link \
+      [llength $figures_of_link] [tcl::mathfunc::max {*}$figures_of_link] \
+      [expr {[tcl::mathop::+ {*}$figures_of_link] / [llength $figures_of_link]}]]
+  }
+  puts "check_floorplan: port distance judges every port but the scan ports, which are shown above"
+  set distances $judged
+  foreach entry [lrange $distances 0 9] {
+    lassign $entry name distance register
+    puts [format "check_floorplan: port %s %.1f um from %s" $name $distance $register]
+  }
+  if {$unreached || ![llength $distances]} {
+    dict set figures floorplan_port_distance [list none $distance_limit]
+  } else {
+    lassign [lindex $distances 0] name worst register
+    set worst [format %.1f $worst]
+    dict set figures floorplan_port_distance [list $worst $distance_limit]
+    if {$worst > $distance_limit} {
+      fail floorplan_port_distance "$name stands $worst um from its register $register (limit $distance_limit um)"
+    } else {
+      pass "[llength $distances] ports within $worst um of their registers, worst $name to $register"
+    }
+  }
 }
 
 # Routing layers
@@ -398,7 +691,9 @@ if {[dict size $visited] != $scan_total} {
 # Results
 # A miss under a pending row is open. A row under which nothing fails must be removed,
 # so it fails the check.
+# A target that could not be measured fails whatever the pending list says.
 set misses 0
+set unmeasured 0
 foreach key $keys {
   set count [expr {[dict exists $faults $key] ? [dict get $faults $key] : 0}]
   if {[dict exists $figures $key]} {
@@ -407,7 +702,11 @@ foreach key $keys {
     set value $count
     set limit 0
   }
-  if {$value eq "none"} {
+  if {$value eq "none" && $count} {
+    set status FAIL
+    incr misses
+    incr unmeasured
+  } elseif {$value eq "none"} {
     set status N/A
   } elseif {$count && [dict exists $pending $key]} {
     set status OPEN
@@ -427,6 +726,6 @@ foreach key $keys {
 
 if {$misses} {
   puts "check_floorplan: $misses of [llength $keys] targets missed"
-  exit 1
+  exit [expr {$unmeasured ? 2 : 1}]
 }
 puts "check_floorplan: every target met or open in $pending_list"
