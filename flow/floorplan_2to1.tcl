@@ -166,15 +166,12 @@ foreach gap [back_gaps $south_row] {
   create_blockage -region [list [lindex $gap 0] $south [lindex $gap 1] [expr {$south_row + $macro_height + $halo_y}]]
 }
 
-
 # Row pieces under 1 um, such as the sliver between the control store and the pool, are
 # dropped, so that no cell stands in them.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 1.0
 
-# Zone table
-# Each zone of the floorplan as rectangles in die coordinates, from the placed macros, for
-# the density report of the first placement. The slot file's zone is held to 60%.
+# Zone edges from the placed macros
 set contexts {}
 set tags {}
 foreach way {0 1} {
@@ -205,6 +202,9 @@ set entry_east [expr {$cstore_west - $halo_x}]
 set header_west [expr {$context_east + $halo_x}]
 set miss_west [expr {$tag_east + $halo_x}]
 
+# Zone table
+# Each zone of the floorplan as rectangles in die coordinates, from the placed macros, for
+# the density report of the first placement. The slot file's zone is held to 60%.
 set zones [open $results/zones.txt w]
 puts $zones "# zone name limit_pct x0 y0 x1 y1 ..., um, written by the floorplan stage"
 puts $zones [format "zone entry - %.3f %.3f %.3f %.3f" $west $south $entry_east $north]

@@ -110,13 +110,16 @@ proc place_row {names edge from to} {
 }
 
 # Results on the north edge between the pool and the tags, over the result registers
-place_row [in_order {res_valid res_data* res_ready} 0] north [expr {$pool_east + $halo + 0.5}] [expr {$tag_west - $halo - 0.5}]
+set result_ports [in_order {res_valid res_data* res_ready} 0]
+place_row $result_ports north [expr {$pool_east + $halo + 0.5}] [expr {$tag_west - $halo - 0.5}]
 
 # Header on the south edge between the contexts and the miss/install zone, under the tags
-place_row [in_order {hdr_valid hdr_data* hdr_ready} 0] south [expr {$context_east + $halo + 0.5}] [expr {$tag_east + $halo}]
+set header_ports [in_order {hdr_valid hdr_data* hdr_ready} 0]
+place_row $header_ports south [expr {$context_east + $halo + 0.5}] [expr {$tag_east + $halo}]
 
 # Miss and install on the east edge
-place_row [in_order {miss_* inst_*} 1] east 2.0 [expr {$die_height - 2.0}]
+set miss_ports [in_order {miss_* inst_*} 1]
+place_row $miss_ports east 2.0 [expr {$die_height - 2.0}]
 
 # Clocks mid-height on the west edge, where the trunk starts, and the ring, resets and
 # scan on either side of them
@@ -126,6 +129,148 @@ set others [in_order {rst_n ring_rst_n scan_en scan_in* scan_out* ring_in_* ring
 set half [expr {[llength $others] / 2}]
 place_row [lrange $others 0 [expr {$half - 1}]] west 2.0 [expr {$middle - 1.0}]
 place_row [lrange $others $half end] west [expr {$middle + 1.0}] [expr {$die_height - 2.0}]
+
+# Port registers
+# Every link is registered beside its pins. The registers behind each input and ahead of
+# each output are held to regions along the edge, one for each run of 16 pins, 8 um deep,
+# and the placer finds their place there. Other logic may use the regions too. The core
+# reset synchronizer, anchored under the tags, stays out of them.
+proc is_register {inst} {
+  regexp {^(DFF|SDF)} [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# Registers on a port's net, through repeaters, or else behind one gate
+proc port_registers {port} {
+  global anchors
+  set input [expr {[$port getIoType] eq "INPUT"}]
+  set nets [list [$port getNet]]
+  set gates {}
+  set found {}
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[is_register $inst]} {
+        lappend found $inst
+      } elseif {[is_repeater $inst]} {
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend nets [$other getNet]
+          }
+        }
+      } elseif {![[$inst getMaster] isBlock]} {
+        lappend gates $inst
+      }
+    }
+  }
+  if {![llength $found]} {
+    set nets {}
+    foreach gate $gates {
+      foreach iterm [$gate getITerms] {
+        if {($input ? [$iterm isOutputSignal] : [$iterm isInputSignal]) && [$iterm getNet] ne "NULL"} {
+          lappend nets [$iterm getNet]
+        }
+      }
+    }
+    for {set index 0} {$index < [llength $nets] && $index < 64} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+          lappend found $inst
+        } elseif {[is_repeater $inst]} {
+          foreach other [$inst getITerms] {
+            if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  set kept {}
+  foreach inst [lsort -unique $found] {
+    set anchored 0
+    foreach {pattern x y} $anchors {
+      if {[string match $pattern [$inst getName]]} { set anchored 1 }
+    }
+    if {!$anchored} { lappend kept $inst }
+  }
+  return $kept
+}
+
+# Regions for one link, its ports in their order along the edge
+proc port_regions {link ports edge} {
+  global block
+  set core [$block getCoreArea]
+  set depth 8.0
+  set run 16
+  set along {}
+  foreach name $ports {
+    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+    if {$edge in {north south}} {
+      lappend along [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+    } else {
+      lappend along [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  set count [llength $ports]
+  set regions 0
+  set members 0
+  set bare {}
+  for {set first 0} {$first < $count} {incr first $run} {
+    set last [expr {min($first + $run, $count) - 1}]
+    set from [expr {$first == 0 ? [lindex $along 0] - 2.0 : ([lindex $along [expr {$first - 1}]] + [lindex $along $first]) / 2}]
+    set to [expr {$last == $count - 1 ? [lindex $along end] + 2.0 : ([lindex $along $last] + [lindex $along [expr {$last + 1}]]) / 2}]
+    switch $edge {
+      north { set box [list $from [expr {[um [$core yMax]] - $depth}] $to [um [$core yMax]]] }
+      south { set box [list $from [um [$core yMin]] $to [expr {[um [$core yMin]] + $depth}]] }
+      east { set box [list [expr {[um [$core xMax]] - $depth}] $from [um [$core xMax]] $to] }
+      west { set box [list [um [$core xMin]] $from [expr {[um [$core xMin]] + $depth}] $to] }
+    }
+    set insts {}
+    foreach port [lrange $ports $first $last] {
+      set registers [port_registers [$block findBTerm $port]]
+      if {![llength $registers]} {
+        lappend bare $port
+      }
+      foreach inst $registers {
+        if {[$inst getGroup] eq "NULL" && $inst ni $insts} {
+          lappend insts $inst
+        }
+      }
+    }
+    if {![llength $insts]} continue
+    set name ${link}_ports_$regions
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts {
+      $group addInst $inst
+    }
+    incr members [llength $insts]
+    incr regions
+  }
+  puts "pins: $link registers, $members of them, held to $regions regions along the $edge edge"
+  if {[llength $bare]} {
+    puts "pins: no register behind [llength $bare] $link ports: [join $bare { }]"
+  }
+}
+
+port_regions result $result_ports north
+port_regions header $header_ports south
+port_regions miss $miss_ports east
+set ring_ports {}
+foreach name $others {
+  if {[string match ring_in_* $name] || [string match ring_out_* $name]} { lappend ring_ports $name }
+}
+port_regions ring $ring_ports west
 
 # Every signal port has its pin
 foreach bterm [$block getBTerms] {

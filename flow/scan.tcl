@@ -83,6 +83,7 @@ switch $::env(SCAN_STEP) {
         error "scan: no scan twin for $master_name"
       }
       set name [$inst getName]
+      set group [$inst getGroup]
       set nets {}
       foreach pin {D CLK QN} {
         dict set nets $pin [net_of $inst $pin]
@@ -93,6 +94,10 @@ switch $::env(SCAN_STEP) {
         if {$net ne "NULL"} {
           [$scan_inst findITerm $pin] connect $net
         }
+      }
+      # A flop held to a region by the pins stage stays in it
+      if {$group ne "NULL"} {
+        $group addInst $scan_inst
       }
       [$scan_inst findITerm SE] connect $enable
       incr swapped
