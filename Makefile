@@ -54,10 +54,11 @@ STAMPS ?= $(BUILD)/stamps
 # The kit is one for every level
 KIT_STAMPS := $(BUILD)/stamps
 
+# The next stamp is written under a name of its own shell, so that levels made side by
+# side (make -j) may check a shared stamp at once.
 define stamp
-	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.next
-	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "stamp: $(notdir $@) changed"; fi
+	@mkdir -p $(@D); next=$@.next.$$$$; sha256sum $(filter-out FORCE,$^) > $$next; \
+	if cmp -s $$next $@; then rm $$next; else mv $$next $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
 FORCE:
@@ -429,6 +430,9 @@ ECO2_CI_CHECKS := lock
 # The 1 GHz grade's RTL groups run on its own copy of the sources, at its period.
 GRADE_CI_CHECKS := lock,design,bench
 
+# The 2:1 derivative's RTL groups run on ECO 1's copy of the sources, as 1.2's do.
+DERIV_CI_CHECKS := lock,design,bench
+
 # The non-default spacing check on its written case, where it must find one place
 NDR_SPACING_CASE := tests/cases/ndr_spacing_near.def
 
@@ -455,7 +459,12 @@ ci:
 	$(CI_MAKE) grade-equiv
 	$(CI_MAKE) grade-early EARLY_OUT=$(BUILD)/signoff_ci_early_$(GRADE_NAME)
 	$(CI_MAKE) grade-ci-floorplan
-	@echo "ci: 16 passed, 0 failed"
+	signoff run $(DERIV_CONFIG) --only $(DERIV_CI_CHECKS) --out $(BUILD)/signoff_ci_$(DERIV_NAME)
+	$(CI_MAKE) $(DERIV_NAME)-ci-place
+	$(CI_MAKE) $(DERIV_NAME)-equiv
+	$(CI_MAKE) $(DERIV_NAME)-early EARLY_OUT=$(BUILD)/signoff_ci_early_$(DERIV_NAME)
+	$(CI_MAKE) $(DERIV_NAME)-ci-floorplan
+	@echo "ci: 21 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
 # ECO 1: the reset-edge fix, made on the routed 1.0 database
@@ -942,6 +951,43 @@ $(DERIV_HANDOFF)/manifest.txt: $(STAMPS)/deriv_handoff.sha
 
 handoff: $(DERIV_HANDOFF)/manifest.txt
 
+# The derivative's own checks on their failing cases: a results pin moved over the tags,
+# a macro's halo out of the core and two halos overlapping, the slot file's zone held
+# below its density, and a LEF pin lifted off its edge. Each check must fail on its case.
+DERIV_CASES := $(DERIV_BUILD)/cases
+DERIV_CASE_FLOORPLAN = FLOORPLAN_DEF=$(DERIV_FLOW)/2_1_floorplan.def ROUTE_SCRIPT=flow/route.tcl OWN_PENDING=/dev/null \
+  $(DERIV_FLOORPLAN_ENV) $(OWN_ENV) $(PNR_RUN) scripts/check_floorplan.tcl
+.PHONY: $(DERIV_NAME)-cases own-$(DERIV_NAME)-cases
+$(DERIV_NAME)-cases: $(KIT)/mem/masters.txt
+	@mkdir -p $(DERIV_CASES)
+	@for case in pin_moved halo_edge halo_overlap; do \
+	  sed -f tests/cases/floorplan_2to1_$$case.sed $(DERIV_FLOW)/3_4_placed.def > $(DERIV_CASES)/$$case.def; \
+	  if cmp -s $(DERIV_FLOW)/3_4_placed.def $(DERIV_CASES)/$$case.def; then echo "$$case: the case moves nothing"; exit 1; fi; \
+	  status=0; PLACED_DEF=$(DERIV_CASES)/$$case.def $(DERIV_CASE_FLOORPLAN) > $(DERIV_CASES)/$$case.log 2>&1 || status=$$?; \
+	  grep '^OWN floorplan_\(halos\|pin_spans\|port_distance\) ' $(DERIV_CASES)/$$case.log >&2; \
+	  if [ $$status -ne 1 ]; then echo "$$case: the floorplan check gave status $$status, not 1"; exit 1; fi; \
+	done
+	grep -q '^OWN floorplan_pin_spans 1 0 FAIL$$' $(DERIV_CASES)/pin_moved.log
+	grep -q '^check_floorplan: miss res_data\[0\] stands [0-9.]* um from its register' $(DERIV_CASES)/pin_moved.log
+	grep -q '^OWN floorplan_halos 1 0 FAIL$$' $(DERIV_CASES)/halo_edge.log
+	grep -q '^OWN floorplan_halos 1 0 FAIL$$' $(DERIV_CASES)/halo_overlap.log
+	@status=0; $(OWN_ENV) OWN_BUILD=$(DERIV_CASES) scripts/zone_density tests/cases/zone_density_slot_file_low.txt \
+	  $(DERIV_FLOW)/3_2_global.def >&2 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "zone_density: status $$status on its case, not 1"; exit 1; fi
+	sed -f tests/cases/lef_pins_off_edge.sed $(DERIV_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef > $(DERIV_CASES)/off_edge.lef
+	@status=0; OWN_BUILD=$(DERIV_CASES) scripts/lef_pins $(DERIV_CASES)/off_edge.lef $(DERIV_DIE_UM) >&2 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lef_pins: status $$status on its case, not 1"; exit 1; fi
+	@echo "$(DERIV_NAME)-cases: every check failed on its case"
+
+# The same as one of the derivative's own checks: its figure is the number of cases that
+# failed as they must
+own-$(DERIV_NAME)-cases:
+	@mkdir -p $(OWN)
+	@status=0; $(MAKE) --no-print-directory $(DERIV_NAME)-cases > $(OWN)/cases.log 2>&1 || status=$$?; \
+	cat $(OWN)/cases.log >&2; \
+	if [ $$status -eq 0 ]; then echo "OWN floorplan_cases_$(DERIV_NAME) 5 5 PASS"; \
+	else echo "OWN floorplan_cases_$(DERIV_NAME) none 5 FAIL"; exit 1; fi
+
 # The derivative's LEF abstract: its outline, and every pin on its edge and layer
 DERIV_DIE_UM := 231.660 116.910
 handoff-$(DERIV_NAME)-lef:
@@ -997,7 +1043,7 @@ signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade $(DERIV_NAME)
 	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum own-powerup-case $(GATE_STARTS_ECO))
 	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1 $(GATE_STARTS_ECO2))
 	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt $(GATE_STARTS_GRADE) gate-starts-case,$(GRADE_FLOW))
-	$(call signoff_level,$(DERIV_CONFIG),$(DERIV_SIGNOFF_FULL),$(DERIV_SIGNOFF_OWN),$(DERIV_FINAL),$(DERIV_NETLIST),eco-index-bounds own-ndr-spacing own-zone-density-$(DERIV_NAME) $(GATE_STARTS_DERIV),$(DERIV_FLOW),OWN_FLOORPLAN_ENV="$(DERIV_FLOORPLAN_ENV)")
+	$(call signoff_level,$(DERIV_CONFIG),$(DERIV_SIGNOFF_FULL),$(DERIV_SIGNOFF_OWN),$(DERIV_FINAL),$(DERIV_NETLIST),eco-index-bounds own-ndr-spacing own-zone-density-$(DERIV_NAME) own-$(DERIV_NAME)-cases $(GATE_STARTS_DERIV),$(DERIV_FLOW),OWN_FLOORPLAN_ENV="$(DERIV_FLOORPLAN_ENV)")
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
 	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 5
