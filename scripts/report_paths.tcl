@@ -61,5 +61,27 @@ if {$mode eq "func"} {
     error "report_paths: no read enable pin on the pool macro"
   }
   report_checks -path_delay max -to $pool_read -fields {fanout capacitance slew} -digits 1 > $prefix.pool_read.rpt
+
+  # ECO 1's cut outputs, each from the synchronized core reset
+  set reset_stage [get_cells -quiet {u_rst_sync.stage2*}]
+  if {[llength $reset_stage] != 1} {
+    error "report_paths: no second stage of the core reset synchronizer"
+  }
+  set cut [open $prefix.cut_outputs.rpt w]
+  close $cut
+  foreach port {hdr_ready res_valid miss_valid inst_ready} {
+    report_checks -path_delay max -from $reset_stage -to [get_ports $port] -fields {fanout capacitance slew} -digits 1 \
+      >> $prefix.cut_outputs.rpt
+  }
+
+  # Context load: the context store's load register, which takes the memories' read data,
+  # into the slot file's context registers
+  set load_registers [get_cells -quiet {u_ctx_store.load_data*}]
+  set context_registers [get_cells -quiet {u_slot_file.g_slot*.ctx_reg*}]
+  if {[llength $load_registers] == 0 || [llength $context_registers] == 0} {
+    error "report_paths: no context load registers or no slot context registers"
+  }
+  report_checks -path_delay max -from $load_registers -to $context_registers -fields {fanout capacitance slew} \
+    -digits 1 > $prefix.context_load.rpt
 }
 puts "report_paths: $mode $corner written to $out"
