@@ -531,3 +531,66 @@ faults, both of the bench.
        design finding.
      - ``make slots`` (72 runs), ``make slots-short`` in CI,
        ``tests/cases/slots_six_slot_bench.sed``
+
+2:1 derivative
+--------------
+
+The plan of the 2:1 derivative was read against the requirements, and its outline, zone
+widths, pin counts, port distances and channel contents were recomputed. The outline
+and die arithmetic, the port budgets (every register within about 190 um of its pin
+would still meet them), the raw reset's path and the pin counts per edge held. The table
+gives the three faults that were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The first floorplan stacked the contexts two deep and put the slot file in the
+       30.75 um band between them (x 48 to 131 um), 2,532 um², or 2,353 um² inside the
+       halos. Six slots of 832 flops with the rest of the slot logic take about
+       2,310 um², 91 to 98% of the band, under the clock trunk and every east-west wire,
+       and the macro rows fix the band's height.
+     - serious
+     - The contexts stay in one row along the south edge and the tags on the north edge
+       at the east end, as in the strip. The slot file, the ALU and the result assembly
+       take the zone above the contexts, sized at 60% local density.
+     - own check ``zone_density`` on the first placement (``3_2_global``): the slot
+       file's zone at 44.9% of 60% (``own-zone-density-2to1``). It fails on
+       ``tests/cases/zone_density_slot_file_low.txt``.
+   * - D2
+     - The control store's zone was 17.0 um wide. The macro is 16.72 um and needs
+       18.8 um with its halos, so it pushed into the ring node's zone or lost the halo
+       on its pin edge.
+     - minor
+     - The zone is 19 um, 14 to 33 um from the core's west edge, and every halo lies
+       inside the core.
+     - own check ``floorplan_halos`` in ``scripts/check_floorplan.tcl``, 0 faults. It
+       fails on ``tests/cases/floorplan_2to1_halo_edge.sed`` and
+       ``floorplan_2to1_halo_overlap.sed`` (``make 2to1-cases``).
+   * - D3
+     - The header and result pins were allowed over neighbouring macros, where no
+       register can stand within 31 um of the pin, against the rule that every port is
+       registered at its pin. 258 pins at two M5 tracks each need only about 25 um of
+       free edge.
+     - minor
+     - Pins stand only on the free spans of their edge, and the registers behind each
+       run of 16 pins are held to a region 8 um deep beside them.
+     - own checks ``floorplan_pin_spans`` (0) and ``floorplan_port_distance`` (worst
+       18.8 um of 20), which fail on ``tests/cases/floorplan_2to1_pin_moved.sed``, and
+       the LEF check ``lef_pins`` on the hand-off LEF (``make handoff-2to1-lef``)
+
+Two points are left open. The port distance check shows the scan ports and does not
+judge them (worst 123.4 um), because the stitch picks each chain's ends by location in
+its band and the sign-off times the scan ports in both modes. The review's own figures
+were recomputed by the plan from the placed memories. With every halo inside the core
+and the rows on M4 tracks, 26.688 um of height remain between the rows (30.75 um in the
+review). The slot file's zone has 7,343.6 um² of free rows (about 8,000 um²) and holds
+3,295.9 um² of cells at the first placement, since the ALU and the result assembly share
+it. The pins take 37.0 um of the south edge and 86.4 um of the north edge (about 40 and
+93 um).

@@ -265,6 +265,87 @@ The 1 GHz figures are read against a 1.0 ns period and the 1.2 figures against
 1.111 ns, so each group keeps its absolute budget (445, 500 and 610 ps) with room to
 spare at both grades.
 
+Release 1.4: the 2:1 derivative
+-------------------------------
+
+The 2:1 derivative (level ``lovell_toe_2to1``) is the 900 MHz block on an outline of
+2:1, for a floorplan of the NIC with a squarer slot for the slice. It is not a drop-in
+for 1.2, because its outline and pin positions are new. The die is 231.660 by
+116.910 um (27,083.4 um²), with a core of 229.500 by 114.750 um and the same 1.08 um
+margin. ``make handoff`` writes its views into ``build/handoff_2to1``, with the same
+files as the other levels, from the derivative's final database and the parasitics of
+its own sign-off run.
+
+Every link keeps its edge and, within the link, the bit order along the edge of 1.0. The
+pins stand only on the spans of their edge that no memory takes, and each port's
+register lies within 20 um of its pin. The signal pins are 0.024 by 0.084 um, on M5 on
+the north and south edges and on M4 on the east and west edges. The table gives the
+span of each group along its edge, counted from the die's south-west corner, and the
+pitch between neighbouring pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 8 42 20 12
+
+   * - Edge
+     - Layer
+     - Pins
+     - Ports
+     - Span (um)
+     - Pitch (um)
+   * - south
+     - M5
+     - 258
+     - ``hdr_valid``, ``hdr_data[255:0]``, ``hdr_ready``
+     - 182.556 to 219.564
+     - 0.144
+   * - north
+     - M5
+     - 258
+     - ``res_valid``, ``res_data[255:0]``, ``res_ready``
+     - 48.012 to 134.364
+     - 0.336
+   * - east
+     - M4
+     - 262
+     - ``miss_*``, ``inst_*``
+     - 8.316 to 108.540
+     - 0.384
+   * - west
+     - M4
+     - 151
+     - ``clk`` (58.332), ``ring_clk`` (58.524), then ``rst_n``, ``ring_rst_n``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``ring_in_*`` and
+       ``ring_out_*``, 74 below the clocks and 75 above them
+     - 3.420 to 55.980 and 60.540 to 113.820
+     - 0.720
+
+The supply pins are the block's M9 straps, one pair every 21.6 um as in 1.2, over the
+new height. The LEF abstract has the new outline and these pins. ``make
+handoff-2to1-lef`` checks it (``scripts/lef_pins``, run by ``make handoff-check``): the
+size must be 231.660 by 116.910 um, every signal pin must touch its edge on its layer,
+and the supply pins must be on M9 alone. On the release views it finds 931 pins (258
+south, 258 north, 262 east, 151 west and 2 supply) and no fault. The comparison with
+1.2's abstract does not apply to this level. ``make handoff-check`` passed all 21 steps
+on the derivative's views.
+
+What the chip sees at the ports is otherwise that of 1.2:
+
+* The function, the interface specification and the power-up and reset rules (Resets).
+* The port timing budgets (445, 500 and 610 ps, 5 ns on the ring), counted from the
+  mean ``clk`` arrival at the registers, which is 349.5 ps at SS, 257.7 ps at TT and
+  206.8 ps at FF in the derivative.
+* The constraints of both modes, the clocks (``clk`` at 1.111 ns and ``ring_clk`` at
+  10 ns, both entering on the west edge near mid-height), the resets with their bound of
+  1.0 ns, and the pin groups of the Liberty views.
+
+The core reset's synchronizer stands between the macro rows under the west end of the
+tags, so ``rst_n`` runs about 160 um inside the block to reach it. The derivative uses
+no SLVT cells. Power on the workload at TT is 85.85 mW (85.86 mW in 1.2), and the static
+drop is 1.31% on VDD and 2.37% on VSS, with the memories at the specification's 3 and
+4 mW (estimates). Skew within ``clk`` is 36.3 ps at the registers (sign-off) and 51.5 ps
+with the memories' clock pins (the project's own check).
+
 Resets
 ------
 

@@ -320,3 +320,84 @@ An INSTALL that names a way holding the same ID is discarded, so a test of one w
 removes or evicts the connection in it first. Context bits [191:184] and [222:216] (the
 link, its valid bit and the tail) can only be set by the core's list updates, so a
 test that uses only installs and removes sees them as zero.
+
+Placement on the 2:1 outline
+----------------------------
+
+The 2:1 derivative (release 1.4) holds the same 14 instances, with the logical arrays
+and bit slices of release 1.2 in the Macros table above. Only their places differ. The
+table gives each macro's lower-left corner in die coordinates, its orientation and the
+edge that its signal pins face. A ``fakeram_256x64`` is 16.72 by 42.0 um and the pool
+8.36 by 33.6 um. In each pair the MY macro faces its pins east and the R0 macro west,
+into one channel of 6.0 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 24 14 20
+
+   * - Instance
+     - Lower left (um)
+     - Orientation
+     - Pin edge
+   * - ``u_ctx_store.u_ctx_w0_b0.u_macro``
+     - 16.146, 3.120
+     - MY
+     - east
+   * - ``u_ctx_store.u_ctx_w1_b0.u_macro``
+     - 38.880, 3.120
+     - R0
+     - west
+   * - ``u_ctx_store.u_ctx_w0_b1.u_macro``
+     - 57.618, 3.120
+     - MY
+     - east
+   * - ``u_ctx_store.u_ctx_w1_b1.u_macro``
+     - 80.352, 3.120
+     - R0
+     - west
+   * - ``u_ctx_store.u_ctx_w0_b2.u_macro``
+     - 99.144, 3.120
+     - MY
+     - east
+   * - ``u_ctx_store.u_ctx_w1_b2.u_macro``
+     - 121.878, 3.120
+     - R0
+     - west
+   * - ``u_ctx_store.u_ctx_w0_b3.u_macro``
+     - 140.616, 3.120
+     - MY
+     - east
+   * - ``u_ctx_store.u_ctx_w1_b3.u_macro``
+     - 163.350, 3.120
+     - R0
+     - west
+   * - ``u_conn_table.u_tag_w0_lo.u_macro``
+     - 138.618, 71.808
+     - MY
+     - east
+   * - ``u_conn_table.u_tag_w0_hi.u_macro``
+     - 161.352, 71.808
+     - R0
+     - west
+   * - ``u_conn_table.u_tag_w1_lo.u_macro``
+     - 180.144, 71.808
+     - MY
+     - east
+   * - ``u_conn_table.u_tag_w1_hi.u_macro``
+     - 202.878, 71.808
+     - R0
+     - west
+   * - ``u_pcore.u_cstore.u_macro``
+     - 16.254, 71.808
+     - R0
+     - west
+   * - ``u_ooo_engine.u_pool.u_macro``
+     - 35.370, 80.208
+     - MY
+     - east
+
+The contexts stand in one row along the south edge, bank *k* of both ways in pair *k*,
+and the tags in one row along the north edge at the east end, one way to a pair. The
+control store is R0 on this outline, with its pins west toward the ring node that
+loads it, where the 4:1 block has it MY with its pins east. The plan (The 2:1
+derivative) gives the reasons for each place.

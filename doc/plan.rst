@@ -1349,3 +1349,254 @@ The IR analysis of the grade takes the memory power at 1 GHz. Full activity at 1
 is 11% more accesses than at 900 MHz, so the specification's 3 and 4 mW become 3.34 mW
 per single-port macro and 4.45 mW for the pool (estimates). Logic power rises with the
 clock too, so the drop is judged again at the new activity.
+
+The 2:1 derivative
+------------------
+
+The 2:1 derivative is the 900 MHz block laid out again on an outline of 2:1, for a
+floorplan of the NIC that has a squarer slot for the slice. It is a level of its own,
+``lovell_toe_2to1``, released as 1.4. Its function is that of release 1.2, with no RTL
+change, and the clock, the constraints of both modes, the targets, the 14 memories and
+the edge of every link stay as they are. The core keeps the area that the RTL freeze
+fixed and only changes its shape, and the level's limits are the 900 MHz limits with
+the die-area goal of the new outline.
+
+``make 2to1`` implements the level again from synthesis in ``build/2to1`` (26,493
+cells and 9,102 registers at 1.111 ns). Its settings are in ``flow/level_2to1.tcl``,
+and the outline has a floorplan and a pins stage of its own (``flow/floorplan_2to1.tcl``
+and ``flow/pins_2to1.tcl``), which find the memories and ports by query. Every other
+stage is the one that all levels run, and the four released levels keep rebuilding to
+release 1.3's layouts. The figures in this section come from the level's first
+implementation and its sign-off run (``runs/25_derivative_2to1.rst``).
+
+Outline
+~~~~~~~
+
+The frozen core area is 26,336 um² (Outline above). At 2:1 the height is
+sqrt(26,336 / 2) = 114.75 um, exactly 425 rows of 0.27 um, and the width twice that,
+229.5 um, exactly 4,250 sites of 0.054 um. The core is therefore 229.500 by 114.750 um
+(26,335.1 um²). With the same 1.08 um margin for the pins the die is 231.660 by
+116.910 um, or 27,083.4 um², which is the level's goal on the die area (27,084 um² at
+most) and about 133 um² less than the strip's die, since the margin runs round a shorter
+perimeter. The derivative's netlist fills 53.04% of the core (4,557.7 um² of cells and
+9,410.0 um² of memories).
+
+The height now holds two 42 um memories above each other. Every halo stays inside the
+core, so the south row stands at y = 3.120 um (the core edge, the 2 um halo, rounded up
+to the 48 nm grid of the M4 tracks) and the north row at y = 71.808 um, its top 2.022 um
+under the core's top edge. Between the rows 26.688 um of height remain for logic and
+wires. Coordinates in this section are those of the die.
+
+Zones
+~~~~~
+
+We keep the data flow of the strip. The contexts stand in one row along the south edge,
+the tags on the north edge at the east end over the header registers, and the control
+store and the pool on the north edge at the west, over the sequencer and the
+out-of-order engine. The slot file, the ALU with its operand select and the result
+assembly take the large zone above the contexts. Put in the band between two rows of
+contexts, the slot file would have filled it to over 90% (finding D1 of the design
+review).
+
+The floorplan stage writes the zones into ``zones.txt`` from the placed memories and
+their halos, and the own check ``zone_density`` holds the first placement (stage
+``3_2_global``) to them. It counts each cell at its centre, and the free area is the
+row area outside memories, halos and blockages. The whole core is 35.6% full there
+(5,221.3 of 14,654.8 um²).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 48 12 12 12
+
+   * - Zone
+     - x, y (um)
+     - Free (um²)
+     - Cells (um²)
+     - Utilization
+   * - ``entry``
+     - 1.080 to 15.254, full height
+     - 1,619.1
+     - 229.5
+     - 14.2%
+   * - ``contexts``
+     - 15.254 to 181.070, 1.080 to 47.120
+     - 726.0
+     - 255.5
+     - 35.2%
+   * - ``control``
+     - 15.254 to 44.730, 47.120 to 115.830
+     - 750.7
+     - 270.0
+     - 36.0%
+   * - ``slot_file``
+     - 44.730 to 137.618, 47.120 to 115.830, and 137.618 to 181.070, 47.120 to 69.808
+     - 7,343.6
+     - 3,295.9
+     - 44.9%
+   * - ``tags``
+     - 137.618 to 220.598, 69.808 to 115.830
+     - 362.8
+     - 104.9
+     - 28.9%
+   * - ``header``
+     - 181.070 to 220.598, 1.080 to 69.808
+     - 2,709.3
+     - 954.8
+     - 35.2%
+   * - ``miss_install``
+     - 220.598 to 230.580, full height
+     - 1,143.3
+     - 110.7
+     - 9.7%
+
+The slot file's zone holds 44.9%, against the 60% that the plan allows it, and the
+check fails above that. A context pair's channel opens north into this zone, and the
+context load from the context store's load register into the slot file keeps +616.6 ps
+at SS (+580.2 ps in release 1.2).
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+The memories stand in facing pairs as in the strip (MY west, R0 east, 6.0 um between
+the pin edges), each pair centred in a pitch of 41.5 um. The context pairs follow the
+14 um entry zone along the south row (x = 16.146 to 180.070 um), and the tag pairs end
+10 um short of the core's east edge on the north row (x = 138.618 to 219.598 um), over
+context bank 3. The memory map (Placement on the 2:1 outline) gives every instance's
+position. Every halo (1 um beside, 2 um above and below) lies inside the core, so the
+control store's zone is 19 um wide, 14 to 33 um from the core's west edge (finding D2).
+
+The control store (x = 16.254 um) is turned R0, with its pins west toward the ring node
+in the entry zone, which loads it. In the strip it was MY with its pins east. Here the
+sequencer lies under it, and its east edge faces the back of the pool 2.4 um away,
+where no channel fits. The pool keeps the track rule of the strip (Macro placement
+above). It starts at the control store's halo and moves east by whole sites until its
+pins lie midway between two M5 tracks, at x = 35.370 um, with its top level with the
+north row.
+
+The gap between the backs of two pairs (about 2 um) gets a hard placement blockage. A
+back gap must be under 4 um, or the control store pairs with the first tag macro 105 um
+east and the blockage covers the whole result zone. The sliver of row 0.396 um wide
+between the halos of the control store and the pool is dropped by the tap step, which
+drops every row piece under 1 um, so no cell or endcap stands there.
+
+Pins
+~~~~
+
+Every port is registered beside its pin, so a link's pins stand only on the free span
+of its edge, away from any memory whose halo comes within 5 um of the edge (finding
+D3). Each link keeps the bit order along its edge that the pins stage of 1.0 gave. The
+pins stage reads only that order from 1.0's pins, and spreads the pins evenly over the
+tracks of the span, at least two tracks apart. North and south pins are M5 shapes of 24
+by 84 nm, east and west pins M4 shapes of 84 by 24 nm. The supply pins are the grid's
+M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 8 38
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span (um) and pitch
+   * - north
+     - ``res_*``, between the halos of the pool and the tags
+     - 258
+     - x 48.012 to 134.364, 7 M5 tracks
+   * - south
+     - ``hdr_*``, east of the contexts' halo, under the tags
+     - 258
+     - x 182.556 to 219.564, 3 M5 tracks
+   * - east
+     - ``miss_*``, ``inst_*``
+     - 262
+     - y 8.316 to 108.540, 8 M4 tracks
+   * - west
+     - ``clk`` and ``ring_clk`` at mid-height, then ``rst_n``, ``ring_rst_n``,
+       ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``, ``ring_in_*`` and
+       ``ring_out_*`` in 1.0's order, 74 below the clocks and 75 above
+     - 151
+     - y 58.332 and 58.524, then 3.420 to 55.980 and 60.540 to 113.820, 15 M4 tracks
+
+The register behind each input and ahead of each output (through buffers, or else
+behind one gate) is held to an inclusive region 8 um deep along the edge, one for each
+run of 16 pins, and the scan swap keeps a flop's region. The anchored core reset
+synchronizer is left out, and ``hdr_data[255:216]`` are unused header bits without a
+register. The own check ``floorplan_port_distance`` measures each port from the centre
+of its pin to the centre of its register (Manhattan) on the final layout, limit 20 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Link
+     - Registers (regions)
+     - Worst (um)
+     - Worst without regions (um)
+   * - header
+     - 218 (14)
+     - 10.0
+     - 44.4
+   * - result
+     - 258 (17)
+     - 12.9
+     - 46.0
+   * - miss/install
+     - 262 (17)
+     - 13.0
+     - 90.9
+   * - ring
+     - 131 (9)
+     - 18.8 (``ring_out_data[3]``)
+     - 39.1
+
+The scan ports are shown but not judged (up to 123.4 um), because the stitch picks each
+chain's ends by location in its band and the sign-off times them in both modes.
+``clk``, ``ring_clk``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` are left out, as clock
+roots, a buffer tree to every scan flop and inputs to synchronizers that the timing plan
+places.
+
+Clock trunk
+~~~~~~~~~~~
+
+The clock script is the one that every level runs, and it computes the trunk from the
+outline. A root buffer beside the ``clk`` pin at mid-height on the west edge drives the
+trunk to a buffer at the core's centre in x (about 116.8 um), 2.5 um above the top of
+the context row. On this outline the trunk runs east through the band between the macro
+rows, and the centre buffer stands at the south edge of the slot file's zone. One tree
+is built from there, the gated branches first, with the memory clock pins as leaves of
+the register tree, all in LVT.
+
+Skew within ``clk`` over every sink, memories included, is 51.5 ps at SS, 34.5 ps at TT
+and 26.4 ps at FF (own check, limit 80 ps). At SS the earliest sink is the pool's
+``wclk`` at 301.7 ps and the latest a slot's scratch register at 353.2 ps. The sign-off
+gives a mean insertion delay at the registers of 349.5, 257.7 and 206.8 ps, 36.3 ps of
+skew, 18.2 ps of skew at the port registers (limit 55.6 ps) and 29.6 ps of clock slew.
+
+Supply grid
+~~~~~~~~~~~
+
+The grid is the strip's 4:1 grid (Power grid above), built by the same script over the
+new outline, with the same layers, widths and pitches. The grid stage warns at five
+places where no M5 to M6 via fits, four along the top edge at y = 115.07 um and one at
+(34.22, 77.74), between the control store and the pool. On the workload at TT the
+sign-off gives a static drop of 1.31% on VDD (9.14 mV) and 2.37% on VSS (16.6 mV),
+both at the pool, against the specification's 3%. The memories count at the
+specification's 3 and 4 mW, so both figures are estimates.
+
+Budgets
+~~~~~~~
+
+The port budgets are absolute and the period is the strip's, so the table of port
+budgets above holds as it is (445, 500 and 610 ps outside, 5 ns each way on the ring).
+
+ECO 1 cuts the four core handshake outputs with the synchronized core reset. Its two
+stages are anchored between the macro rows under the west end of the tags,
+``u_rst_sync.stage1`` at (161.028, 58.050) and ``u_rst_sync.stage2`` at (162.378,
+58.050), within about 120 um of the cut outputs on the south, north and east edges. The
+raw ``rst_n`` crosses about 160 um from its pin on the west edge to the first stage,
+inside its 1000 ps bound on asynchronous inputs. At SS in the sign-off the cut outputs
+keep +223.2 ps (``hdr_ready``), +187.6 ps (``res_valid``), +185.6 ps (``miss_valid``)
+and +185.9 ps (``inst_ready``), against +223.0, +134.4, +50.1 and +52.7 ps in 1.2.
+
+The worst ``clk`` setup path at SS is the pool's read enable at +110.0 ps (+97.9 ps in
+1.2). ``make 2to1-paths`` reports it with both one-cycle loops and the context load.

@@ -1030,8 +1030,9 @@ Open items
 The ECO bench leaves three points open:
 
 * The index checkers run outside the sign-off's bench, because it refuses ``bind``.
-  ``make signoff`` runs them as an own check of the ECO levels and the grade, and CI
-  runs them on the ECO copy and the grade's copy.
+  ``make signoff`` runs them as an own check of the ECO levels, the grade and the 2:1
+  derivative, and CI runs them on the ECO copy, which the derivative shares, and the
+  grade's copy.
 * The bench moves each reset pin well between edges, so the later entry that the
   specification allows for a fall close to an edge is never exercised. ``rst_n`` is held
   for 24 cycles, at least two ``ring_clk`` cycles, because the ring side sees a core
