@@ -952,8 +952,9 @@ $(DERIV_HANDOFF)/manifest.txt: $(STAMPS)/deriv_handoff.sha
 handoff: $(DERIV_HANDOFF)/manifest.txt
 
 # The derivative's own checks on their failing cases: a results pin moved over the tags,
-# a macro's halo out of the core and two halos overlapping, the slot file's zone held
-# below its density, and a LEF pin lifted off its edge. Each check must fail on its case.
+# a macro's halo out of the core and two halos overlapping, and the slot file's zone held
+# below its density. Each check must fail on its case. The LEF check's case runs with the
+# hand-off's read-back, which has the LEF.
 DERIV_CASES := $(DERIV_BUILD)/cases
 DERIV_CASE_FLOORPLAN = FLOORPLAN_DEF=$(DERIV_FLOW)/2_1_floorplan.def ROUTE_SCRIPT=flow/route.tcl OWN_PENDING=/dev/null \
   $(DERIV_FLOORPLAN_ENV) $(OWN_ENV) $(PNR_RUN) scripts/check_floorplan.tcl
@@ -974,9 +975,6 @@ $(DERIV_NAME)-cases: $(KIT)/mem/masters.txt
 	@status=0; $(OWN_ENV) OWN_BUILD=$(DERIV_CASES) scripts/zone_density tests/cases/zone_density_slot_file_low.txt \
 	  $(DERIV_FLOW)/3_2_global.def >&2 || status=$$?; \
 	if [ $$status -ne 1 ]; then echo "zone_density: status $$status on its case, not 1"; exit 1; fi
-	sed -f tests/cases/lef_pins_off_edge.sed $(DERIV_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef > $(DERIV_CASES)/off_edge.lef
-	@status=0; OWN_BUILD=$(DERIV_CASES) scripts/lef_pins $(DERIV_CASES)/off_edge.lef $(DERIV_DIE_UM) >&2 || status=$$?; \
-	if [ $$status -ne 1 ]; then echo "lef_pins: status $$status on its case, not 1"; exit 1; fi
 	@echo "$(DERIV_NAME)-cases: every check failed on its case"
 
 # The same as one of the derivative's own checks: its figure is the number of cases that
@@ -985,13 +983,18 @@ own-$(DERIV_NAME)-cases:
 	@mkdir -p $(OWN)
 	@status=0; $(MAKE) --no-print-directory $(DERIV_NAME)-cases > $(OWN)/cases.log 2>&1 || status=$$?; \
 	cat $(OWN)/cases.log >&2; \
-	if [ $$status -eq 0 ]; then echo "OWN floorplan_cases_$(DERIV_NAME) 5 5 PASS"; \
-	else echo "OWN floorplan_cases_$(DERIV_NAME) none 5 FAIL"; exit 1; fi
+	if [ $$status -eq 0 ]; then echo "OWN floorplan_cases_$(DERIV_NAME) 4 4 PASS"; \
+	else echo "OWN floorplan_cases_$(DERIV_NAME) none 4 FAIL"; exit 1; fi
 
 # The derivative's LEF abstract: its outline, and every pin on its edge and layer
 DERIV_DIE_UM := 231.660 116.910
 handoff-$(DERIV_NAME)-lef:
 	scripts/lef_pins $(DERIV_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(DERIV_DIE_UM)
+	@mkdir -p $(DERIV_CASES)
+	sed -f tests/cases/lef_pins_off_edge.sed $(DERIV_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef > $(DERIV_CASES)/off_edge.lef
+	@status=0; OWN_BUILD=$(DERIV_CASES) scripts/lef_pins $(DERIV_CASES)/off_edge.lef $(DERIV_DIE_UM) >&2 || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "lef_pins: status $$status on its case, not 1"; exit 1; fi
+	@echo "handoff-$(DERIV_NAME)-lef: the check passes on the LEF and fails on its case"
 
 # ---------------------------------------------------------------------------
 # Sign-off: every level rebuilt to GDS, the whole sign-off run, then the project's own
