@@ -35,6 +35,24 @@ lovell_toe_1ghz,synth_cells,26879
 lovell_toe_1ghz,throughput_excess_cycles,-21.12
 lovell_toe_1ghz,timed_endpoints,48799
 lovell_toe_1ghz,wire_length_um,420884
+lovell_toe_2to1,bench_cycles_per_segment,16
+lovell_toe_2to1,bench_dependent_alu_cycles,1
+lovell_toe_2to1,bench_header_to_context_cycles,6
+lovell_toe_2to1,bench_slots,6
+lovell_toe_2to1,cell_area_um2,6042.99
+lovell_toe_2to1,core_area_um2,26335.1
+lovell_toe_2to1,die_area_um2,27083.4
+lovell_toe_2to1,excepted_endpoints,9668
+lovell_toe_2to1,exceptions,13
+lovell_toe_2to1,hold_slack_ns,0.007994
+lovell_toe_2to1,max_delays_ns,1
+lovell_toe_2to1,period_ns,1.111
+lovell_toe_2to1,power_mw,85.8519
+lovell_toe_2to1,setup_slack_ns,0.109985
+lovell_toe_2to1,synth_cells,26493
+lovell_toe_2to1,throughput_excess_cycles,-21.12
+lovell_toe_2to1,timed_endpoints,48799
+lovell_toe_2to1,wire_length_um,406306
 lovell_toe_eco1,bench_cycles_per_segment,16
 lovell_toe_eco1,bench_dependent_alu_cycles,1
 lovell_toe_eco1,bench_header_to_context_cycles,6
