@@ -1367,7 +1367,8 @@ and the outline has a floorplan and a pins stage of its own (``flow/floorplan_2t
 and ``flow/pins_2to1.tcl``), which find the memories and ports by query. Every other
 stage is the one that all levels run, and the four released levels keep rebuilding to
 release 1.3's layouts. The figures in this section come from the level's first
-implementation and its sign-off run (``runs/25_derivative_2to1.rst``).
+implementation and its sign-off run (``runs/25_derivative_2to1.rst``), and the release
+1.4 record and confirming runs rebuilt the same layout (``runs/26_release_1_4.rst``).
 
 Outline
 ~~~~~~~

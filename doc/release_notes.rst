@@ -1,32 +1,190 @@
 Lovell-TOE releases
 ===================
 
-Release 1.3.1
--------------
+Release 1.4
+-----------
 
-Release 1.3.1 is a verification release. No mask changes, and nothing that is built
-changes: the RTL, the netlists, the constraints and the layouts of all four levels are
-those of 1.3, and their final DEF and GDS keep 1.3's checksums. Release 1.3.1 is commit ``48eaeca``, which changes nothing that is built from
-``683a905``. The record run of ``da86c3b`` and the confirming run of ``683a905`` gave
-SIGNOFF PASS on every level.
-``make signoff`` from a clean checkout gives SIGNOFF PASS for ``lovell_toe``,
-``lovell_toe_eco1``, ``lovell_toe_eco2`` and ``lovell_toe_1ghz``, with
-``signoff/pending`` empty and every own check passing, so the 1 GHz grade is signed
-off (``runs/24_release_1_3_1.rst``).
+Release 1.4 adds the 2:1 derivative, ``lovell_toe_2to1``, beside the four levels of
+1.3.1, which it leaves as they are. The derivative is release 1.2's function at
+900 MHz laid out anew on a core of the same area at 2:1, 229.500 by 114.750 um (die
+231.660 by 116.910 um), with the same clock, constraints, targets, memories and pin
+edges (``doc/plan.rst``, The 2:1 derivative). It is implemented from synthesis in
+``build/2to1``, with a floorplan and a pins stage of its own and the shared stages
+after them. No RTL, bench or constraint changes, and the four released levels keep
+release 1.3's final DEF and GDS (own check ``rebuilt_1_3``).
+
+The record run of ``5dd9da2`` (``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone beside the project) gave SIGNOFF PASS on all five levels (28, 29, 29, 28 and 28
+checks passed), wrote the derivative's rows into ``runs/signoff.csv`` and left the
+other levels' rows as they were. One own check of the derivative failed there,
+``floorplan_cases_2to1``, because its LEF case needs the hand-off LEF, which is written
+after the sign-off. ``d27c5f7`` moves that case into ``make handoff-check``, and the
+derivative's own checks then passed in the same clone (22 lines). The confirming run of
+``d369214``, which holds the record, ran ``make -j3 signoff`` in a fresh clone and
+exited 0 after 115.1 minutes: SIGNOFF PASS on all five levels with the record judged
+(29, 30, 30, 29 and 29 checks passed) and all 93 own-check lines passing
+(``runs/26_release_1_4.rst``). ``make handoff-check`` read back the views of all five
+levels, 21 of 21 steps on each, and the derivative's LEF abstract passed its own check.
 
 What changed
 ~~~~~~~~~~~~
 
-* Both benches offer no beat and judge no port of ``clk`` from time zero until
-  ``rst_n`` first takes effect (E), and no ring port until R. From E (and R) on every
-  check runs as before. The 1.3 bench judged the ports at E-2 and E-1 at power-up,
-  where a gate-level run still holds its random start, and failed the grade's
-  synthesized netlist from the sign-off's first seed. It also failed the netlists of
-  1.1 and 1.2 from seeds that the sign-off does not draw.
+* The derivative's floorplan keeps the strip's data flow on two macro rows: the
+  contexts in one row along the south edge under the slot file, the tags on the north
+  edge at the east end over the header registers, and the control store and the pool
+  at the north-west. Every macro's halo lies inside the core, and the control store's
+  zone is 19 um wide (design review D2). The control store turns R0, with its pins west
+  toward the ring node.
+* Each link's pins stand on the free span of its edge, in 1.0's bit order (D3), and the
+  registers behind each run of 16 pins are held to a region 8 um deep beside them. The
+  scan swap keeps a flop's region. Link ports stand within 18.8 um of their registers,
+  against 90.9 um without the regions.
+* The core reset synchronizer is anchored between the macro rows under the tags, and
+  ECO 1's cut outputs keep +185.6 ps or more at SS (+50.1 ps in 1.2).
+* New own checks: the floorplan check on the 2:1 outline (aspect 2:1, halos inside the
+  core and apart, no pin on a macro's span, each port's register within 20 um of its
+  pin), ``zone_density`` (the slot file's zone at 60% at most at the first placement),
+  ``floorplan_cases_2to1`` (each of these checks fails on its case) and ``lef_pins``
+  (``make handoff-check``: the derivative's LEF outline and every pin on its edge and
+  layer).
+* ``make signoff`` builds and judges five levels; ``make -j3 signoff`` builds the three
+  implementations side by side, since stamps are written under a name of their own.
+* ``make paths`` adds ECO 1's cut outputs and the context load into the slot file.
+* CI adds the derivative's lock, design and bench, its flow through the scan stitch with
+  the same gates, its equivalence proof, early run and floorplan check.
+* The README is shorter, and each release's history is here.
+
+Figures
+~~~~~~~
+
+The four released levels' figures are those of 1.3. The derivative's beside release
+1.2's, both from the record run (sign-off figures, the own skew, and ``make paths`` and
+``make 2to1-paths`` with the run's parasitics):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - 1.2 (``lovell_toe_eco2``)
+     - 2:1 derivative (``lovell_toe_2to1``)
+   * - setup at SS
+     - +50.1 ps, ``u_rst_sync.stage2`` to ``miss_valid``
+     - +110.0 ps, ``u_ooo_engine.n_start[2]`` to the pool's ``ren_in``
+   * - setup at TT / FF
+     - +250.9 / +315.3 ps, ``inst_data[99]`` to ``u_miss_link.inst_data_q[99]``
+     - +267.9 / +325.2 ps, ``inst_data[127]`` to ``u_miss_link.inst_data_q[127]``
+   * - hold at SS / TT
+     - +16.6 / +10.9 ps, ``u_result_out.out_data[116]`` to a slot scratch register's
+       scan input
+     - +26.7 / +17.4 ps, a slot context register to the next one's scan input
+   * - hold at FF
+     - +7.3 ps, ``u_result_out.out_data[57]`` to a slot scratch register's scan input
+     - +8.0 ps, ``ring_in_data[48]`` to ``u_ring_node.in_data[48]``
+   * - shift mode setup at SS
+     - +658.3 ps
+     - +655.7 ps
+   * - tag compare (one-cycle loop)
+     - +192.8 ps
+     - +153.6 ps
+   * - ALU bypass loop (one-cycle loop)
+     - +154.1 ps
+     - +206.4 ps
+   * - worst path into ``u_pcore.bypass_value``
+     - +120.4 ps
+     - +141.5 ps
+   * - the pool's read enable
+     - +97.9 ps
+     - +110.0 ps
+   * - ECO 1's cut outputs: ``hdr_ready``, ``res_valid``, ``miss_valid``, ``inst_ready``
+     - +223.0, +134.4, +50.1, +52.7 ps
+     - +223.2, +187.6, +185.6, +185.9 ps
+   * - context load into the slot file
+     - +580.2 ps
+     - +616.6 ps
+   * - skew within ``clk``, port skew (sign-off)
+     - 54.1, 30.8 ps
+     - 36.3, 18.2 ps
+   * - own skew at SS / TT / FF
+     - 57.5 / 43.5 / 37.4 ps
+     - 51.5 / 34.5 / 26.4 ps
+   * - mean insertion delay at SS / TT / FF
+     - 374.2 / 279.0 / 225.8 ps
+     - 349.5 / 257.7 / 206.8 ps
+   * - total wire length, vias
+     - 436,144 um, 445,661
+     - 406,306 um, 427,473
+   * - IR drop VDD / VSS
+     - 1.18% / 2.03%, at the pool
+     - 1.31% / 2.37%, at the pool
+   * - power on the workload at TT
+     - 85.86 mW (81.16 mW of it the memories' estimate)
+     - 85.85 mW (81.16 mW)
+   * - die area, starting utilization
+     - 27,216 um², 53.00%
+     - 27,083 um², 53.04%
+   * - SLVT share, cells from synthesis
+     - 0%, 26,493
+     - 0%, 26,493
+
+Two figures are worse in the derivative. The tag compare keeps 39.2 ps less: its data
+path from the tag memory's clock takes 870.1 ps against 821.9 ps, one gate level more
+after timing repair restructured the compare, with a slower first full adder (73.7 ps
+of output slew against 36.9 ps), while the clocks give it 7 ps more than in 1.2. The
+static drop rose by 0.12 points on VDD and 0.34 on VSS, both worst at the pool. In the
+derivative the control store stands beside the pool in the north row, 2.4 um away, so
+the two memories draw on the same M5 and M6 straps and on the VSS strap of M9 at x
+26.9 um, where in 1.2 they stood in different rows. We read that from the layout and
+did not run the analysis with one memory's power removed to prove it.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* The scan ports of the derivative are not held to their chains' ends (4 to 123 um).
+* The grid stage of the derivative reports five places without an M5 to M6 via, four
+  along the top edge at y = 115.07 um and one at (34.22, 77.74) um. The sign-off's grid
+  and drop checks passed.
+* Everything listed open for 1.3.1 stays open for every level.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is a verification release, which changes only the bench and the
+project's own checks. No mask changes, and nothing that is built changes: the RTL, the
+netlists, the constraints and the layouts of all four levels are those of 1.3, and
+their final DEF and GDS keep 1.3's checksums (own check ``rebuilt_1_3``). Release 1.3.1
+is commit ``48eaeca`` (tagged ``v1.3.1`` where it was made), which changes nothing that
+is built from ``683a905``. The record run of ``da86c3b`` and the confirming run of
+``683a905`` each ran ``make signoff`` in a fresh clone beside the project and gave
+SIGNOFF PASS on every level (29, 30, 30 and 29 checks passed with the record judged).
+The record came out unchanged, and all 71 own-check lines passed once one target's
+printing was mended (``d756028``).
+``make signoff`` from a clean checkout gives SIGNOFF PASS for ``lovell_toe``,
+``lovell_toe_eco1``, ``lovell_toe_eco2`` and ``lovell_toe_1ghz``, with
+``signoff/pending`` empty and every own check passing, so the 1 GHz grade is signed
+off (``runs/24_release_1_3_1.rst``). ``make handoff-check`` read back the views of all
+four levels, 21 of 21 steps on each.
+
+What changed
+~~~~~~~~~~~~
+
+* Both benches offer no beat and judge no port of ``clk`` from time zero until ``rst_n``
+  first takes effect (E), and no ring port until R. From E (and R) on every check runs
+  as before. The 1.3 bench judged the ports at E-2 and E-1 at power-up, where a
+  gate-level run still holds its random start, and failed the grade's synthesized
+  netlist from the sign-off's first seed. It also failed the netlists of 1.1 and 1.2
+  from seeds that the sign-off does not draw. The interface specification (Resets)
+  leaves the ports undefined there, and the verification document gives the bench's rule
+  at power-up (``doc/verification.rst``). Of the first twelve seeds of ``latency`` and
+  ``reset_core``, the 1.3 bench failed 6 on the grade's synthesized netlist, 1 on its
+  final one, 4 and 3 on the synthesized and final netlists of 1.1 and 1.2, and none on
+  1.0's. The 1.3.1 bench passes all twelve on all eight.
 * The bench runs at 3, 4 and 5 slots (``make slots``), with the bar of 64 cycles a
   segment at three and 48 from four. Two checks of the bench had assumed four or more
   slots: the write-back sweep of ``order`` and the count of headers taken while the
-  core is halted in ``reset_core``. Nothing changes at six slots.
+  core is halted in ``reset_core``. Nothing changes at six slots. All twelve runs of
+  the 1.0 and ECO benches pass at each count, 72 runs in all. The RTL passed every run,
+  so there is no design finding.
 * New own checks: ``gate_starts`` (twelve random starts of ``latency`` and
   ``reset_core`` on each level's two netlists), ``powerup_case`` (the ECO bench must
   fail on a beat at E at power-up), ``gate_starts_case`` and ``rebuilt_1_3`` (all four
@@ -34,7 +192,8 @@ What changed
 * The integration notes give the power-up rule: each reset low with its clock running
   up to E (or R), and the neighbours ignoring the block's ports, or held in reset, until
   then.
-* CI adds the index checkers of the ECO and grade copies and the bench at three slots.
+* CI adds the index checkers of the ECO and grade copies and the bench at three slots
+  (``make slots-short``).
 
 Figures
 ~~~~~~~
@@ -53,14 +212,21 @@ Coverage, mutants and gate-level runs are judged at six slots only.
 Release 1.3
 -----------
 
-Release 1.3 is commit ``e21281d``, which changes nothing that is built from ``5aa91a6``. It adds the 1 GHz speed grade, ``lovell_toe_1ghz``, beside the three 900 MHz
-levels of 1.2, which it leaves as they are. The grade is release 1.2's function with
-``clk`` at 1.0 ns, implemented again from synthesis on 1.2's die, pins and macro
-placement, as a drop-in for the 900 MHz block. ``make signoff`` now rebuilds and judges
-all four levels (``runs/23_release_1_3.rst``): the record run of ``5aa91a6`` wrote the
-record, and the confirming run of ``dca3945`` judged it. The 900 MHz levels give SIGNOFF PASS
-with release 1.2's final DEF and GDS. The grade meets every timing target at 1.0 ns and
-gives SIGNOFF OPEN, with one item open, so the 1 GHz grade is not signed off.
+Release 1.3 is commit ``e21281d`` (tagged ``v1.3`` where it was made), which changes
+nothing that is built from ``5aa91a6``. It adds the 1 GHz speed grade,
+``lovell_toe_1ghz``, beside the three 900 MHz levels of 1.2, which it leaves as they
+are. The grade is release 1.2's function with ``clk`` at 1.0 ns, implemented again from
+synthesis in ``build/1ghz`` on 1.2's die, pins and macro placement, as a drop-in for
+the 900 MHz block (``doc/plan.rst``, The 1 GHz speed grade). ``make signoff`` now
+rebuilds and judges all four levels (``runs/23_release_1_3.rst``): the record run of
+``5aa91a6`` wrote the record, and the confirming run of ``dca3945`` judged it, each in a
+fresh clone beside the project. The 900 MHz levels give SIGNOFF PASS with release 1.2's
+final DEF and GDS (own check ``rebuilt_1_2``). The grade meets every timing target at
+1.0 ns and gives SIGNOFF OPEN, with one item open, so the 1 GHz grade is not signed
+off. It passed 27 checks (28 with the record judged), and every own check of the four
+levels passed (61 lines) in both runs. Release 1.3.1 closed the open item. ``make
+handoff`` and ``make handoff-check`` built and read back the views of all four levels,
+the grade's in ``build/handoff_1ghz``.
 
 What changed
 ~~~~~~~~~~~~
@@ -72,6 +238,8 @@ What changed
   SLVT for logic only, 1.0's signal pins copied shape for shape, and the core reset
   synchronizer anchored in the middle of the strip, so that the handshake outputs that
   ECO 1 cuts with the synchronized reset meet their absolute budgets. No RTL changes.
+  The worst cut output then keeps +107.0 ps at the first placement, where 1.2's layout
+  would read about -61 ps.
 * ``flow/cts.tcl`` bars SLVT while the tree is built, because the tree builder sizes
   its buffers among every loaded flavour; the first route had 947 SLVT tree buffers.
 * New own checks: ``rebuilt_1_2`` holds the 900 MHz levels to 1.2's checksums, and
@@ -100,18 +268,19 @@ The 900 MHz levels' figures are those of 1.2. The grade's, from the record run:
    * - hold slack at SS / TT / FF
      - +16.6 / +10.9 / +7.3 ps
      - +16.1 / +10.7 / +4.9 ps
-   * - shift mode setup at SS
-     - +658.3 ps
-     - +645.4 ps
+   * - shift mode setup at SS, hold
+     - +658.3 ps, +7.3 ps
+     - +645.4 ps, +4.9 ps
    * - skew within ``clk``, port skew; own skew SS / TT / FF
      - 54.1, 30.8 ps; 57.5 / 43.5 / 37.4 ps
      - 36.6, 19.6 ps; 38.1 / 28.0 / 25.3 ps
    * - SLVT share
      - 0%
-     - 2.1%
+     - 2.1% (737 of 34,955 cells)
    * - IR drop VDD / VSS, power at TT
      - 1.18% / 2.03%, 85.9 mW
-     - 1.32% / 2.26%, 95.3 mW
+     - 1.32% / 2.26% (memories at 3.34 and 4.45 mW), 95.3 mW (90.1 mW of it the
+       memories' estimate)
    * - cells from synthesis
      - 26,493
      - 26,879
@@ -121,6 +290,15 @@ The 900 MHz levels' figures are those of 1.2. The grade's, from the record run:
 
 The bench figures (16 and 26.88 cycles a segment, six cycles from header to context,
 one cycle per dependent ALU microword) are those of 1.2, since RTL and bench are 1.2's.
+
+The worst ``clk`` setup path at SS (+49.9 ps) runs from ``inst_data[127]`` through the
+port's delay cell and a hold cell into ``u_miss_link.inst_data_q[127]``, inside the
+610 ps budget. The worst hold at FF (+4.9 ps) is a scan hop from
+``u_result_out.queue_data[115]`` into the slot file. The cut outputs keep +101.9 ps
+(``miss_valid``) to +186.3 ps (``hdr_ready``). The plan's closure targets keep +80.7 ps
+at the pool's read enable and +102.8 ps into ``u_pcore.bypass_value``, and the two
+one-cycle loops +118.1 ps (tag compare) and +172.8 ps (ALU bypass loop), all at SS
+(``make grade-paths``).
 
 Open
 ~~~~
@@ -144,14 +322,16 @@ Release 1.2
 
 Release 1.2 is release 1.1 with ECO 2, a metal-only revision made on the routed 1.1
 database. It is commit ``209c6d5``, which changes nothing that is built from ``32fe5e6``
-(tagged ``v1.2`` where it was made; earlier tags did not survive landing).
+(tagged ``v1.2`` where it was made; earlier tags did not survive landing, so the
+commit is the reference).
 ``make signoff`` in fresh clones of
 ``2b95020`` (writing the record) and of ``32fe5e6`` (judging it) rebuilt the 1.0 database,
 made ECO 1 on it and ECO 2 on that, and printed SIGNOFF PASS for all three levels,
 ``lovell_toe``, ``lovell_toe_eco1`` and ``lovell_toe_eco2``, with every own check
 passing on each and ``frozen`` judged on both ECO levels (``runs/21_release_1_2.rst``).
-The ECO 2 views are the hand-off of 1.2. The 1.0 and 1.1 views stay buildable beside
-them.
+``make handoff`` and ``make handoff-check`` then built and read back the views of all
+three. The ECO 2 views in ``build/handoff_eco2`` are the hand-off of 1.2. The 1.0 and
+1.1 views stay buildable beside them.
 
 What changed
 ~~~~~~~~~~~~
@@ -191,7 +371,8 @@ every track within four of it was taken by another net along its length.
 Figures
 ~~~~~~~
 
-All three levels come from the same run. ECO 2 changes one net's wires.
+All three levels come from the same run, the confirming run of ``32fe5e6``. ECO 2
+changes one net's wires.
 
 .. list-table::
    :header-rows: 1

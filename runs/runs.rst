@@ -82,6 +82,23 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        checkout, four levels,      ECO 2, 1 GHz      +50,                                        6,070,
        record judged                                 +50,                                        6,070,
                                                      +50)                                        6,039
+37     2:1 placement, blockages    2:1, 26,493       0 (+70)  0       n/a       n/a       n/a    n/a         25_derivative_2to1
+       fixed
+38     2:1 global route            2:1               0 (+48)  0       +7.7      0         n/a    n/a         25_derivative_2to1
+39     2:1 placement, port         2:1               0 (+80)  0       n/a       n/a       n/a    n/a         25_derivative_2to1
+       register regions
+40     2:1 whole sign-off          2:1               0        0       +8.0      0         0      6,043       25_derivative_2to1
+       (record not yet written)                      (+110)
+41     whole sign-off, clean       1.0, ECO 1,       0 (+98,  0       +4.9      0         0      6,069,      26_release_1_4
+       checkout, five levels,      ECO 2, 1 GHz,     +50,                                        6,070,
+       record written (2:1         2:1               +50,                                        6,070,
+       rows added)                                   +50,                                        6,039,
+                                                     +110)                                       6,043
+42     whole sign-off, clean       1.0, ECO 1,       0 (+98,  0       +4.9      0         0      6,069,      26_release_1_4
+       checkout, five levels,      ECO 2, 1 GHz,     +50,                                        6,070,
+       record judged               2:1               +50,                                        6,070,
+                                                     +50,                                        6,039,
+                                                     +110)                                       6,043
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
