@@ -4,8 +4,9 @@ Lovell-TOE releases
 Release 1.4
 -----------
 
-Release 1.4 adds the 2:1 derivative, ``lovell_toe_2to1``, beside the four levels of
-1.3.1, which it leaves as they are. The derivative is release 1.2's function at
+Release 1.4 is commit ``7941a70`` (tagged ``v1.4`` where it was made), which changes
+nothing that is built from ``d369214``. It adds the 2:1 derivative,
+``lovell_toe_2to1``, beside the four levels of 1.3.1, which it leaves as they are. The derivative is release 1.2's function at
 900 MHz laid out anew on a core of the same area at 2:1, 229.500 by 114.750 um (die
 231.660 by 116.910 um), with the same clock, constraints, targets, memories and pin
 edges (``doc/plan.rst``, The 2:1 derivative). It is implemented from synthesis in
@@ -51,7 +52,8 @@ What changed
   implementations side by side, since stamps are written under a name of their own.
 * ``make paths`` adds ECO 1's cut outputs and the context load into the slot file.
 * CI adds the derivative's lock, design and bench, its flow through the scan stitch with
-  the same gates, its equivalence proof, early run and floorplan check.
+  the same gates, its equivalence proof, early run and floorplan check. On the release
+  commit, alone on the machine, it passed 21 steps in 13.8 minutes.
 * The README is shorter, and each release's history is here.
 
 Figures

@@ -95,3 +95,10 @@ with release 1.3's, which this machine no longer holds.
 
 The derivative's final DEF and GDS (``4de67e5d...`` and ``246279b6...``) were the same
 in the record run as in the project's build, both made at eight threads.
+
+CI
+--
+
+``.ci/run`` with an empty environment and home, in a fresh clone of the release commit
+``7941a70``, alone on the machine: ``ci: 21 passed, 0 failed`` in 829 s (13.8 minutes).
+On ``e925f03``, beside the derivative's first sign-off run, it had taken 1,036 s.
