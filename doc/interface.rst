@@ -463,7 +463,7 @@ beat of each message. The first beat is laid out as follows.
      - table set (outbound only; ignored inbound)
    * - [104]
      - ``way``
-     - outbound EVICT: the way it left. Inbound INSTALL: the victim way
+     - outbound EVICT: the way it left, zero on a MISS. Inbound INSTALL: the victim way
    * - [107:105]
      -
      - zero outbound, ignored inbound
@@ -472,7 +472,7 @@ beat of each message. The first beat is laid out as follows.
      - outbound: 1 MISS, 2 EVICT. Inbound: 1 INSTALL, 2 REMOVE
    * - [112]
      - ``parity``
-     - outbound MISS: a tag of the set failed parity
+     - outbound MISS: a tag of the set failed parity, zero on an EVICT
    * - [127:113]
      -
      - zero outbound, ignored inbound
@@ -508,8 +508,9 @@ The host must keep three rules, which the protocol models showed to be needed:
   first beat still offered during the reset. That INSTALL is carried out after the
   sweep, so the connection stays in the table. A partly received EVICT is dropped
   when the next beat has ``miss_first``.
-* It takes miss-link beats without waiting for its own install beats to be taken,
-  because an install that evicts needs the miss link. It may discard a MISS that it
+* It takes descriptors and miss-link beats without waiting for its own install beats
+  to be taken or for a beat of the other link, because an install that evicts needs
+  the miss link and can wait for a slot to finish. It may discard a MISS that it
   has no room for, because the next header of that connection misses again, but it
   must keep every EVICT.
 
@@ -548,7 +549,7 @@ Each slice passes every beat on two ``ring_clk`` cycles after it arrives.
 
 A READ or WRITE with ``hop`` 0 is for this slice. The slice carries it out, turns it
 into READ_DONE or WRITE_DONE with its status (and the read data), and passes it on
-with ``hop`` 0. A READ or WRITE with a nonzero ``hop`` passes with ``hop`` one lower,
+with ``hop`` 0. A WRITE_DONE carries the written data unchanged. A READ or WRITE with a nonzero ``hop`` passes with ``hop`` one lower,
 and done beats pass unchanged.
 
 Registers
@@ -582,7 +583,7 @@ BUSY for most of them and must write each refused one again. Plain register writ
    * - 0x0002
      - CTRL
      - RW, command
-     - [0] core enable, [1] parity inject. Reads return the value last written
+     - [0] core enable, [1] parity inject. Reads return the value last written in bits [1:0], and 0 above them
    * - 0x0003
      - CS_ADDR
      - RW
@@ -614,7 +615,7 @@ BUSY for most of them and must write each refused one again. Plain register writ
    * - 0x0013
      - PARITY_ERRORS
      - RO
-     - header lookups that found a tag parity error (install probes are not counted)
+     - headers whose lookup met a way of its set with bad parity, hits included, once per header (install probes are not counted)
    * - 0x0014
      - INSTALLS
      - RO
@@ -634,7 +635,8 @@ BUSY for most of them and must write each refused one again. Plain register writ
 
 Counters read their value at the last completed snapshot, and 0 while STATUS[2] is
 clear (from a SNAPSHOT write until it completes). Other addresses return 0 with
-BAD_ADDRESS and ignore writes.
+BAD_ADDRESS and ignore writes. Writes to the read-only registers are answered OK and
+change nothing.
 
 Parity inject makes the next tag write on the core side store a wrong parity bit for
 byte 0 of the ID, and then clears itself on the core side. That write is an install's,
@@ -658,9 +660,9 @@ changes atomically when the install or remove is carried out. A header accepted
 before the first beat of the install reaches the block sees the old state, except a
 header stopped on the install's victim and the headers behind it, which look up again
 after the change. One accepted after the last beat of the install's EVICT message (or,
-without an eviction and with ``miss_ready`` high, 64 cycles after its last beat) sees
-the new state. In between the order is free, but the header sees
-one state or the other, never a mix. While an install waits to evict a connection
+without an eviction, 64 cycles with ``miss_ready`` high after its last beat or after
+the message ahead of it is done, whichever is later) sees the new state. In between
+the order is free, but the header sees one state or the other, never a mix. While an install waits to evict a connection
 that a slot holds, new headers of that connection wait before the lookup and then
 look up again. They miss if the connection has gone.
 
@@ -731,7 +733,8 @@ asserted alone.
    * - ``ring_in``, ``ring_out``
      - The ring side keeps running, and every ring beat is answered. The ring side
        sees the core side's reset two to three ``ring_clk`` cycles after it takes
-       effect and its end two to three ``ring_clk`` cycles after it ends, and in
+       effect and its end two to three ``ring_clk`` cycles after it ends (counted to
+       the ``ring_clk`` edge that answers the access), and in
        between STATUS[3] reads 1 and command writes are refused with BUSY. This
        needs the reset to stay in effect over at least two rising edges of
        ``ring_clk``. A shorter core reset may pass unseen by the ring side, and a

@@ -49,7 +49,8 @@ fetched is fetched again in the next.
 Slots
 ~~~~~
 
-While no slot is active, word 0 sits in the read stage. It moves on in the first
+While no slot is active, the word at the last finish's target (word 0 after
+``rst_n``) sits in the read stage. It moves on in the first
 cycle in which ``cur_valid`` and ``core_enable`` are both high, so clearing the
 enable stops the core at the next slot boundary. The finish word pulses
 ``slot_done`` and ``emit_valid`` in its write stage. Every write of the slot has
@@ -97,7 +98,7 @@ Microword
      - branch target, or the word to continue at after a special operation
    * - [26:24]
      - ``special``
-     - 0 none, 1 absorb, 2 store, 3 release, 4 finish
+     - 0 none, 1 absorb, 2 store, 3 release, 4 finish, 5 to 7 reserved
    * - [23:20]
      - ``action``
      - descriptor action of a finish
@@ -193,12 +194,13 @@ The flags come from a + b for ``add`` and from a - b for every other operation, 
 a move can carry a compare: ``mov snd_una, ack, snd_una`` writes ``ack`` with the
 flags of ``ack - snd_una``. ``zero`` is set when the sum is 0, ``positive`` when it
 lies in [1, 2^31 - 1] (b lies before a in sequence space), and ``below`` when the
-subtraction borrows (a is below b, unsigned).
+subtraction borrows (a is below b, unsigned) and, for add, when a + b does not carry.
 
 The tests are, by code: 0 always, 1 ``hit``, 2 ``parity``, 3 ``fin``, 4 ``syn``,
 5 ``rst``, 6 ``ack``, 7 ``established``, 8 ``close_wait``, 9 ``open`` (state 1 or
-2), 10 ``len_zero``, 11 ``hold`` (``hold_valid``), 12 ``pool_fail`` (the last
-engine operation dropped its segment). Flag codes are 0 always, 1 ``zero``,
+2), 10 ``len_zero``, 11 ``hold`` (``hold_valid``), 12 ``pool_fail`` (the
+engine's last operation, for whichever slot, dropped its segment, and 0 after
+``rst_n``). Codes 13 to 15 are false. Flag codes are 0 always, 1 ``zero``,
 2 ``positive`` and 3 ``below``.
 
 Special operations
@@ -235,7 +237,12 @@ numbers:
 * the word right after a gated write must not read that write's destination, since
   it is bypassed whether or not the write happens;
 * a test of ``state`` or ``hold_valid`` must not follow right after a write of word 3;
-* a finish must not write, and an engine operation must not write words 3 to 5.
+* a finish must not write, and an engine operation must not write words 3 to 5;
+* a special word has branch 0;
+* only engine operations change ``hold_valid``, ``hold_start``, ``hold_len``,
+  ``hold_link`` and ``hold_link_valid``.
+
+The assembler does not check the last rule.
 
 The engine's update also writes ``pool_tail`` in word 6, but it keeps the
 ``seg_count`` bits that the slot holds when the update lands, so an engine operation

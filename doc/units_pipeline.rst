@@ -349,8 +349,8 @@ A tag word is split over the lo and hi macros of its way.
 The sweep writes all-zero words, which are invalid and have good parity. A way with
 any bad parity bit never hits and counts as empty, so an install may overwrite it
 without an eviction, and a lookup of its set reports ``parity``. ``event_parity``
-pulses for each header lookup that is allocated with a parity error in its set.
-Probes are not counted.
+pulses once for each header whose lookup met a way of its set with bad parity, hits
+included. Probes are not counted.
 
 A ``parity_inject`` pulse flips the byte-0 parity bit of the next install or remove
 tag write. The sweep neither takes nor clears it, and ``rst_n`` clears a pending one.

@@ -119,8 +119,9 @@ nothing else:
   Once the block has been idle long enough, the walker must be done and ``POOL_FREE``
   must equal the possible count exactly. The specification gives the walker no bound, so
   the bench reads a snapshot every 400 cycles and fails after 40 readings.
-* ``PARITY_ERRORS`` may count lookups that meet a bad tag and still hit. It must be at
-  least the number of PARITY descriptors. The parity run checks it exactly where only
+* ``PARITY_ERRORS`` counts each header whose lookup met a way of its set with bad
+  parity, hits included, once per header. It must be at least the number of PARITY
+  descriptors. The parity run checks it exactly where only
   its 20 lookups can have met the bad tag, and again after two installs whose probes
   meet it, which must not count.
 
