@@ -624,7 +624,11 @@ mismatch.
 For shift, the tester drives ``clk`` and ``ring_clk`` at 10 ns from one timing set with a
 fixed phase between them, because the shift constraints time the two clocks together
 (``scan_en`` reaches both domains in the same period). ``scan_en`` is high, both resets
-are held at 1, and every clock gate is open. Every input, ``scan_en`` and ``scan_in``
+are held at 1, and every clock gate is open. A capture cycle, with ``scan_en`` low, must
+pulse only one of ``clk`` and ``ring_clk``. The shift constraints leave hold between the
+two clocks unchecked, and a capture that pulses both from one tester edge can take new
+data where the pattern expects the old (the ``ring_clk`` side's command bundle into
+``clk`` registers misses hold by up to 131 ps when timed between the clocks). Every input, ``scan_en`` and ``scan_in``
 included, may change up to 3 ns after the mean clock arrival at the registers of its
 clock (374 ps for ``clk`` and 147 ps for ``ring_clk`` after the pin at SS) and must hold
 until that arrival. Every output is valid 3 ns before the next such arrival. In
@@ -735,7 +739,9 @@ gives no count by exception.
      - 323: the scan-enable pins of the 288 ``ring_clk`` scan flops and of one clock
        gate, with ``scan_en`` timed against ``clk``, and the 34 of 10
      - the crossings end on D pins, which the scan flops ignore while ``scan_en`` is
-       high, and ``scan_en`` keeps its hold check through its own clock
+       high, and a capture cycle pulses only one of the two clocks, so no crossing is
+       launched and captured from one tester edge. ``scan_en`` keeps its hold check
+       through its own clock
    * - 13
      - shift
      - ``set_false_path -hold`` from ``ring_clk`` to ``clk``

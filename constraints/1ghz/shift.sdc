@@ -77,10 +77,11 @@ set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks ring_clk]
 # The same bound from the ring side.
 set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock ring_clk] -to [get_clocks clk]
-# The crossings end on D pins, which the scan flops ignore while scan_en is high, and in
-# functional use they are synchronized or held stable as in func, so hold between the
-# trees is not checked. scan_en keeps its hold check at every register through its own
-# clock's delay.
+# The crossings end on D pins, which the scan flops ignore while scan_en is high. A
+# capture cycle pulses only one of clk and ring_clk, so a crossing is never launched and
+# captured from one tester edge, and in functional use the crossings are synchronized or
+# held stable as in func. Hold between the trees is therefore not checked. scan_en keeps
+# its hold check at every register through its own clock's delay.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # As above, from the ring side.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
