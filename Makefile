@@ -17,8 +17,7 @@ include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
-  eco-index-bounds eco-synth eco eco2 eco2-masks eco2-moves own-ndr-spacing own-ndr-spacing-1-1 \
-  ndr-spacing-case handoff-lef bench-powerup-case own-powerup-case slots slots-short FORCE
+  eco-index-bounds own-ndr-spacing ndr-spacing-case bench-powerup-case own-powerup-case slots slots-short FORCE
 
 all: place
 
@@ -34,14 +33,12 @@ help:
 	@echo "ci-place equiv early         the CI flow, its equivalence proof and the early sign-off"
 	@echo "ci-floorplan                 floorplan and scan targets on the CI flow's placement"
 	@echo "checks own-checks            the project's own checks"
-	@echo "gate-starts                  the bench on the ten netlists of the five levels from 12 random starts"
+	@echo "gate-starts                  the bench on the six netlists of the three levels from 12 random starts"
 	@echo "gate-starts-case             the same on a netlist with a power-up fault, which must fail"
-	@echo "eco-source eco-synth eco     ECO 1: the patched copy of the sources, its synthesis, its layout"
-	@echo "eco-erratum eco-index-bounds ECO 1: its bench on the 1.0 RTL, which must fail its reset runs,"
+	@echo "eco-source                   the delivered sources: a copy of rtl/, tb/ and model/ with eco/*.patch"
+	@echo "eco-erratum eco-index-bounds the bench's reset runs on the 1.0 RTL, which must fail,"
 	@echo "                             and the index checks on the copy's bench"
-	@echo "slots slots-short            the bench of 1.0 and of ECO 1 at 3, 4 and 5 slots, and a few runs at 3"
-	@echo "eco2 eco2-masks              ECO 2: the metal-only route on 1.1, and the GDS layers that it changes"
-	@echo "eco2-moves                   ECO 2: the piece moves tried first, each held to the rule check"
+	@echo "slots slots-short            the bench of rtl/ and of the copy at 3, 4 and 5 slots, and a few runs at 3"
 	@echo "signoff                      every level to GDS, the whole sign-off run of each and the own checks"
 
 # ---------------------------------------------------------------------------
@@ -77,17 +74,45 @@ kit: $(KIT)/mem/masters.txt
 # ---------------------------------------------------------------------------
 # RTL
 
-# A level may synthesize a patched copy of the sources: SYNTH_SOURCE_ROOT is the folder
-# that holds the copy's rtl/, named as in the file list.
+# The delivered sources are the 1.0 sources with the patches in eco/, applied to a copy
+# of the RTL, the bench, the reference model and the design file. Every level synthesizes
+# the copy, and sign-off reads it. rtl/ alone is the 1.0 function, without the reset-edge
+# fix, on which the bench's reset runs must fail.
+
+ECO_NAME := eco1
+ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_SOURCE := $(ECO_BUILD)/source
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model design.json
+ECO_DESIGN := $(ECO_BUILD)/design.json
+
+# One copy serves every level, so its stamp stays in the top build's folder.
+$(KIT_STAMPS)/eco_source.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(stamp)
+
+# The copy's design file names the copy, from the project's root
+$(ECO_DESIGN): $(KIT_STAMPS)/eco_source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
+	sed -E -e 's#"(rtl|tb|model)/#"$(ECO_SOURCE)/\1/#g' -e 's#^( *)"tb"(,?)$$#\1"$(ECO_SOURCE)/tb"\2#' \
+	  $(ECO_SOURCE)/design.json > $@
+
+$(ECO_SOURCE)/%: $(ECO_DESIGN) ;
+
+eco-source: $(ECO_DESIGN)
+
+# A level synthesizes the copy of the sources in SYNTH_SOURCE_ROOT, named as in the file list.
 RTL_FILE_LIST ?= rtl/files.f
-SYNTH_SOURCE_ROOT ?= .
+SYNTH_SOURCE_ROOT ?= $(ECO_SOURCE)
 RTL_LISTED = $(shell sed -e 's://.*::' -e 's:#.*::' -e '/^[-+]/d' $(RTL_FILE_LIST) 2>/dev/null)
 RTL_FILES = $(patsubst ./%,%,$(addprefix $(SYNTH_SOURCE_ROOT)/,$(RTL_LISTED)))
 
 # Simulation, bench and model targets go here
 
-# The bench at the smaller slot counts that the specification allows, both 1.0's and
-# ECO 1's, each on a copy of its RTL whose package sets NUM_SLOTS. The short set at three
+# The bench at the smaller slot counts that the specification allows, on rtl/ and on the
+# delivered copy, each on a copy of its RTL whose package sets NUM_SLOTS. The short set at three
 # slots measures the rate against 64 cycles and runs the sweeps that three slots change.
 SLOTS_OUT := $(BUILD)/slots
 SLOT_COUNTS := 3 4 5
@@ -266,7 +291,7 @@ HANDOFF_VIEWS = $(addprefix $(HANDOFF)/$(DESIGN_NAME),.odb .def .gds .lef .v .sp
 # ASAP7 has one set of extraction rules, so sign-off's SS, TT and FF parasitics are one file.
 HANDOFF_SPEF ?= $(BUILD)/signoff_full/parasitics/SS.spef
 
-# The level whose views are written; the ECO's views set these for their own target.
+# The level whose views are written; the other levels set these for their own target.
 HANDOFF_FINAL = $(FINAL)
 HANDOFF_RESULTS = $(FLOW)
 HANDOFF_LOGS = $(LOGS)
@@ -322,28 +347,14 @@ HANDOFF_CHECK_RUN = PNR_RUN="$(PNR_RUN)" PNR_UNMATCHED='$(PNR_UNMATCHED)' TIMER_
 handoff-check: $(KIT)/mem/masters.txt
 	HANDOFF_SIGNOFF_REPORT=$(SIGNOFF_FULL)/report.json HANDOFF_SIGNOFF_TIMING=$(SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)
-	HANDOFF_SIGNOFF_REPORT=$(ECO_SIGNOFF_FULL)/report.json \
-	  HANDOFF_SIGNOFF_TIMING=$(ECO_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
-	  $(HANDOFF_CHECK_RUN) $(ECO_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO_NAME)
-	HANDOFF_SIGNOFF_REPORT=$(ECO2_SIGNOFF_FULL)/report.json \
-	  HANDOFF_SIGNOFF_TIMING=$(ECO2_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
-	  $(HANDOFF_CHECK_RUN) $(ECO2_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(ECO2_NAME)
 	HANDOFF_SIGNOFF_REPORT=$(GRADE_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(GRADE_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(GRADE_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(GRADE_NAME)
 	HANDOFF_SIGNOFF_REPORT=$(DERIV_SIGNOFF_FULL)/report.json \
 	  HANDOFF_SIGNOFF_TIMING=$(DERIV_SIGNOFF_FULL)/timing/func/SS/sta.tsv \
 	  $(HANDOFF_CHECK_RUN) $(DERIV_HANDOFF_CHECK_DIR) $(HANDOFF_CHECK_OUT)_$(DERIV_NAME)
-	$(MAKE) --no-print-directory handoff-lef
 	$(MAKE) --no-print-directory handoff-grade-lef
 	$(MAKE) --no-print-directory handoff-$(DERIV_NAME)-lef
-
-# A metal-only ECO keeps the abstract: the ECO 2 LEF must be 1.1's, byte for byte
-handoff-lef:
-	@test -s $(ECO_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef && test -s $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef
-	@if cmp $(ECO_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef; then \
-	  echo "handoff-lef: the ECO 2 LEF abstract is the same as 1.1's"; \
-	else echo "handoff-lef: the ECO 2 LEF abstract differs from 1.1's, which a metal-only ECO must keep"; exit 1; fi
 
 # ---------------------------------------------------------------------------
 # Sign-off's timing groups on the final layout, in a folder of their own
@@ -421,19 +432,19 @@ CI_CHECKS := lock,design,bench,mutants,coverage
 CI_THREADS := 4
 CI_MAKE = $(MAKE) --no-print-directory THREADS=$(CI_THREADS)
 
-# The ECO's RTL groups run on the patched copy of the sources.
-ECO_CI_CHECKS := lock,design,bench
-
-# ECO 2 has the RTL and bench of ECO 1, so only its lock is compared.
-ECO2_CI_CHECKS := lock
-
 # The 1 GHz grade's RTL groups run on its own copy of the sources, at its period.
 GRADE_CI_CHECKS := lock,design,bench
 
-# The 2:1 derivative's RTL groups run on ECO 1's copy of the sources, as 1.2's do.
+# The 2:1 derivative's RTL groups run on the delivered copy, as the 900 MHz level's do.
 DERIV_CI_CHECKS := lock,design,bench
 
-# The non-default spacing check on its written case, where it must find one place
+# The non-default spacing check: on a level's final DEF it must pass, and on its written
+# case it must find one place.
+TECH_LEF := $(KIT)/lef/tech.lef
+
+own-ndr-spacing: $(KIT)/mem/masters.txt
+	scripts/ndr_spacing $(TECH_LEF) $(OWN_PLACED_DEF)
+
 NDR_SPACING_CASE := tests/cases/ndr_spacing_near.def
 
 ndr-spacing-case: $(KIT)/mem/masters.txt
@@ -441,12 +452,10 @@ ndr-spacing-case: $(KIT)/mem/masters.txt
 	if [ $$status -ne 1 ]; then echo "ndr-spacing-case: the check gave status $$status, not 1"; exit 1; fi
 
 ci:
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	$(CI_MAKE) eco-source
-	signoff run $(ECO_CONFIG) $(ECO_SIGNOFF_VARS) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO_NAME)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only $(CI_CHECKS) --out $(BUILD)/signoff_ci
 	$(CI_MAKE) eco-index-bounds OWN=$(BUILD)/own_ci
 	$(CI_MAKE) slots-short
-	signoff run $(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS) --only $(ECO2_CI_CHECKS) --out $(BUILD)/signoff_ci_$(ECO2_NAME)
 	$(CI_MAKE) ci-place
 	$(CI_MAKE) equiv
 	$(CI_MAKE) early EARLY_OUT=$(BUILD)/signoff_ci_early
@@ -464,38 +473,13 @@ ci:
 	$(CI_MAKE) $(DERIV_NAME)-equiv
 	$(CI_MAKE) $(DERIV_NAME)-early EARLY_OUT=$(BUILD)/signoff_ci_early_$(DERIV_NAME)
 	$(CI_MAKE) $(DERIV_NAME)-ci-floorplan
-	@echo "ci: 21 passed, 0 failed"
+	@echo "ci: 19 passed, 0 failed"
 
 # ---------------------------------------------------------------------------
-# ECO 1: the reset-edge fix, made on the routed 1.0 database
-# The 1.0 sources stay as they are, so that make rebuilds the 1.0 database exactly.
-# The patches in eco/ apply to a copy of the RTL, the bench, the reference model and
-# the design file, which the ECO's synthesis and sign-off read.
-
-ECO_NAME := eco1
-ECO_BUILD := $(BUILD)/$(ECO_NAME)
-ECO_SOURCE := $(ECO_BUILD)/source
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED := rtl tb model design.json
-ECO_DESIGN := $(ECO_BUILD)/design.json
-
-$(STAMPS)/eco_source.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
-	$(stamp)
-
-# The copy's design file names the copy, from the project's root
-$(ECO_DESIGN): $(STAMPS)/eco_source.sha
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
-	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_SOURCE) < $$patch; done
-	sed -E -e 's#"(rtl|tb|model)/#"$(ECO_SOURCE)/\1/#g' -e 's#^( *)"tb"(,?)$$#\1"$(ECO_SOURCE)/tb"\2#' \
-	  $(ECO_SOURCE)/design.json > $@
-
-eco-source: $(ECO_DESIGN)
+# Checks of the bench on the 1.0 RTL and on its failing cases
 
 # The bench patch alone on the 1.0 sources: the reset runs must fail, as the defect that
-# the ECO mends, and every other run must pass
-ECO_CONFIG := signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
+# the RTL patch mends, and every other run must pass
 ERRATUM_BUILD := $(BUILD)/$(ECO_NAME)_erratum
 ERRATUM_SOURCE := $(ERRATUM_BUILD)/source
 ERRATUM_DESIGN := $(ERRATUM_BUILD)/design.json
@@ -509,7 +493,7 @@ eco-erratum:
 	patch -p1 --no-backup-if-mismatch -d $(ERRATUM_SOURCE) < eco/bench.patch
 	sed -E -e 's#"(rtl|tb|model)/#"$(ERRATUM_SOURCE)/\1/#g' -e 's#^( *)"tb"(,?)$$#\1"$(ERRATUM_SOURCE)/tb"\2#' \
 	  $(ERRATUM_SOURCE)/design.json > $(ERRATUM_DESIGN)
-	signoff run $(ECO_CONFIG) -D design_file=$(ERRATUM_DESIGN) --only bench --out $(ERRATUM_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D design_file=$(ERRATUM_DESIGN) --only bench --out $(ERRATUM_OUT) \
 	  > $(ERRATUM_OUT).log 2>&1 || true
 	scripts/check_erratum $(ERRATUM_OUT) $(ERRATUM_FAILS)
 
@@ -519,8 +503,8 @@ eco-erratum:
 eco-index-bounds: $(ECO_DESIGN)
 	$(OWN_ENV) scripts/index_bounds $(ECO_DESIGN) $(ECO_SOURCE)/tb/index_checks.sv
 
-# The power-up case: the ECO copy with res_valid held high at E and the edge after it at
-# power-up, on which every run of the ECO bench must fail at E
+# The power-up case: the delivered copy with res_valid held high at E and the edge after
+# it at power-up, on which every run of the bench must fail at E
 POWERUP_CASE := tests/cases/powerup_beat_at_entry.v
 POWERUP_BUILD := $(BUILD)/powerup_case
 POWERUP_SOURCE := $(POWERUP_BUILD)/source
@@ -537,13 +521,13 @@ bench-powerup-case: $(ECO_DESIGN)
 	  -e 's#"($(POWERUP_SOURCE)/rtl)/lovell_toe.sv"#"\1/lovell_toe.sv", "\1/$(notdir $(POWERUP_CASE))"#' \
 	  $(ECO_DESIGN) > $(POWERUP_BUILD)/design.json
 	grep -q '$(notdir $(POWERUP_CASE))' $(POWERUP_BUILD)/design.json
-	signoff run $(ECO_CONFIG) -D design_file=$(POWERUP_BUILD)/design.json --only bench --out $(POWERUP_OUT) \
+	signoff run $(SIGNOFF_CONFIG) -D design_file=$(POWERUP_BUILD)/design.json --only bench --out $(POWERUP_OUT) \
 	  > $(POWERUP_OUT).log 2>&1 || true
 	scripts/check_erratum --label "the power-up case" --message "at E, where rst_n is in effect" \
 	  $(POWERUP_OUT) $(BENCH_RUNS)
 
-# The erratum as one of the ECO level's own checks: its figure is the number of runs
-# that fail on the 1.0 RTL as they must.
+# The erratum as an own check: its figure is the number of runs that fail on the 1.0 RTL
+# as they must.
 own-erratum:
 	@mkdir -p $(OWN)
 	@status=0; $(MAKE) --no-print-directory eco-erratum > $(OWN)/erratum.log 2>&1 || status=$$?; \
@@ -551,8 +535,8 @@ own-erratum:
 	if [ $$status -eq 0 ]; then echo "OWN erratum_on_1_0 $(words $(ERRATUM_FAILS)) $(words $(ERRATUM_FAILS)) PASS"; \
 	else echo "OWN erratum_on_1_0 none $(words $(ERRATUM_FAILS)) FAIL"; exit 1; fi
 
-# The power-up case as one of the ECO level's own checks: its figure is the number of runs
-# that fail at E as they must
+# The power-up case as an own check: its figure is the number of runs that fail at E as
+# they must
 own-powerup-case:
 	@mkdir -p $(OWN)
 	@status=0; $(MAKE) --no-print-directory bench-powerup-case > $(OWN)/powerup_case.log 2>&1 || status=$$?; \
@@ -560,199 +544,16 @@ own-powerup-case:
 	if [ $$status -eq 0 ]; then echo "OWN powerup_case $(words $(BENCH_RUNS)) $(words $(BENCH_RUNS)) PASS"; \
 	else echo "OWN powerup_case none $(words $(BENCH_RUNS)) FAIL"; exit 1; fi
 
-# Synthesis of the patched RTL, which the ECO's equivalence proof compares with the
-# edited layout. It reads its own copy of the sources, as the 1.0 synthesis does.
-ECO_SYNTH := $(ECO_BUILD)/synth
-ECO_NETLIST := $(ECO_SYNTH)/$(DESIGN_NAME).v
-
-$(STAMPS)/eco_synth.sha: $(KIT)/mem/masters.txt $(RTL_FILE_LIST) $(RTL_FILES) eco/rtl.patch constraints/func.sdc \
-    tools/synth.tcl FORCE
-	$(stamp)
-
-$(ECO_NETLIST): $(STAMPS)/eco_synth.sha | $(ECO_DESIGN)
-	rm -rf $(ECO_SYNTH)/stages $(ECO_SYNTH)/source
-	mkdir -p $(ECO_SYNTH)/source
-	cp -r $(ECO_SOURCE)/rtl $(ECO_SYNTH)/source/
-	sed -e 's:^\([^-+/#[:space:]]\):$(ECO_SYNTH)/source/\1:' $(RTL_FILE_LIST) > $(ECO_SYNTH)/files.f
-	KIT=$(KIT) THREADS=$(THREADS) SYNTH_UNITS="$(SYNTH_UNITS)" \
-	  $(SYNTH_RUN) $(DESIGN_NAME) $(ECO_SYNTH)/files.f constraints/func.sdc $(ECO_SYNTH) 2>&1 | tee $(ECO_SYNTH)/synth.log
-	scripts/check_withdrawn $@
-
-eco-synth: $(ECO_NETLIST)
-
-# The ECO stage edits the 1.0 final database into the ECO's routed database, and the
-# 1.0 finish stage then fills it, extracts it and writes its final database.
-ECO_FLOW := $(ECO_BUILD)/flow
-ECO_FINAL := $(ECO_FLOW)/6_final
-
-$(STAMPS)/eco_route.sha: $(FINAL).odb flow/eco.tcl $(FLOW_LIBRARY) FORCE
-	$(stamp)
-$(ECO_FLOW)/5_2_route.odb: $(STAMPS)/eco_route.sha
-	@mkdir -p $(ECO_FLOW)/logs
-	ECO_START=$(FINAL).odb RESULTS_DIR=$(ECO_FLOW) $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(ECO_FLOW)/logs/5_2_route.odb.log
-
-$(STAMPS)/eco_final.sha: $(ECO_FLOW)/5_2_route.odb flow/finish.tcl $(FLOW_LIBRARY) $(call hooks,finish finish_check) FORCE
-	$(stamp)
-$(ECO_FINAL).odb: $(STAMPS)/eco_final.sha
-	RESULTS_DIR=$(ECO_FLOW) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO_FLOW)/logs/6_final.odb.log
-
-$(ECO_FINAL).def $(ECO_FINAL).v $(ECO_FINAL).spef: $(ECO_FINAL).odb ;
-
-$(STAMPS)/eco_final_gds.sha: $(ECO_FINAL).def flow/gds.py $(KIT)/mem/masters.txt FORCE
-	$(stamp)
-$(ECO_FINAL).gds: $(STAMPS)/eco_final_gds.sha
-	$(GDS_MERGE) -rd kit=$(KIT) -rd def=$(ECO_FINAL).def -rd out=$@ 2>&1 | tee $(ECO_FLOW)/logs/6_final.gds.log
-
-eco: $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_NETLIST) $(ECO_DESIGN)
-
-# The ECO's sign-off and its hand-off views, which follow those of 1.0
-ECO_CONFIG := signoff/$(DESIGN_NAME)_$(ECO_NAME).toml
-ECO_SIGNOFF_VARS := -D layout=$(ECO_FLOW) -D netlist=$(ECO_NETLIST)
-ECO_SIGNOFF_FULL := $(BUILD)/signoff_$(ECO_NAME)
-ECO_SIGNOFF_OWN := $(BUILD)/own_$(ECO_NAME)
-
-ECO_HANDOFF := $(BUILD)/handoff_$(ECO_NAME)
-ECO_HANDOFF_SPEF ?= $(ECO_SIGNOFF_FULL)/parasitics/SS.spef
-ECO_HANDOFF_CHECK_DIR ?= $(ECO_HANDOFF)
-
-$(ECO_HANDOFF_SPEF):
-	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
-	@exit 1
-
-$(STAMPS)/eco_handoff.sha: $(ECO_FINAL).odb $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO_FINAL).v $(ECO_HANDOFF_SPEF) \
-    flow/handoff.tcl $(FLOW_LIBRARY) constraints/shift.sdc FORCE
-	$(stamp)
-
-$(ECO_HANDOFF)/manifest.txt: HANDOFF = $(ECO_HANDOFF)
-$(ECO_HANDOFF)/manifest.txt: HANDOFF_SPEF = $(ECO_HANDOFF_SPEF)
-$(ECO_HANDOFF)/manifest.txt: HANDOFF_FINAL = $(ECO_FINAL)
-$(ECO_HANDOFF)/manifest.txt: HANDOFF_RESULTS = $(ECO_FLOW)
-$(ECO_HANDOFF)/manifest.txt: HANDOFF_LOGS = $(ECO_FLOW)/logs
-$(ECO_HANDOFF)/manifest.txt: HANDOFF_SIGNOFF_LOG = $(ECO_SIGNOFF_FULL).log
-$(ECO_HANDOFF)/manifest.txt: $(STAMPS)/eco_handoff.sha
-	$(handoff_recipe)
-
-handoff: $(ECO_HANDOFF)/manifest.txt
+# The README's picture of the 900 MHz layout, committed from this target
+picture: $(FINAL).def
+	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(FINAL).def -rd out=doc/layout.png
 
 # ---------------------------------------------------------------------------
-# ECO 2: metal only, on the routed 1.1 database. Wherever another net's wire stands
-# nearer to a clock wire than the clock's non-default rule allows, that net is routed
-# again with the rule kept. RTL, bench, cells and connections are those of 1.1.
-
-ECO2_NAME := eco2
-ECO2_BUILD := $(BUILD)/$(ECO2_NAME)
-ECO2_FLOW := $(ECO2_BUILD)/flow
-ECO2_FINAL := $(ECO2_FLOW)/6_final
-TECH_LEF := $(KIT)/lef/tech.lef
-
-# The places found on the 1.1 database. The check must fail there, with places to mend.
-ECO2_PLACES := $(ECO2_BUILD)/places_1_1.txt
-
-$(STAMPS)/eco2_places.sha: $(ECO_FINAL).def scripts/ndr_spacing FORCE
-	$(stamp)
-$(ECO2_PLACES): $(STAMPS)/eco2_places.sha
-	@mkdir -p $(@D)
-	status=0; scripts/ndr_spacing $(TECH_LEF) $(ECO_FINAL).def > $@.next || status=$$?; \
-	cat $@.next; \
-	if [ $$status -ne 1 ] || ! grep -qE '^OWN ndr_spacing [1-9][0-9]* ' $@.next; then \
-	  echo "eco2: the check found no place to mend on 1.1 (status $$status)"; exit 1; fi
-	mv $@.next $@
-
-$(STAMPS)/eco2_route.sha: $(ECO_FINAL).odb $(ECO2_PLACES) flow/eco2.tcl $(FLOW_LIBRARY) FORCE
-	$(stamp)
-$(ECO2_FLOW)/5_2_route.odb: $(STAMPS)/eco2_route.sha
-	@mkdir -p $(ECO2_FLOW)/logs
-	ECO_START=$(ECO_FINAL).odb ECO2_PLACES=$(ECO2_PLACES) RESULTS_DIR=$(ECO2_FLOW) $(PNR_RUN) flow/eco2.tcl 2>&1 \
-	  | tee $(ECO2_FLOW)/logs/5_2_route.odb.log
-
-$(STAMPS)/eco2_final.sha: $(ECO2_FLOW)/5_2_route.odb flow/finish.tcl $(FLOW_LIBRARY) $(call hooks,finish finish_check) \
-    FORCE
-	$(stamp)
-$(ECO2_FINAL).odb: $(STAMPS)/eco2_final.sha
-	RESULTS_DIR=$(ECO2_FLOW) $(PNR_RUN) flow/finish.tcl 2>&1 | tee $(ECO2_FLOW)/logs/6_final.odb.log
-
-$(ECO2_FINAL).def $(ECO2_FINAL).v $(ECO2_FINAL).spef: $(ECO2_FINAL).odb ;
-
-$(STAMPS)/eco2_final_gds.sha: $(ECO2_FINAL).def flow/gds.py $(KIT)/mem/masters.txt FORCE
-	$(stamp)
-$(ECO2_FINAL).gds: $(STAMPS)/eco2_final_gds.sha
-	$(GDS_MERGE) -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=$@ 2>&1 | tee $(ECO2_FLOW)/logs/6_final.gds.log
-
-eco2: $(ECO2_FINAL).gds $(ECO2_FINAL).v eco
-
-# The smaller fix that was tried first: only the piece of the net beside the clock moves
-# sideways by whole tracks, with its ends joined again on the layer below (M2, V2 and M3
-# would change). Each candidate is written as a DEF and held to the router's rule check.
-# On 1.1 every track within four to either side is taken by another net along the
-# piece, so the stage routes the net again whole (runs/20_eco2_layout.rst).
-ECO2_MOVES := $(ECO2_BUILD)/moves
-eco2-moves: $(ECO2_PLACES)
-	rm -rf $(ECO2_MOVES)
-	python3 flow/eco2_wire.py $(TECH_LEF) $(ECO2_PLACES) $(ECO_FINAL).def $(ECO2_MOVES) 4
-	for candidate in $(ECO2_MOVES)/candidate_*.def; do \
-	  ECO2_CANDIDATE=$$candidate $(PNR_RUN) flow/eco2_check.tcl 2>&1 | grep '^eco2_check: '; \
-	  grep -A2 '^violation type' $$candidate.drc | head -3; \
-	done | tee $(ECO2_MOVES)/summary.txt
-
-# Layers whose GDS shapes differ between 1.1 and 1.2, read layer by layer
-ECO2_MASKS := $(ECO2_BUILD)/masks.txt
-eco2-masks: $(ECO_FINAL).gds $(ECO2_FINAL).gds
-	klayout -zz -r scripts/gds_layers.py -rd a=$(ECO_FINAL).gds -rd b=$(ECO2_FINAL).gds -rd lyt=$(KIT)/rules/asap7.lyt \
-	  | tee $(ECO2_MASKS)
-
-# The non-default spacing check: on a level's final DEF it must pass, and on the 1.1
-# database, which ECO 2 mends, it must fail.
-own-ndr-spacing: $(KIT)/mem/masters.txt
-	scripts/ndr_spacing $(TECH_LEF) $(OWN_PLACED_DEF)
-
-own-ndr-spacing-1-1: $(KIT)/mem/masters.txt
-	@mkdir -p $(OWN)
-	@status=0; scripts/ndr_spacing $(TECH_LEF) $(ECO_FINAL).def > $(OWN)/ndr_spacing_1_1.log || status=$$?; \
-	cat $(OWN)/ndr_spacing_1_1.log >&2; \
-	places=$$(sed -n 's/^OWN ndr_spacing \([0-9][0-9]*\) .*/\1/p' $(OWN)/ndr_spacing_1_1.log); \
-	if [ $$status -eq 1 ] && [ -n "$$places" ] && [ "$$places" -ge 1 ]; then \
-	  echo "OWN ndr_spacing_on_1_1 $$places 1 PASS"; \
-	else echo "OWN ndr_spacing_on_1_1 $${places:-none} 1 FAIL"; exit 1; fi
-
-# Sign-off of ECO 2 and its hand-off views. It judges the RTL, bench and synthesis of 1.1.
-ECO2_CONFIG := signoff/$(DESIGN_NAME)_$(ECO2_NAME).toml
-ECO2_SIGNOFF_VARS := -D layout=$(ECO2_FLOW) -D netlist=$(ECO_NETLIST)
-ECO2_SIGNOFF_FULL := $(BUILD)/signoff_$(ECO2_NAME)
-ECO2_SIGNOFF_OWN := $(BUILD)/own_$(ECO2_NAME)
-
-ECO2_HANDOFF := $(BUILD)/handoff_$(ECO2_NAME)
-ECO2_HANDOFF_SPEF ?= $(ECO2_SIGNOFF_FULL)/parasitics/SS.spef
-ECO2_HANDOFF_CHECK_DIR ?= $(ECO2_HANDOFF)
-
-$(ECO2_HANDOFF_SPEF):
-	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"
-	@exit 1
-
-$(STAMPS)/eco2_handoff.sha: $(ECO2_FINAL).odb $(ECO2_FINAL).def $(ECO2_FINAL).gds $(ECO2_FINAL).v $(ECO2_HANDOFF_SPEF) \
-    flow/handoff.tcl $(FLOW_LIBRARY) constraints/shift.sdc FORCE
-	$(stamp)
-
-$(ECO2_HANDOFF)/manifest.txt: HANDOFF = $(ECO2_HANDOFF)
-$(ECO2_HANDOFF)/manifest.txt: HANDOFF_SPEF = $(ECO2_HANDOFF_SPEF)
-$(ECO2_HANDOFF)/manifest.txt: HANDOFF_FINAL = $(ECO2_FINAL)
-$(ECO2_HANDOFF)/manifest.txt: HANDOFF_RESULTS = $(ECO2_FLOW)
-$(ECO2_HANDOFF)/manifest.txt: HANDOFF_LOGS = $(ECO2_FLOW)/logs
-$(ECO2_HANDOFF)/manifest.txt: HANDOFF_SIGNOFF_LOG = $(ECO2_SIGNOFF_FULL).log
-$(ECO2_HANDOFF)/manifest.txt: $(STAMPS)/eco2_handoff.sha
-	$(handoff_recipe)
-
-handoff: $(ECO2_HANDOFF)/manifest.txt
-
-# The README's picture of the released layout, committed from this target
-picture: $(ECO2_FINAL).def
-	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(ECO2_FINAL).def -rd out=doc/layout.png
-
-# ---------------------------------------------------------------------------
-# The 1 GHz speed grade: release 1.2's function (the 1.0 sources with ECO 1's patches and
-# any of the grade's own, applied after them to a copy) implemented again from synthesis
-# at clk 1.0 ns, on 1.2's die, pins and macro placement. The stage rules above run for it
-# in a make of their own, with the grade's build folder, constraints and layout settings,
-# so that the 900 MHz levels' stages and databases are left as they are.
+# The 1 GHz speed grade: the delivered function (the 1.0 sources with the patches in eco/
+# and any of the grade's own, applied after them to a copy) implemented from synthesis at
+# clk 1.0 ns, on the 900 MHz level's die, pins and macro placement. The stage rules above
+# run for it in a make of their own, with the grade's build folder, constraints and layout
+# settings, so that the 900 MHz level's stages and databases are left as they are.
 
 GRADE_NAME := 1ghz
 GRADE_BUILD := $(BUILD)/$(GRADE_NAME)
@@ -787,7 +588,7 @@ $(GRADE_DESIGN): $(STAMPS)/grade_source.sha
 grade-source: $(GRADE_DESIGN)
 
 GRADE_STAGES := synth floorplan place cts grt route final gds ci-place equiv ci-floorplan
-.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds own-rebuilt release-1-3-sums grade-early \
+.PHONY: grade grade-source $(addprefix grade-,$(GRADE_STAGES)) grade-index-bounds grade-early \
   handoff-grade-lef grade-paths picture-grade
 $(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_DESIGN) $(GRADE_PINS_FROM)
 	$(GRADE_MAKE) $*
@@ -810,19 +611,7 @@ GRADE_SIGNOFF_OWN := $(BUILD)/own_$(GRADE_NAME)
 grade-index-bounds: $(GRADE_DESIGN)
 	$(OWN_ENV) scripts/index_bounds $(GRADE_DESIGN) $(GRADE_SOURCE)/tb/index_checks.sv
 
-# Every level rebuilds to release 1.3's final DEF and GDS. The checksums were taken from
-# the 1.3 record build (make release-1-3-sums there); a changed or missing file fails.
-RELEASE_SUMS ?= signoff/release_1_3.sha256
-own-rebuilt:
-	@mkdir -p $(OWN)
-	@status=0; sha256sum -c $(RELEASE_SUMS) > $(OWN)/rebuilt.log 2>&1 || status=$$?; \
-	cat $(OWN)/rebuilt.log >&2; \
-	total=$$(grep -vc '^\#' $(RELEASE_SUMS) || true); same=$$(grep -c ': OK$$' $(OWN)/rebuilt.log || true); \
-	if [ $$status -eq 0 ] && [ "$$total" -gt 0 ] && [ "$$same" -eq "$$total" ]; then \
-	  echo "OWN rebuilt_1_3 $$same $$total PASS"; \
-	else echo "OWN rebuilt_1_3 $$same $$total FAIL"; exit 1; fi
-
-# The picture of the grade's layout beside 1.2's
+# The picture of the grade's layout
 picture-grade:
 	klayout -zz -r flow/picture.py -rd kit=$(KIT) -rd def=$(GRADE_FINAL).def -rd out=doc/layout_1ghz.png
 
@@ -831,7 +620,7 @@ grade-paths:
 	$(MAKE) --no-print-directory paths PATHS=$(BUILD)/paths_$(GRADE_NAME) PATHS_FINAL=$(GRADE_FINAL) \
 	  PATHS_PARASITICS=$(GRADE_SIGNOFF_FULL)/parasitics PATHS_CONSTRAINTS=$(GRADE_CONSTRAINTS)
 
-# The grade's hand-off views, written as those of the 900 MHz levels with the grade's
+# The grade's hand-off views, written as those of the 900 MHz level with the grade's
 # constraints and layout settings
 GRADE_HANDOFF := $(BUILD)/handoff_$(GRADE_NAME)
 GRADE_HANDOFF_SPEF ?= $(GRADE_SIGNOFF_FULL)/parasitics/SS.spef
@@ -860,18 +649,14 @@ $(GRADE_HANDOFF)/manifest.txt: $(STAMPS)/grade_handoff.sha
 
 handoff: $(GRADE_HANDOFF)/manifest.txt
 
-# The grade is a drop-in for 1.2: its LEF abstract keeps 1.2's size, pins and pin shapes
+# The grade is a drop-in for the 900 MHz level: its LEF abstract keeps that level's size,
+# pins and pin shapes
 handoff-grade-lef:
-	scripts/lef_abstract_compare $(ECO2_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(GRADE_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef
-
-release-1-3-sums: $(FINAL).def $(FINAL).gds $(ECO_FINAL).def $(ECO_FINAL).gds $(ECO2_FINAL).def $(ECO2_FINAL).gds \
-    $(GRADE_FINAL).def $(GRADE_FINAL).gds
-	{ echo "# Final DEF and GDS of the four levels, written by make release-1-3-sums on the release 1.3 record build"; \
-	  sha256sum $^; } > $(RELEASE_SUMS)
+	scripts/lef_abstract_compare $(HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef $(GRADE_HANDOFF_CHECK_DIR)/$(DESIGN_NAME).lef
 
 # ---------------------------------------------------------------------------
-# The 2:1 derivative: release 1.2's function (ECO 1's copy of the sources) implemented
-# again from synthesis at clk 1.111 ns, on a 2:1 core of the same area with a floorplan
+# The 2:1 derivative: the delivered function (the copy of the sources with eco/*.patch)
+# implemented from synthesis at clk 1.111 ns, on a 2:1 core of the same area with a floorplan
 # and pins of its own. The stage rules above run for it in a make of their own, with its
 # build folder, layout settings and outline scripts.
 
@@ -924,7 +709,7 @@ $(DERIV_NAME)-paths:
 	$(MAKE) --no-print-directory paths PATHS=$(BUILD)/paths_$(DERIV_NAME) PATHS_FINAL=$(DERIV_FINAL) \
 	  PATHS_PARASITICS=$(DERIV_SIGNOFF_FULL)/parasitics
 
-# The derivative's hand-off views, written as those of the 900 MHz levels with its own
+# The derivative's hand-off views, written as those of the 900 MHz level with its own
 # layout settings
 DERIV_HANDOFF := $(BUILD)/handoff_$(DERIV_NAME)
 DERIV_HANDOFF_SPEF ?= $(DERIV_SIGNOFF_FULL)/parasitics/SS.spef
@@ -1022,17 +807,11 @@ define signoff_level
 	  OWN_PLACED_DEF=$(4).def OWN_WITHDRAWN="$(5) $(4).v $(4).def $(4).gds" || true
 endef
 
-# Each level's verdict and own checks, 1.0 first
+# Each level's verdict and own checks, the 900 MHz level first
 define signoff_summary
 	{ echo "LEVEL $(DESIGN_NAME)"; \
 	  grep '^SIGNOFF ' $(SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
 	  cat $(SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
-	  echo "LEVEL $(DESIGN_NAME)_$(ECO_NAME)"; \
-	  grep '^SIGNOFF ' $(ECO_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
-	  cat $(ECO_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
-	  echo "LEVEL $(DESIGN_NAME)_$(ECO2_NAME)"; \
-	  grep '^SIGNOFF ' $(ECO2_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
-	  cat $(ECO2_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
 	  echo "LEVEL $(DESIGN_NAME)_$(GRADE_NAME)"; \
 	  grep '^SIGNOFF ' $(GRADE_SIGNOFF_FULL).log | tail -1 || echo "SIGNOFF none: the run gave no verdict"; \
 	  cat $(GRADE_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; \
@@ -1041,15 +820,13 @@ define signoff_summary
 	  cat $(DERIV_SIGNOFF_OWN)/results.txt 2>/dev/null || echo "OWN own-checks none - FAIL"; } > $(SIGNOFF_SUMMARY)
 endef
 
-signoff: $(FINAL).gds $(FINAL).v $(NETLIST) eco eco2 grade $(DERIV_NAME)
-	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),own-ndr-spacing $(GATE_STARTS_1_0))
-	$(call signoff_level,$(ECO_CONFIG) $(ECO_SIGNOFF_VARS),$(ECO_SIGNOFF_FULL),$(ECO_SIGNOFF_OWN),$(ECO_FINAL),$(ECO_NETLIST),eco-index-bounds own-erratum own-powerup-case $(GATE_STARTS_ECO))
-	$(call signoff_level,$(ECO2_CONFIG) $(ECO2_SIGNOFF_VARS),$(ECO2_SIGNOFF_FULL),$(ECO2_SIGNOFF_OWN),$(ECO2_FINAL),$(ECO_NETLIST),eco-index-bounds own-ndr-spacing own-ndr-spacing-1-1 $(GATE_STARTS_ECO2))
-	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing own-rebuilt $(GATE_STARTS_GRADE) gate-starts-case,$(GRADE_FLOW))
+signoff: $(FINAL).gds $(FINAL).v $(NETLIST) grade $(DERIV_NAME)
+	$(call signoff_level,$(SIGNOFF_CONFIG) $(SIGNOFF_VARS),$(SIGNOFF_FULL),$(SIGNOFF_OWN),$(FINAL),$(NETLIST),eco-index-bounds own-erratum own-powerup-case own-ndr-spacing $(GATE_STARTS_MAIN))
+	$(call signoff_level,$(GRADE_CONFIG),$(GRADE_SIGNOFF_FULL),$(GRADE_SIGNOFF_OWN),$(GRADE_FINAL),$(GRADE_NETLIST),grade-index-bounds own-ndr-spacing $(GATE_STARTS_GRADE) gate-starts-case,$(GRADE_FLOW))
 	$(call signoff_level,$(DERIV_CONFIG),$(DERIV_SIGNOFF_FULL),$(DERIV_SIGNOFF_OWN),$(DERIV_FINAL),$(DERIV_NETLIST),eco-index-bounds own-ndr-spacing own-zone-density-$(DERIV_NAME) own-$(DERIV_NAME)-cases $(GATE_STARTS_DERIV),$(DERIV_FLOW),OWN_FLOORPLAN_ENV="$(DERIV_FLOORPLAN_ENV)")
 	$(signoff_summary)
 	@cat $(SIGNOFF_SUMMARY)
-	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 5
+	@test $$(grep -c '^SIGNOFF PASS ' $(SIGNOFF_SUMMARY)) -eq 3
 	@! grep -q ' FAIL$$' $(SIGNOFF_SUMMARY)
 
 # ---------------------------------------------------------------------------

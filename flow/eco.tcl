@@ -1,3 +1,4 @@
+# Outside the build since release 2.0; it runs with the Makefile of commit 7941a70 (make eco).
 # ECO 1 on the 1.0 final database: each handshake output is cut by the synchronized
 # reset of its clock. An AND gate goes between the output's register and its port
 # buffer, in a run of filler sites next to the buffer. No placed cell moves, and only

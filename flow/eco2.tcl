@@ -1,3 +1,4 @@
+# Outside the build since release 2.0; it runs with the Makefile of commit 7941a70 (make eco2).
 # ECO 2 on the 1.1 final database, metal only: at every place where another net's wire
 # stands nearer to a clock wire than the clock's non-default rule allows, the other
 # net is routed again, and no cell or connection changes.

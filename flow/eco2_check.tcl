@@ -1,3 +1,4 @@
+# Outside the build since release 2.0; it runs with the Makefile of commit 7941a70 (make eco2-moves).
 # Rule check of one candidate DEF of ECO 2's piece move (ECO2_CANDIDATE), with the
 # router's own checker; the report goes beside the DEF.
 source $::env(FLOW_DIR)/setup.tcl

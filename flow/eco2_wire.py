@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+# Outside the build since release 2.0; it runs with the Makefile of commit 7941a70 (make eco2-moves).
 # ECO 2's wire edit: at each place that the non-default spacing check lists, the one
 # straight piece of the other net's wire that stands too near to the clock's shapes
 # moves sideways, away from the clock, by whole tracks of its layer. Each end of the

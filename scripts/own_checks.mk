@@ -111,24 +111,15 @@ define gate_starts_level
 endef
 
 # Each level's check, to be named among that level's own checks
-GATE_STARTS_1_0 := own-gate-starts-1-0
-GATE_STARTS_ECO := own-gate-starts-$(ECO_NAME)
-GATE_STARTS_ECO2 := own-gate-starts-$(ECO2_NAME)
+GATE_STARTS_MAIN := own-gate-starts-$(DESIGN_NAME)
 GATE_STARTS_GRADE := own-gate-starts-$(GRADE_NAME)
 GATE_STARTS_DERIV := own-gate-starts-$(DERIV_NAME)
-GATE_STARTS_CHECKS := $(GATE_STARTS_1_0) $(GATE_STARTS_ECO) $(GATE_STARTS_ECO2) $(GATE_STARTS_GRADE) $(GATE_STARTS_DERIV)
+GATE_STARTS_CHECKS := $(GATE_STARTS_MAIN) $(GATE_STARTS_GRADE) $(GATE_STARTS_DERIV)
 
 .PHONY: gate-starts gate-starts-case $(GATE_STARTS_CHECKS)
 
-$(GATE_STARTS_1_0): $(OWN_MODELS)
-	$(call gate_starts_level,1_0,design.json,$(NETLIST),$(FINAL).v)
-
-$(GATE_STARTS_ECO): $(OWN_MODELS) $(ECO_DESIGN)
-	$(call gate_starts_level,$(ECO_NAME),$(ECO_DESIGN),$(ECO_NETLIST),$(ECO_FINAL).v)
-
-# ECO 2 is metal only, so its synthesized netlist is ECO 1's
-$(GATE_STARTS_ECO2): $(OWN_MODELS) $(ECO_DESIGN)
-	$(call gate_starts_level,$(ECO2_NAME),$(ECO_DESIGN),$(ECO_NETLIST),$(ECO2_FINAL).v)
+$(GATE_STARTS_MAIN): $(OWN_MODELS) $(ECO_DESIGN)
+	$(call gate_starts_level,$(DESIGN_NAME),$(ECO_DESIGN),$(NETLIST),$(FINAL).v)
 
 $(GATE_STARTS_GRADE): $(OWN_MODELS) $(GRADE_DESIGN)
 	$(call gate_starts_level,$(GRADE_NAME),$(GRADE_DESIGN),$(GRADE_NETLIST),$(GRADE_FINAL).v)
@@ -136,7 +127,7 @@ $(GATE_STARTS_GRADE): $(OWN_MODELS) $(GRADE_DESIGN)
 $(GATE_STARTS_DERIV): $(OWN_MODELS) $(ECO_DESIGN)
 	$(call gate_starts_level,$(DERIV_NAME),$(ECO_DESIGN),$(DERIV_NETLIST),$(DERIV_FINAL).v)
 
-# All ten netlists, each level run whatever the one before gave
+# All six netlists, each level run whatever the one before gave
 gate-starts: $(OWN_MODELS) $(ECO_DESIGN) $(GRADE_DESIGN)
 	@mkdir -p $(GATE_STARTS)
 	@began=$$(date +%s); \

@@ -1,9 +1,12 @@
-# Lovell-TOE, the one flat level
+# Lovell-TOE at 900 MHz on the 4:1 outline
 include = "signoff/lovell_toe.limits.toml"
-design = "design.json"
+design = "$design_file"
 patience = 3
 
+# The delivered copy of the sources (make eco-source). make eco-erratum points design_file
+# at the copy that has only the bench patch, on the 1.0 RTL.
 [vars]
+design_file = "build/eco1/design.json"
 layout = "build/flow"
 netlist = "build/flow/synth/lovell_toe.v"
 

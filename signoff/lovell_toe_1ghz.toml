@@ -1,10 +1,10 @@
-# Lovell-TOE at the 1 GHz speed grade: release 1.2's function, implemented again from
-# synthesis at clk 1.0 ns on 1.2's die and pins
+# Lovell-TOE at the 1 GHz speed grade: the delivered function, implemented from synthesis
+# at clk 1.0 ns on the 900 MHz level's die and pins
 include = "signoff/lovell_toe_1ghz.limits.toml"
 design = "$design_file"
 patience = 3
 
-# The design file is the 1.2 copy's with clk at 1.0 ns, made by make (make grade-source)
+# The design file is the delivered copy's with clk at 1.0 ns (make grade-source)
 [vars]
 design_file = "build/1ghz/design.json"
 layout = "build/1ghz/flow"

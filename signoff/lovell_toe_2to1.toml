@@ -1,10 +1,10 @@
-# Lovell-TOE on the 2:1 outline: release 1.2's function, implemented again from
-# synthesis at clk 1.111 ns on a core of the same area, 229.500 by 114.750 um
+# Lovell-TOE on the 2:1 outline: the delivered function, implemented from synthesis at
+# clk 1.111 ns on a core of the same area, 229.500 by 114.750 um
 include = "signoff/lovell_toe_2to1.limits.toml"
 design = "$design_file"
 patience = 3
 
-# The design file is ECO 1's copy of the sources (make eco-source), which release 1.2 holds
+# The design file is the delivered copy of the sources (make eco-source)
 [vars]
 design_file = "build/eco1/design.json"
 layout = "build/2to1/flow"

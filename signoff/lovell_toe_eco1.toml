@@ -1,3 +1,4 @@
+# Outside the build since release 2.0; it runs with the Makefile of commit 7941a70 (make signoff).
 # Lovell-TOE after ECO 1, the reset-edge fix on the routed 1.0 database
 include = "signoff/lovell_toe.limits.toml"
 design = "$design_file"

@@ -1,3 +1,4 @@
+# Outside the build since release 2.0; it runs with the Makefile of commit 7941a70 (make signoff).
 # Lovell-TOE after ECO 2: metal only, on the routed 1.1 database. Every other net's wire
 # keeps the clock tree's double-spacing rule; RTL, bench, cells and connections are 1.1's.
 include = "signoff/lovell_toe.limits.toml"
