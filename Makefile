@@ -113,10 +113,11 @@ RTL_FILES = $(patsubst ./%,%,$(addprefix $(SYNTH_SOURCE_ROOT)/,$(RTL_LISTED)))
 
 # The bench at the smaller slot counts that the specification allows, on rtl/ and on the
 # delivered copy, each on a copy of its RTL whose package sets NUM_SLOTS. The short set at three
-# slots measures the rate against 64 cycles and runs the sweeps that three slots change.
+# slots measures the rate against 64 cycles, runs the sweeps that three slots change, and
+# runs the fixed ready patterns, the EVICT behind a held descriptor and the sub-field bypass.
 SLOTS_OUT := $(BUILD)/slots
 SLOT_COUNTS := 3 4 5
-SLOTS_SHORT_RUNS := workload mix order reset_core
+SLOTS_SHORT_RUNS := workload mix order backpressure reset_core microcode
 SLOTS_RUN = SIM_RUN="$(SIM_RUN)" scripts/slots
 
 slots:

@@ -59,7 +59,8 @@
       "tests/cases/microcode_check.hex",
       "tests/cases/dependent_alu_plain.hex",
       "tests/cases/dependent_alu_chain.hex",
-      "tests/cases/stale_view_check.hex"
+      "tests/cases/stale_view_check.hex",
+      "tests/cases/subfield_bypass.hex"
     ],
     "seconds": 8,
     "timescale": "1ns/1ps",

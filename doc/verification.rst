@@ -151,6 +151,11 @@ Besides the contents, the bench holds the ports to these rules from the specific
   These two reset rules are the ones of the release 1.0 bench. The bench of ECO 1
   replaces them with the rules of the specification, edge by edge (see ECO 1 bench
   below).
+* An EVICT leaves only after the descriptors of its connection's hits. At its first
+  beat, the descriptor offered and not taken must not be a hit of that connection, and
+  a later descriptor of a header that was outstanding then must not be a hit of the
+  same way whose ``time_ctx`` lies before the EVICT. Headers that miss after the remove
+  may still follow it.
 * An eviction under full-rate traffic leaves within ``NUM_SLOTS`` x 48 + 48 cycles of
   the first beat of the install. The extra 48 cycles cover the segment that the first
   slot is running when the install arrives.
@@ -262,7 +267,12 @@ descriptor and message.
        misses: ``hdr_ready`` must fall and stay low, and nothing is lost. Both links
        ready 30% of cycles with the host installing what misses. An EVICT held after
        its first beat. The core disabled through CTRL with headers waiting: descriptors
-       stop and ``hdr_ready`` falls, and all is delivered after the enable.
+       stop and ``hdr_ready`` falls, and all is delivered after the enable. Last, fixed
+       ready patterns: ``res_ready`` high one cycle in two, then one in four, under hits
+       and misses, and ``miss_ready`` the same under misses and EVICTs. The phase is
+       taken once, from the first offer refused while ready was held low, so that ready
+       is high in the cycles after it. Every beat must be taken within 128 cycles of
+       its first offer.
      -
    * - ``parity``
      - CTRL parity inject, then an install: the next 20 lookups of that set give
@@ -284,7 +294,10 @@ descriptor and message.
        behind an install that waits for its eviction and held through a reset. It must
        be taken in the first cycle that ``inst_ready`` is high and carried out with the
        host's copy, while B, whose install was taken before the reset, misses until the
-       host installs it again.
+       host installs it again. Then a header whose descriptor is offered and refused with
+       ``res_ready`` low, a REMOVE of its connection and a reset of 20 cycles. The EVICT
+       must not leave while the descriptor waits, the host's copy must keep the old
+       ``rcv_nxt``, and after the reinstall the retransmission must be delivered.
      - R8, V5
    * - ``reset_ring``
      - Traffic runs throughout. ID, BAD_ADDRESS reads and writes, beats that pass with a
@@ -304,7 +317,10 @@ descriptor and message.
        context field in the EVICT messages at the end, from the microword format. Then,
        on 16 more connections, the two issue-rate programs with 200 segments each, which
        give ``FIGURE dependent_alu_cycles`` and fail above 1, and the stale-view program
-       with 128 segments, which must reach every slot (both below).
+       with 128 segments, which must reach every slot (both below). Last,
+       ``tests/cases/subfield_bypass.uc`` writes ``id0 + id1`` into one of eight
+       sub-fields and reads it one or two words later into ``rcv_nxt``, picked by the
+       header flags. The descriptor must show the field at its own width.
      - V5
    * - ``host``
      - 1,500 headers on 640 connections, so that installs evict, with a host that
@@ -969,7 +985,8 @@ runs the twelve runs of the 1.0 bench and of the ECO 1 bench at three, four and 
 slots in the simulator, each on a copy of its own RTL (``build/slots``) whose package
 sets ``NUM_SLOTS``. A run passes as the sign-off judges one, and must also print
 ``FIGURE slots`` with the count of its copy. ``make slots-short`` runs ``workload``,
-``mix``, ``order`` and ``reset_core`` of both benches at three slots only.
+``mix``, ``order``, ``backpressure``, ``reset_core`` and ``microcode`` of both benches
+at three slots only.
 
 Two checks of the bench had assumed four or more slots: the ``order`` run's write-back
 sweep (V3) and the count of headers taken while the core is halted (V5). Both now

@@ -23,7 +23,7 @@ diff -ru a/rtl/lovell_toe.sv b/rtl/lovell_toe.sv
    // from header ingress
    logic hdr_take;
    logic [215:0] hdr_fields;
-@@ -212,7 +227,7 @@
+@@ -214,7 +229,7 @@
      .time_now(time_now),
      .hdr_valid(hdr_valid),
      .hdr_data(hdr_data),
@@ -32,7 +32,7 @@ diff -ru a/rtl/lovell_toe.sv b/rtl/lovell_toe.sv
      .hdr_take(hdr_take),
      .hdr_fields(hdr_fields),
      .hdr_time(hdr_time),
-@@ -364,14 +379,14 @@
+@@ -366,14 +381,14 @@
      .clk(clk),
      .reset_n(reset_n),
      .scan_en(scan_en),
@@ -49,7 +49,7 @@ diff -ru a/rtl/lovell_toe.sv b/rtl/lovell_toe.sv
      .table_ready(table_ready),
      .miss_push(miss_push),
      .s3_id(s3_id),
-@@ -498,7 +513,7 @@
+@@ -502,7 +517,7 @@
      .cur_slot(cur_slot),
      .cur_time_hdr(cur_time_hdr),
      .cur_time_ctx(cur_time_ctx),
@@ -58,7 +58,7 @@ diff -ru a/rtl/lovell_toe.sv b/rtl/lovell_toe.sv
      .res_data(res_data),
      .res_ready(res_ready),
      .event_segment(event_segment),
-@@ -511,7 +526,7 @@
+@@ -517,7 +532,7 @@
      .ring_reset_n(ring_reset_n),
      .ring_in_valid(ring_in_valid),
      .ring_in_data(ring_in_data),

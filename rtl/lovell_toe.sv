@@ -197,6 +197,8 @@ module lovell_toe
   logic event_segment;
   logic event_miss;
   logic event_drop;
+  logic [1:0] result_held;
+  logic result_transfer;
 
   // from ring node
   logic core_enable;
@@ -412,6 +414,8 @@ module lovell_toe
     .walk_link(walk_link),
     .walk_tail(walk_tail),
     .walk_ready(walk_ready),
+    .result_held(result_held),
+    .result_transfer(result_transfer),
     .event_install(event_install),
     .event_evict(event_evict)
   );
@@ -503,7 +507,9 @@ module lovell_toe
     .res_ready(res_ready),
     .event_segment(event_segment),
     .event_miss(event_miss),
-    .event_drop(event_drop)
+    .event_drop(event_drop),
+    .held_count(result_held),
+    .transfer(result_transfer)
   );
 
   ring_node u_ring_node (

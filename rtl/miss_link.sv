@@ -4,7 +4,8 @@
 // holds the way to be changed, the engine marks it as the victim, waits for the
 // slot to write back and probes again. It then writes the tag, reads out the
 // victim's context, writes the new context, hands the victim's interval list to
-// the walker and sends the EVICT message from the buffer that held the install.
+// the walker and sends the EVICT message from the buffer that held the install,
+// once the result link has passed every descriptor that it held at the read-out.
 module miss_link
   import lovell_pkg::*;
 (
@@ -65,6 +66,8 @@ module miss_link
   output logic [6:0]   walk_link,
   output logic [6:0]   walk_tail,
   input  logic         walk_ready,
+  input  logic [1:0]   result_held,
+  input  logic         result_transfer,
   output logic         event_install,
   output logic         event_evict
 );
@@ -412,11 +415,33 @@ module miss_link
 
   assign miss_space = 3'(QUEUE_DEPTH) - queue_count;
 
+  // Descriptors ahead of the EVICT
+  // A descriptor of the victim may still wait in the result link when its context is
+  // read out. The EVICT starts only once every descriptor held there at that edge has
+  // been taken, so that a reset that cuts one of them also cuts the EVICT. Later
+  // descriptors queue behind those and are not waited for.
+  logic [1:0] descriptors_ahead;
+  logic [1:0] ahead_start;
+
+  assign ahead_start = capture ? result_held : descriptors_ahead;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      descriptors_ahead <= '0;
+    end else begin
+      descriptors_ahead <= ahead_start - 2'((ahead_start != 2'd0) & result_transfer);
+    end
+  end
+
   // Outbound beats. miss_ready only reaches a register, so a beat is offered
   // for one cycle and offered again only after the cycle that shows whether
-  // it was taken. miss_valid is therefore never high two cycles running.
+  // it was taken. miss_valid is therefore never high two cycles running. After a
+  // refused offer a 6-bit LFSR adds an idle cycle at random, so that the offers walk
+  // through every phase of a receiver whose ready follows a fixed pattern.
   logic         miss_ready_q;
   logic         check;
+  logic         refused;
+  logic [5:0]   phase_lfsr;
   logic         taken;
   logic         message_end;
   logic [1:0]   beat;
@@ -441,12 +466,22 @@ module miss_link
   end
 
   assign taken = check & miss_ready_q;
+  assign refused = check & ~miss_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase_lfsr <= 6'd1;
+    end else if (refused) begin
+      phase_lfsr <= {phase_lfsr[0] ^ phase_lfsr[1], phase_lfsr[5:1]};
+    end
+  end
+
   assign message_end = taken & (~sending_evict | (beat == 2'd2));
   assign queue_pop = taken & ~sending_evict;
   assign still_sending = sending & ~message_end;
-  assign start_evict = ~still_sending & evict_queued;
+  assign start_evict = ~still_sending & evict_queued & (descriptors_ahead == 2'd0);
   assign start_miss = ~still_sending & ~evict_queued & (queue_count != 3'(queue_pop));
-  assign offer = ~miss_valid & (still_sending | start_evict | start_miss);
+  assign offer = ~miss_valid & ~(refused & phase_lfsr[0]) & (still_sending | start_evict | start_miss);
   assign next_head = queue_head + 2'(queue_pop);
   assign event_evict = taken & sending_evict & (beat == 2'd0);
 

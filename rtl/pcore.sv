@@ -62,6 +62,19 @@ module pcore
     writable = ((code >= OPD_RCV_NXT) && (code <= OPD_CTX_SPARE)) || (code[5:3] == 3'b100);
   endfunction
 
+  // Bits of a destination's field, as a read of that field returns them
+  function automatic logic [31:0] field_bits(input logic [5:0] code);
+    case (code)
+      OPD_SEG_COUNT, OPD_RCV_WND, OPD_HOLD_LEN: field_bits = 32'h00ff_ffff;
+      OPD_SND_WND, OPD_DROP_COUNT: field_bits = 32'h0000_ffff;
+      OPD_HOLD_LINK: field_bits = 32'h0000_007f;
+      OPD_STATE: field_bits = 32'h0000_000f;
+      OPD_CTX_SPARE: field_bits = 32'h0000_0007;
+      OPD_HOLD_VALID, OPD_HOLD_LINK_VALID: field_bits = 32'h0000_0001;
+      default: field_bits = 32'hffff_ffff;
+    endcase
+  endfunction
+
   logic        fetch_ok;
   logic [7:0]  fetch_pc;
   logic [7:0]  next_pc;
@@ -88,6 +101,8 @@ module pcore
   logic [3:0]  execute_action;
   logic        execute_bypass_a;
   logic        execute_bypass_b;
+  logic [31:0] bypass_select_a;
+  logic [31:0] bypass_select_b;
   logic [31:0] operand_a;
   logic [31:0] operand_b;
   logic        execute_engine;
@@ -103,6 +118,7 @@ module pcore
   logic [2:0]  write_special;
   logic [3:0]  write_action;
   logic [31:0] result;
+  logic [31:0] write_field;
   logic [31:0] bypass_value;
   logic [31:0] result_a;
   logic        write_enable;
@@ -171,6 +187,7 @@ module pcore
   logic [31:0] field_a;
   logic [31:0] field_b;
   logic        write_forward;
+  logic [31:0] forward_value;
   logic [31:0] read_a;
   logic [31:0] read_b;
 
@@ -200,10 +217,21 @@ module pcore
   );
 
   // The word in the write stage has not reached the slot yet, so its result is
-  // taken from the result register here. The word in execute is bypassed later.
+  // taken from the result register here, cut to the written field. The word in
+  // execute is bypassed later.
   assign write_forward = write_enable & writable(write_dest);
-  assign read_a = (write_forward && (write_dest == word_src_a)) ? result : field_a;
-  assign read_b = (write_forward && (write_dest == word_src_b)) ? result : field_b;
+  assign forward_value = result & write_field;
+  assign read_a = (write_forward && (write_dest == word_src_a)) ? forward_value : field_a;
+  assign read_b = (write_forward && (write_dest == word_src_b)) ? forward_value : field_b;
+
+  // bypass tags
+  logic [31:0] execute_field;
+  logic        bypass_next_a;
+  logic        bypass_next_b;
+
+  assign execute_field = field_bits(execute_dest);
+  assign bypass_next_a = execute_valid && writable(execute_dest) && (execute_dest == word_src_a);
+  assign bypass_next_b = execute_valid && writable(execute_dest) && (execute_dest == word_src_b);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -224,8 +252,10 @@ module pcore
       execute_target <= word[UW_TARGET_LO +: 8];
       execute_special <= word[UW_SPECIAL_LO +: 3];
       execute_action <= word[UW_ACTION_LO +: 4];
-      execute_bypass_a <= execute_valid && writable(execute_dest) && (execute_dest == word_src_a);
-      execute_bypass_b <= execute_valid && writable(execute_dest) && (execute_dest == word_src_b);
+      execute_bypass_a <= bypass_next_a;
+      execute_bypass_b <= bypass_next_b;
+      bypass_select_a <= {32{bypass_next_a}} & execute_field;
+      bypass_select_b <= {32{bypass_next_b}} & execute_field;
       operand_a <= read_a;
       operand_b <= read_b;
     end
@@ -244,8 +274,11 @@ module pcore
   logic        condition;
 
   // bypass loop
-  assign alu_a = execute_bypass_a ? bypass_value : operand_a;
-  assign alu_b = execute_bypass_b ? bypass_value : operand_b;
+  // Each bit of the bypass has its own registered select, which already holds the
+  // written field. The bits above a sub-field then read zero through the and-or mux, and
+  // the mask adds no gate to the loop.
+  assign alu_a = (bypass_select_a & bypass_value) | (operand_a & ~{32{execute_bypass_a}});
+  assign alu_b = (bypass_select_b & bypass_value) | (operand_b & ~{32{execute_bypass_b}});
 
   pcore_alu u_alu (
     .a(alu_a),
@@ -317,6 +350,7 @@ module pcore
     write_special <= execute_special;
     write_action <= execute_action;
     result <= alu_result;
+    write_field <= execute_field;
     bypass_value <= alu_result;
     result_a <= alu_a;
   end

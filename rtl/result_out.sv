@@ -3,6 +3,8 @@
 // registered at the pin, so we only learn a cycle after the edge whether an offer was
 // taken: res_valid is held for one cycle, dropped for the cycle that checks the
 // registered ready, and raised again with the same descriptor if it was not taken.
+// After a refused offer a 6-bit LFSR adds an idle cycle at random, so that the offers
+// walk through every phase of a receiver whose ready follows a fixed pattern.
 module result_out
   import lovell_pkg::*;
 (
@@ -34,7 +36,11 @@ module result_out
   // counter events
   output logic                 event_segment,
   output logic                 event_miss,
-  output logic                 event_drop
+  output logic                 event_drop,
+
+  // descriptors held, and each one taken, for the miss link's EVICT
+  output logic [1:0]           held_count,
+  output logic                 transfer
 );
 
   logic [255:0] descriptor;
@@ -50,6 +56,8 @@ module result_out
   logic         queue_clk;
   logic         out_clk;
   logic [3:0]   out_action;
+  logic         refused;
+  logic [5:0]   phase_lfsr;
 
   // Descriptor
   // A miss has no context, so rcv_nxt, state and the way bit go out as zero.
@@ -98,6 +106,7 @@ module result_out
   end
 
   assign taken = offered & ready_pin;
+  assign refused = offered & !ready_pin;
   assign load_out = !out_valid & queue_valid & (!holding | taken);
 
   clock_gate u_out_gate (
@@ -121,7 +130,7 @@ module result_out
       if (out_valid) begin
         out_valid <= 1'b0;
       end else if (holding && !taken) begin
-        out_valid <= 1'b1;
+        out_valid <= !(refused && phase_lfsr[0]);
       end else if (queue_valid) begin
         out_valid <= 1'b1;
         holding <= 1'b1;
@@ -131,8 +140,22 @@ module result_out
     end
   end
 
+  // Offer phase
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      phase_lfsr <= 6'd1;
+    end else if (refused) begin
+      phase_lfsr <= {phase_lfsr[0] ^ phase_lfsr[1], phase_lfsr[5:1]};
+    end
+  end
+
   assign res_valid = out_valid;
   assign res_data = out_data;
+
+  // Occupancy, with a descriptor that enters the queue in this cycle. A transfer is
+  // known a cycle after its edge, when the output register still counts it.
+  assign held_count = 2'(holding) + 2'(queue_valid) + 2'(emit_valid);
+  assign transfer = taken;
 
   // Events
   assign out_action = out_data[RES_ACTION_LO +: 4];
