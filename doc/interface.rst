@@ -27,10 +27,19 @@ Because ``res_ready`` and ``miss_ready`` are registered at the pin, the block le
 whether a beat was taken one cycle after the edge. It therefore offers an outbound
 beat for one cycle at a time. After each offer ``res_valid`` (or ``miss_valid``) is
 low for at least one cycle, and a beat that was not taken is offered again,
-unchanged. A receiver must not count on valid staying high until ready. Each
-outbound link carries at most one beat every two cycles, which is far above the one
-descriptor per 48 cycles that the block sustains. Inbound links may carry a beat in
-every cycle.
+unchanged, two or three cycles after the refused offer. A receiver must not count on
+valid staying high until ready. Each outbound link carries at most one beat every
+two cycles, which is far above the one descriptor per 48 cycles that the block
+sustains. Inbound links may carry a beat in every cycle.
+
+The choice between two and three cycles follows a 6-bit LFSR (x^6 + x^5 + 1) of each
+link that steps at each refusal, so the offers move through every phase of a
+receiver whose ready follows a fixed pattern. A receiver whose ready repeats with a
+period of up to 64 cycles, and is high in at least one cycle of each period, takes
+every beat within 658 cycles of its first offer. The bound is 13 cycles at one
+cycle in two, 25 at one in four and 158 at one in 16 (``scripts/offer_bound 64``). A
+period of 79 or 158 cycles can hold a beat back for ever, as can a ready that is
+high only while valid is low.
 
 .. list-table::
    :header-rows: 1
@@ -489,6 +498,9 @@ carrying context bits [127:0] and the third [255:128].
   its latest context), and then the new tag and context are written.
 * REMOVE evicts the connection if it is present (an EVICT message) and does nothing
   otherwise.
+* An EVICT leaves only once every descriptor that the result link held when the
+  victim's context was read out has been taken. A descriptor whose effect the EVICT
+  carries therefore leaves first, and a reset that cuts it cuts the EVICT too.
 * An EVICT message carries ``hold_link``, ``hold_link_valid`` and ``pool_tail`` as
   zero, and an install writes them as zero whatever the host sends. The pool entries
   of the evicted list are freed by the walker. The held interval itself stays in the
