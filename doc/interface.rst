@@ -32,9 +32,11 @@ valid staying high until ready. Each outbound link carries at most one beat ever
 two cycles, which is far above the one descriptor per 48 cycles that the block
 sustains. Inbound links may carry a beat in every cycle.
 
-The choice between two and three cycles follows a 6-bit LFSR (x^6 + x^5 + 1) of each
-link that steps at each refusal, so the offers move through every phase of a
-receiver whose ready follows a fixed pattern. A receiver whose ready repeats with a
+The choice between two and three cycles follows a 6-bit LFSR of each link, so the
+offers move through every phase of a receiver whose ready follows a fixed pattern.
+The LFSR holds 1 after ``rst_n``. At each refusal its bit 0 picks three cycles (1) or
+two (0), and it then shifts right by one, with bit 0 XOR bit 1 entering at bit 5, so
+it runs through 63 states. A receiver whose ready repeats with a
 period of up to 64 cycles, and is high in at least one cycle of each period, takes
 every beat within 658 cycles of its first offer. The bound is 13 cycles at one
 cycle in two, 25 at one in four and 158 at one in 16 (``scripts/offer_bound 64``). A

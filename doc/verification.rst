@@ -654,8 +654,9 @@ outputs with the synchronized reset of their clock, and the interface specificat
 (Resets) now says port by port which beats are taken, answered and cut.
 
 The bench of the ECO is ``eco/bench.patch``. ``make eco-source`` applies it with the RTL
-patch to the copy in ``build/eco1/source``, and the bench, model and design file of
-release 1.0 stay as they are. The patch makes the reset timing exact, adds the
+patch to the copy in ``build/eco1/source``, the delivered sources that every level
+synthesizes and signs off, and the bench, model and design file of release 1.0 stay as
+they are. The patch makes the reset timing exact, adds the
 reset-edge cases to ``reset_core`` and ``reset_ring``, and adds the index checkers
 described under Out-of-range reads.
 
@@ -1048,9 +1049,9 @@ Open items
 The ECO bench leaves three points open:
 
 * The index checkers run outside the sign-off's bench, because it refuses ``bind``.
-  ``make signoff`` runs them as an own check of the ECO levels, the grade and the 2:1
-  derivative, and CI runs them on the ECO copy, which the derivative shares, and the
-  grade's copy.
+  ``make signoff`` runs them as an own check of every level, and CI runs them on the
+  delivered copy, which the 900 MHz level and the derivative share, and on the grade's
+  copy.
 * The bench moves each reset pin well between edges, so the later entry that the
   specification allows for a fall close to an edge is never exercised. ``rst_n`` is held
   for 24 cycles, at least two ``ring_clk`` cycles, because the ring side sees a core
