@@ -1147,16 +1147,23 @@ longer met a target of the specification.
 
 After release 1.0 a reading of the RTL against the requirements found that a beat can
 cross a handshake port at the edge at which the port's reset takes effect, and be lost
-(the reset-edge case of the design review). The 1.0 RTL stays frozen, so that ``make``
-still rebuilds the 1.0 database. The fix is ECO 1: the RTL, bench and model changes
-are patches in ``eco/`` that ``make`` applies to a copy, and ``flow/eco.tcl`` makes the
-change on the routed 1.0 database with seven new cells in filler sites, no cell of 1.0
-moved and only the 15 nets whose pins change routed again.
+(the reset-edge case of the design review). The fix was ECO 1: the RTL, bench and model
+changes are patches in ``eco/`` that ``make`` applies to a copy, and ``flow/eco.tcl``
+made the change on the routed 1.0 database with seven new cells in filler sites, no
+cell of 1.0 moved and only the 15 nets whose pins change routed again.
 
 After release 1.1 the new check of the clock's double-spaced rule found one place in
 the 1.1 database where a wire of ECO 1 stands at the layer's spacing beside a clock
-trunk's via. ECO 2 mends it with metal alone on the routed 1.1 database
-(``flow/eco2.tcl``): no RTL, bench, patch or cell changes, and one net is routed again.
+trunk's via. ECO 2 mended it with metal alone on the routed 1.1 database
+(``flow/eco2.tcl``): no RTL, bench, patch or cell changes, and one net routed again.
+
+Release 2.0 repairs three defects of the delivered function (an EVICT that overtook its
+connection's descriptors, offers that kept one phase for a refused beat, and sub-fields
+bypassed at 32 bits), each in the RTL of ``rtl/``, below the patches of ``eco/``. Such
+changes are no ECO of a few gates, so every level is laid out again from synthesis of
+the delivered copy (``make eco-source``): the 900 MHz level in ``build/flow``, the 1 GHz
+grade and the 2:1 derivative. The ECO stages and their sign-off configurations stay in
+the tree and run with the Makefile of commit ``7941a70``.
 
 ECO routes
 ~~~~~~~~~~
@@ -1181,7 +1188,7 @@ A later ECO keeps the clock's rule as ECO 2 does:
    ring's pieces, which are held and stand at the layer's spacing from the clock; the
    stage prints their number, and takes the keep-outs away after the route.
 4. Run the check again on the final DEF: it must find no place (``make signoff`` runs it
-   on the 1.0 and ECO 2 levels).
+   on every level).
 
 Freeing the clock nets instead, so that the router may move them, made it write 116
 pieces of the clock trunks as tapered wire. Keeping the fewest masks asks for moving
@@ -1193,21 +1200,20 @@ routed again whole, which changes every layer that it has wire or vias on.
 The 1 GHz speed grade
 ---------------------
 
-The 1 GHz speed grade is the same block with ``clk`` at 1.0 ns. It has the function of
-release 1.2, which is the 1.0 sources with the patches of ECO 1, ``NUM_SLOTS`` at 6, the
+The 1 GHz speed grade is the same block with ``clk`` at 1.0 ns. It has the delivered
+function, the sources of ``rtl/`` with the patches of ``eco/``, ``NUM_SLOTS`` at 6, the
 same microcode and the same bench. It is a level of its own, ``lovell_toe_1ghz``, and a
 drop-in for the 900 MHz block, with the same die (326.214 by 83.430 um), the same pins
 and the same macro placement and power grid. The pins are copied shape for shape from
 the pins stage of 1.0, which every 900 MHz level keeps. ``ring_clk`` and the shift
 mode stay at 10 ns.
 
-The grade is not an ECO. It is implemented again from synthesis in ``build/1ghz``, with
-its constraints in ``constraints/1ghz/`` and its layout settings in
-``flow/grade_1ghz.tcl``, while the 900 MHz levels rebuild as before. The settings load
+The grade is implemented from synthesis in ``build/1ghz``, with its constraints in
+``constraints/1ghz/`` and its layout settings in ``flow/grade_1ghz.tcl``. The settings load
 SLVT for logic only. Flops, clock gates and the clock tree stay LVT, which
 ``flow/setup.tcl`` and ``flow/cts.tcl`` enforce, and the SLVT share stays within the
 specification's 32% of instances. Any RTL change for the grade would be a patch of its
-own, applied after those of ECO 1 to a copy, and must keep every cycle count of the
+own, applied after those of ``eco/`` to a copy, and must keep every cycle count of the
 specification, so both one-cycle loops stay one cycle and header-to-context stays
 within six cycles.
 
@@ -1355,8 +1361,8 @@ The 2:1 derivative
 
 The 2:1 derivative is the 900 MHz block laid out again on an outline of 2:1, for a
 floorplan of the NIC that has a squarer slot for the slice. It is a level of its own,
-``lovell_toe_2to1``, released as 1.4. Its function is that of release 1.2, with no RTL
-change, and the clock, the constraints of both modes, the targets, the 14 memories and
+``lovell_toe_2to1``, first released as 1.4. Its function is the delivered one, and the
+clock, the constraints of both modes, the targets, the 14 memories and
 the edge of every link stay as they are. The core keeps the area that the RTL freeze
 fixed and only changes its shape, and the level's limits are the 900 MHz limits with
 the die-area goal of the new outline.
@@ -1365,10 +1371,9 @@ the die-area goal of the new outline.
 cells and 9,102 registers at 1.111 ns). Its settings are in ``flow/level_2to1.tcl``,
 and the outline has a floorplan and a pins stage of its own (``flow/floorplan_2to1.tcl``
 and ``flow/pins_2to1.tcl``), which find the memories and ports by query. Every other
-stage is the one that all levels run, and the four released levels keep rebuilding to
-release 1.3's layouts. The figures in this section come from the level's first
-implementation and its sign-off run (``runs/25_derivative_2to1.rst``), and the release
-1.4 record and confirming runs rebuilt the same layout (``runs/26_release_1_4.rst``).
+stage is the one that all levels run. The figures in this section come from the level's
+first implementation and its sign-off run (``runs/25_derivative_2to1.rst``), before the
+repairs of release 2.0.
 
 Outline
 ~~~~~~~
