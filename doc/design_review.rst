@@ -423,9 +423,9 @@ ECO 2 mends the place on the routed 1.1 database with metal alone.
      - ECO 2 routes ``u_ring_node._0836_`` again, alone, with every other wire held and a
        keep-out that holds the rule's spacing round the clock's shapes at the place; the
        clock's wire stays. No cell or connection changes. 1.0 held no such place.
-     - ``own-ndr-spacing`` (1 place on 1.1, 0 on 1.0 and 1.2), ``own-ndr-spacing-1-1``
-       and ``ndr-spacing-case`` (the check fails where it must), ``frozen`` of the ECO 2
-       level
+     - ``own-ndr-spacing`` (1 place on 1.1, 0 on 1.0 and 1.2, and run on every level
+       since), ``ndr-spacing-case`` (the check fails where it must), and in release 1.2
+       ``own-ndr-spacing-1-1`` and ``frozen`` of the ECO 2 level
 
 1 GHz speed grade
 -----------------
@@ -594,3 +594,57 @@ review). The slot file's zone has 7,343.6 um² of free rows (about 8,000 um²) a
 3,295.9 um² of cells at the first placement, since the ALU and the result assembly share
 it. The pins take 37.0 um of the south edge and 86.4 um of the north edge (about 40 and
 93 um).
+
+Release 2.0
+-----------
+
+A reading of the delivered function against the interface specification and the
+microcode document found three defects of the RTL and one timing exception wider than
+its reason. Each defect holds at three and at six slots and in every level, so each was
+mended in ``rtl/`` and every level was laid out again from synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Install X, hold ``res_ready`` low, accept a header of X that is delivered and
+       offered, then REMOVE X. The EVICT left with ``rcv_nxt`` R + 100, and an ``rst_n``
+       then cut the descriptor, so the host's copy counted 100 bytes that no descriptor
+       reported and the retransmission was a duplicate.
+     - serious
+     - The EVICT starts only once every descriptor that the result link held when the
+       victim's context was read out has been taken.
+     - ``+test=reset_core`` (the case itself) and a monitor in every run, at six and
+       three slots
+   * - F2
+     - ``res_ready`` high one cycle in two, in the cycles in which ``res_valid`` is low.
+       A refused beat came back exactly two cycles later, always in a cycle without
+       ready, so no descriptor left and the block stopped. ``miss_ready`` alike.
+     - serious
+     - A 6-bit LFSR per link adds an idle cycle at random after a refused offer, and the
+       interface specification gives the sequence and the bounds that a receiver can
+       count on.
+     - ``+test=backpressure`` (one in two, one in four), ``scripts/offer_bound``
+   * - F3
+     - ``add seg_count, id0, id1`` then ``mov rcv_nxt, seg_count`` in the next word:
+       ``rcv_nxt`` got the 32-bit sum, not the 24-bit field. Alike for every sub-field
+       at distances one and two.
+     - minor
+     - The bypass is cut to the written field by a registered per-bit select at distance
+       one and a registered field mask at distance two.
+     - ``+test=microcode`` (``tests/cases/subfield_bypass.uc``, 16 cases)
+   * - F4
+     - Shift mode cuts hold between ``clk`` and ``ring_clk`` because scan flops ignore D
+       while ``scan_en`` is high, but it is also the only test-mode timing of a capture
+       cycle, in which every scan flop takes D. A capture that pulsed both clocks from
+       one tester edge could take new data where the pattern expects the old.
+     - minor
+     - A capture cycle pulses only one of the two clocks, stated in the integration
+       notes and in the reason of both grades' shift exceptions.
+     - no check: a rule for the tester
