@@ -138,6 +138,12 @@ Besides the contents, the bench holds the ports to these rules from the specific
 * ``res_valid`` and ``miss_valid`` are never high in two cycles in a row, and a beat
   that was offered and not taken is the next one offered, unchanged. Ready is
   registered at the pin, so the block offers each beat for one cycle at a time.
+* A refused beat is offered again exactly two or three cycles after the refused offer,
+  as bit 0 of its link's LFSR picks, and valid stays low in between. The bench keeps a
+  copy of each link's LFSR, holds it at 1 while ``rst_n`` is low and steps it at every
+  refused offer. Edges from the fall of ``rst_n`` to the end of the sweep are not
+  judged, and a re-offer that was due then is dropped. A beat that follows a taken one,
+  such as the next beat of an EVICT, has no set time.
 * Ring replies come exactly two ``ring_clk`` cycles after the beat was on the pins. A
   READ or WRITE to an unused address answers BAD_ADDRESS with data 0.
 * From the fifth edge of an ``rst_n`` assertion until TIME 250 after its release,
@@ -268,11 +274,13 @@ descriptor and message.
        ready 30% of cycles with the host installing what misses. An EVICT held after
        its first beat. The core disabled through CTRL with headers waiting: descriptors
        stop and ``hdr_ready`` falls, and all is delivered after the enable. Last, fixed
-       ready patterns: ``res_ready`` high one cycle in two, then one in four, under hits
-       and misses, and ``miss_ready`` the same under misses and EVICTs. The phase is
-       taken once, from the first offer refused while ready was held low, so that ready
-       is high in the cycles after it. Every beat must be taken within 128 cycles of
-       its first offer.
+       ready patterns: ``res_ready`` high one cycle in two, then one in four, then one
+       in 13, under hits and misses, and ``miss_ready`` the same under misses and
+       EVICTs. The phase is taken once, from the first offer refused while ready was
+       held low, so that ready is high in the cycles after it. Every beat must be taken
+       within the specification's bound for the period, counted from its first offer:
+       13 cycles at one in two, 25 at one in four and 127 at one in 13 (the figure of
+       ``scripts/offer_bound`` for that period).
      -
    * - ``parity``
      - CTRL parity inject, then an install: the next 20 lookups of that set give
