@@ -597,7 +597,8 @@ proc clock_of {inst} {
   }
   return none
 }
-# The next scan flop or output port behind a net, through buffers and inverters
+# The next scan flop or output port behind a net, through buffers and inverters. Synthesis
+# also uses the clock inverters (CKINV) as logic inverters, and the stitch may take one.
 proc next_in_chain {net} {
   set front [list $net]
   for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
@@ -611,7 +612,7 @@ proc next_in_chain {net} {
       }
       foreach iterm [$net getITerms] {
         set master [[[$iterm getInst] getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} $master]} {
           set out [net_of [$iterm getInst] Y]
           if {$out ne "NULL"} { lappend next $out }
         }
@@ -630,7 +631,7 @@ proc feeds {source sink} {
     if {$net eq $target} { return 1 }
     set next NULL
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      if {[$iterm isOutputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [net_of [$iterm getInst] A]
       }
     }
