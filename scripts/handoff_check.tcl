@@ -423,13 +423,18 @@ switch $step {
     read_spef $views/$design.spef
 
     # Every driver with a load has its parasitics. Drivers without one (unread input
-    # ports, unused macro and adder outputs) have no wire to extract.
+    # ports, unused macro and adder outputs) have no wire to extract. An adder output
+    # that synthesis left open has no net at all, which the timer gives as NULL.
     report_parasitic_annotation -report_unannotated > $out/annotation_${mode}_$tool.txt
     set loose 0
     foreach line [read_lines $out/annotation_${mode}_$tool.txt] {
       if {![regexp {^\s+(\S+)\s*$} $line -> name]} continue
       set pin [get_pins -quiet $name]
       set net [expr {[llength $pin] ? [get_nets -quiet -of_objects $pin] : [get_nets -quiet $name]}]
+      if {$net eq "" || $net eq "NULL"} {
+        incr loose
+        continue
+      }
       set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
       if {$loads} {
