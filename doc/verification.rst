@@ -769,8 +769,8 @@ On release 1.0
 ~~~~~~~~~~~~~~
 
 ``make eco-erratum`` applies the bench patch alone to a second copy, on the 1.0 RTL, and
-runs the sign-off's bench group on it through the ``design_file`` variable of the ECO
-configuration. It succeeds only when ``reset_core`` and ``reset_ring`` fail and the other
+runs the sign-off's bench group on it through the ``design_file`` variable of the 900
+MHz level's configuration. It succeeds only when ``reset_core`` and ``reset_ring`` fail and the other
 ten runs pass, and it prints the failing lines. That is what it gave:
 
 .. list-table::
@@ -940,6 +940,15 @@ same draw.
    * - Mutants, control logic
      - 19 of 20 (95%)
      - 19 of 20 (95%)
+
+On the repaired RTL of release 2.0 the record run gave 100% of 1,160 lines and 519 of
+520 branches (the same open branch), and 30 of 30 mutants in all modules and 20 of 20
+in control logic on each level (``runs/27_release_2_0.rst``). In the first run of that
+RTL, mutant 6 of the same draw survived: bit 1 of the result link's offer LFSR stuck at
+0 in its feedback, under which the offers still reached every phase of the ready
+patterns then tested. The check of every re-offer's cycle against the specification's
+LFSR kills it, and the same mutant in the miss link, in ``backpressure`` and
+``reset_core``.
 
 One branch stays open, the ``else`` of the load-grant test in ``slot_file``. A slot waits
 for its context load only while a write-back holds the memory, and that lasts one
