@@ -17,7 +17,7 @@ include tools/tools.mk
 
 .PHONY: all help kit synth floorplan place cts grt route final gds handoff handoff-check signoff-timing \
   ci ci-place ci-floorplan equiv early checks signoff paths picture clean-flow eco-source eco-erratum \
-  eco-index-bounds own-ndr-spacing ndr-spacing-case bench-powerup-case own-powerup-case slots slots-short FORCE
+  eco-index-bounds own-ndr-spacing ndr-spacing-case bench-powerup-case own-powerup-case slots slots-short pins-4to1 FORCE
 
 all: place
 
@@ -194,8 +194,10 @@ $(STAMPS)/2_1_floorplan.sha: $(NETLIST) $(FLOORPLAN_SCRIPT) $(FLOW_LIBRARY) $(ca
 $(FLOW)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
 	$(call stage,$(FLOORPLAN_SCRIPT))
 
-# A level that copies another's pins names that level's pins DEF in LEVEL_PINS_FROM.
-LEVEL_PINS_FROM ?=
+# A level that copies pins names the DEF that holds them in LEVEL_PINS_FROM. The 900 MHz
+# level keeps the released pins of the 4:1 strip, since a new netlist would move those
+# that the pins stage places by zone.
+LEVEL_PINS_FROM ?= flow/pins_4to1.def
 export LEVEL_PINS_FROM
 $(STAMPS)/2_2_pins.sha: $(FLOW)/2_1_floorplan.odb $(PINS_SCRIPT) $(FLOW_LIBRARY) $(LEVEL_PINS_FROM) $(call hooks,pins) FORCE
 	$(stamp)
@@ -544,6 +546,16 @@ own-powerup-case:
 	cat $(OWN)/powerup_case.log >&2; \
 	if [ $$status -eq 0 ]; then echo "OWN powerup_case $(words $(BENCH_RUNS)) $(words $(BENCH_RUNS)) PASS"; \
 	else echo "OWN powerup_case none $(words $(BENCH_RUNS)) FAIL"; exit 1; fi
+
+# The released pins of the 4:1 strip, from the DEF of a pins stage that placed them
+PINS_4TO1_FROM ?=
+pins-4to1:
+	@test -s "$(PINS_4TO1_FROM)" || { echo "pins-4to1: give PINS_4TO1_FROM, a pins stage's DEF"; exit 1; }
+	{ echo "# Signal pins of the 4:1 strip (die 326.214 by 83.430 um), which the 900 MHz level and the"; \
+	  echo "# 1 GHz grade keep shape for shape, as every release since 1.0 has. Written by make"; \
+	  echo "# pins-4to1 from the pins stage's DEF (build/flow/2_2_pins.def) of a build of commit"; \
+	  echo "# 7941a70, which placed them by zone. Do not edit."; \
+	  sed -n '/^PINS /,/^END PINS/p' $(PINS_4TO1_FROM); } > flow/pins_4to1.def
 
 # The README's picture of the 900 MHz layout, committed from this target
 picture: $(FINAL).def

@@ -9,10 +9,14 @@ file mkdir $results
 # The 900 MHz levels run on the defaults below. A level of its own (the 1 GHz grade) names
 # a Tcl file in LEVEL_SETTINGS that sets these variables again.
 #   flavours      threshold flavours that the stages load and may use, flops first
-#   pins_from     a DEF whose signal pin shapes the pins stage copies; empty: place by zone
+#   pins_from     a DEF whose signal pin shapes the pins stage copies (LEVEL_PINS_FROM by
+#                 default); empty: place by zone
 #   anchors       {instance-pattern x y} triples that global placement starts from, fixed
 set flavours {L R}
 set pins_from ""
+if {[info exists ::env(LEVEL_PINS_FROM)]} {
+  set pins_from $::env(LEVEL_PINS_FROM)
+}
 set anchors {}
 if {[info exists ::env(LEVEL_SETTINGS)] && $::env(LEVEL_SETTINGS) ne ""} {
   source $::env(LEVEL_SETTINGS)
