@@ -1205,7 +1205,9 @@ function, the sources of ``rtl/`` with the patches of ``eco/``, ``NUM_SLOTS`` at
 same microcode and the same bench. It is a level of its own, ``lovell_toe_1ghz``, and a
 drop-in for the 900 MHz block, with the same die (326.214 by 83.430 um), the same pins
 and the same macro placement and power grid. The pins are copied shape for shape from
-the pins stage of 1.0, which every 900 MHz level keeps. ``ring_clk`` and the shift
+the 900 MHz level's pins stage, which itself copies the pins that 1.0's pins stage
+placed by zone (``flow/pins_4to1.def``), since a new netlist would move the pins that
+the stage places. ``ring_clk`` and the shift
 mode stay at 10 ns.
 
 The grade is implemented from synthesis in ``build/1ghz``, with its constraints in
