@@ -30,6 +30,11 @@ A word's result is bypassed to the next two words:
 * the word two behind picks the result register in its read stage, because the
   write has not reached the slot yet.
 
+Both bypasses give the field as the write stage's merge leaves it, the low bits of the
+result zero-extended to the field's width: the word right behind takes each bit through
+a select registered with the field's bits, and the word two behind takes the result
+register cut by a registered copy of the field.
+
 Only the exact field that was written is bypassed. A different view of the same
 context word (``ctx3`` after a write of ``state``, say) is not, and the assembler
 refuses such a read within two words.

@@ -365,11 +365,16 @@ follows the interface specification, and after a reset the engine drops beats un
 one has ``inst_first``.
 
 The miss queue holds four MISS messages. Outbound, an EVICT has priority over the miss
-queue when a new message starts, and beats of one message go out in order.
-``miss_ready`` is only registered, so the block learns whether a beat was taken one
-cycle later. It therefore offers a beat for one cycle, drops ``miss_valid`` for a
-cycle, and then offers the next beat or the same beat again. ``miss_valid`` is never
-high in two cycles running, so the beats of an EVICT are at least two cycles apart.
+queue when a new message starts, and beats of one message go out in order. An EVICT
+starts only once the result link has passed every descriptor that it held when the
+victim's context was read out: ``result_out`` gives its occupancy (output register,
+queue and a descriptor entering the queue) and each transfer, and the link counts them
+down from the read-out. ``miss_ready`` is only registered, so the block learns whether
+a beat was taken one cycle later. It therefore offers a beat for one cycle, drops
+``miss_valid`` for a cycle, and then offers the next beat, or the same beat again after
+one more idle cycle when bit 0 of the offer LFSR is set. ``miss_valid`` is never high
+in two cycles running, so the beats of an EVICT are at least two cycles apart. The
+result link offers its descriptors the same way, with an LFSR of its own.
 
 Reset
 -----
