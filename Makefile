@@ -299,8 +299,10 @@ HANDOFF_FINAL = $(FINAL)
 HANDOFF_RESULTS = $(FLOW)
 HANDOFF_LOGS = $(LOGS)
 HANDOFF_SIGNOFF_LOG = $(SIGNOFF_FULL).log
+# The reset bounds take sign-off's own timing of the same run, beside its parasitics.
+HANDOFF_TIMING = $(dir $(HANDOFF_SPEF))../timing/func
 HANDOFF_RUN = RESULTS_DIR=$(HANDOFF_RESULTS) HANDOFF_DIR=$(HANDOFF) HANDOFF_WORK=$(HANDOFF)_work \
-  HANDOFF_SPEF=$(HANDOFF_SPEF) $(PNR_RUN) flow/handoff.tcl
+  HANDOFF_SPEF=$(HANDOFF_SPEF) HANDOFF_TIMING=$(HANDOFF_TIMING) $(PNR_RUN) flow/handoff.tcl
 
 $(HANDOFF_SPEF):
 	@echo "handoff: $@ is missing; the views take the parasitics of a whole sign-off run (make signoff)"

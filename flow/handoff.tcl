@@ -111,14 +111,36 @@ switch $::env(HANDOFF_STEP) {
       error "handoff: no driving cell in $constraints/func.sdc"
     }
     set_driving_cell -lib_cell $driver [get_ports $resets]
+
+    # The reset paths' slack is sign-off's own at this corner. The driver's share is its
+    # delay to the port alone: a parent sees the view's pin capacitance and no wire, so
+    # the wire from the pin to the loads stays in the block's share (3.2 ps for the 2:1
+    # derivative's ring reset).
+    set timing_file $::env(HANDOFF_TIMING)/$corner/sta.tsv
+    if {![file isfile $timing_file]} {
+      error "handoff: no sign-off timing in $timing_file"
+    }
+    set signoff_slack {}
+    set source [open $timing_file]
+    foreach line [split [read $source] \n] {
+      set fields [split $line \t]
+      if {[lindex $fields 0] ne "slack" || [lindex $fields 1] ne "max"} continue
+      set port [lindex $fields 6]
+      if {$port ni $resets} continue
+      set slack [expr {1000.0 * [lindex $fields 4]}]
+      if {![dict exists $signoff_slack $port] || $slack < [dict get $signoff_slack $port]} {
+        dict set signoff_slack $port $slack
+      }
+    }
+    close $source
     set shares {}
     foreach port $resets {
-      set driven {}
-      foreach load [get_pins -of_objects [get_nets $port] -filter "direction == input"] {
-        lappend driven [get_property $load arrival_max_rise] [get_property $load arrival_max_fall]
+      if {![dict exists $signoff_slack $port]} {
+        error "handoff: sign-off timed no path from $port in $timing_file"
       }
-      set driver_delay [tcl::mathfunc::max 0 {*}$driven]
-      dict set shares $port [expr {$bound - [get_property [get_ports $port] slack_max] - $driver_delay}]
+      set driver_delay [tcl::mathfunc::max 0 [get_property [get_ports $port] arrival_max_rise] \
+        [get_property [get_ports $port] arrival_max_fall]]
+      dict set shares $port [expr {$bound - [dict get $signoff_slack $port] - $driver_delay}]
     }
     set source [open $view]
     set lines [split [read -nonewline $source] \n]
