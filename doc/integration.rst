@@ -5,28 +5,39 @@ Lovell-TOE integration notes
 between the receive parser on its south side and the host queue manager on its north
 side, with the host's miss/install link on the east side and the configuration ring,
 clocks, resets and scan on the west side. The die is 326.214 by 83.430 um (core 324.054
-by 81.270 um), a 4:1 strip fixed at RTL freeze. The formats of every port are in the
+by 81.270 um), a 4:1 strip fixed at RTL freeze. The 1 GHz speed grade
+(``lovell_toe_1ghz``) is a drop-in on the same die and pins, and the 2:1 derivative
+(``lovell_toe_2to1``) has an outline of its own. Both have sections below, and every
+other figure is that of the 900 MHz level. The formats of every port are in the
 interface specification, the reasons for sizes and budgets in the plan, and the
 memories in the memory map.
 
-Every figure below comes from one build of commit ``f767f31`` in a fresh clone: the
-whole sign-off run with the project's own checks (``make signoff``), then
-``make handoff`` and ``make handoff-check`` on the same layout. Each table says which
-report or file of that build it was read from, so that a build at the release commit
-replaces the figures one for one. The sign-off passed (28 checks passed and the rest
-were not applicable), and so did every one of the project's own checks. The manifest of
-that build gives the commit "with local changes" because the sign-off run wrote its
-figures into ``runs/signoff.csv``, the only file of the clone that differs from the
-commit.
+Every figure below comes from one build of commit ``738ff5e`` in a fresh clone. Its
+record run, ``make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record``, laid out all three
+levels from synthesis and ran the whole sign-off and the project's own checks on each,
+and commit ``8bf4c8a`` holds its record. ``make handoff`` and ``make handoff-check``
+then ran on the same layouts, with the views' script of the release
+(``flow/handoff.tcl`` and the hand-off lines of the ``Makefile``, both changed after
+``738ff5e``). Each table says which report or file of that build it was read from, so
+that a build at the release commit replaces the figures one for one. The sign-off
+passed on each level (28 checks passed and the rest were not applicable), and so did
+every one of the project's own checks. The manifests of that build give the commit
+"with local changes" because the sign-off run wrote its figures into
+``runs/signoff.csv`` and the clone held the release's ``flow/handoff.tcl`` and
+``Makefile``. These three were the only files of the clone that differed from the
+commit when the views were written.
 
 Views
 -----
 
-``make handoff`` writes the views into ``build/handoff`` in about 30 s on four threads.
-It needs a whole sign-off run on the same layout first, because the SPEF and every
-timing view use the parasitics that the sign-off extracted, and it stops if those are
-older than the final DEF. ``manifest.txt`` beside the views gives the commit, the
-sign-off verdict and the SHA-256 of each view.
+``make handoff`` writes the views of each level into a folder of its own:
+``build/handoff`` for the 900 MHz level, ``build/handoff_1ghz`` and
+``build/handoff_2to1``. Each folder holds the same files, named after the top module.
+The grade's and the derivative's took about 15 s each on four threads, by the times of
+their logs. It needs a whole sign-off run on the same layout first, because the SPEF
+and every timing view use the parasitics that the sign-off extracted, and it stops if
+those are older than the final DEF. ``manifest.txt`` beside the views gives the
+commit, the sign-off verdict and the SHA-256 of each view.
 
 .. list-table::
    :header-rows: 1
@@ -46,8 +57,8 @@ sign-off verdict and the SHA-256 of each view.
        obstructions over the whole block on M1 to M8
    * - ``lovell_toe_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the functional-mode timing model of the ports at each sign-off corner, written
-       in a session of its own, with the clock insertion delay. Its area (15,288 um²)
-       is that of the cells and macros, and the footprint is the LEF's.
+       in a session of its own, with the clock insertion delay. Its area (15,385 um² in
+       the SS view) is that of the cells and macros, and the footprint is the LEF's.
    * - ``lovell_toe.v``
      - the final netlist, scan stitched, without fill and tap cells, with the macros as
        instances of their masters
@@ -104,6 +115,9 @@ read-back (``build/handoff_check/def_pins.txt``).
        ``scan_en`` (57.42), ``scan_in[7:0]`` (2.0 to 81.3), ``scan_out[7:0]`` (74.5 to 75.8)
      - 2.0 to 81.3
 
+These are the pins of every release since 1.0, which the pins stage copies from
+``flow/pins_4to1.def``.
+
 The supply pins are the block's M9 straps, 15 for VDD and 15 for VSS, each 1.6 um wide
 and running from y = 1.071 to 82.359 um. VSS starts at x = 5.28 um and VDD at 16.08 um,
 and the two alternate every 10.8 um, so each net repeats every 21.6 um. The chip's
@@ -116,8 +130,8 @@ Clocks
 ``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, and the two are
 asynchronous. Both enter on the west edge near mid-height. Inside, ``clk`` runs on a
 trunk along the middle of the strip to a buffer at the centre of the core, and one
-balanced tree of 115 leaf nets hangs from there. The 14 memory clock pins are leaves of
-that tree.
+balanced tree of 119 leaf buffers hangs from there (``build/flow/logs/4_1_cts.odb.log``).
+The 14 memory clock pins are leaves of that tree.
 
 .. list-table::
    :header-rows: 1
@@ -128,160 +142,118 @@ that tree.
      - TT
      - FF
    * - ``clk``, mean at the registers, sign-off
-     - 374
-     - 279
-     - 226
+     - 362
+     - 270
+     - 218
    * - ``clk``, view's clock tree path, least to most
-     - 309 to 378
-     - 233 to 287
-     - 190 to 236
+     - 293 to 368
+     - 222 to 277
+     - 183 to 230
    * - ``ring_clk``, mean at the registers, sign-off
-     - 147
-     - 105
-     - 81
+     - 146
+     - 103
+     - 79
    * - ``ring_clk``, view's clock tree path, least to most
-     - 102 to 116
-     - 73 to 87
-     - 57 to 70
+     - 99 to 124
+     - 71 to 89
+     - 55 to 70
 
 The sign-off's means (figures ``clock_arrival_*`` of ``build/signoff_full/report.json``)
-count from the clock source through the ``BUFx4_ASAP7_75t_R`` that drives the pin
-(about 22 ps at SS). The views count from the pin with a sharp edge and carry no derate
-of their own. Skew within ``clk`` is 54.1 ps at the registers (sign-off) and 57.5 ps
-with the memories' clock pins (the project's own check), against the specification's
-80 ps. The chip's tree should reach each instance's ``clk`` pin early by the mean
-insertion delay, so that the block's registers line up with their neighbours', because
-the port budgets below count from that mean.
+count from the clock source through the ``BUFx4_ASAP7_75t_R`` that drives the pin. The
+views count from the pin with a sharp edge and carry no derate of their own. Their
+figures are the least of the ``min_clock_tree_path`` arcs and the most of the
+``max_clock_tree_path`` arcs, rise and fall, at the sharpest input slew of each
+Liberty view. Skew within ``clk`` is 43.4 ps at the registers (sign-off) and 45.8 ps
+with the memories' clock pins (the project's own check, ``build/own_final``), against
+the specification's 80 ps. The chip's tree should reach each instance's ``clk`` pin
+early by the mean insertion delay, so that the block's registers line up with their
+neighbours', because the port budgets below count from that mean.
 
-Release 1.1
------------
-
-Release 1.1 hands off the views of ECO 1 (``build/handoff_eco1``), built by
-``make handoff`` from the ECO's final database and the parasitics of its own sign-off
-run. Pins, outline, placement, clock tree and scan chains are those of 1.0, so the
-figures of these notes hold for 1.1 as well, with two exceptions: the ECO's seven cells
-add to the instance counts, and the five handshake outputs now start at their reset
-synchronizer too (Port timing). In the release
-run ``make handoff-check`` passed all 21 steps on the views of both levels. The SS view
-of 1.1 agreed with the ECO's own port timing within 0.7 ps in every port group, under
-the same three parent constraints as 1.0. The largest external delay that setup
-allows on each output group's worst port, at SS, is:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
-
-   * - Output group (worst port)
-     - 1.0 view, ps
-     - 1.1 view, ps
-   * - header link (``hdr_ready``)
-     - 839.1
-     - 667.5
-   * - result link (1.1: ``res_valid``)
-     - 838.7
-     - 634.4
-   * - miss/install link (``miss_valid``)
-     - 810.9
-     - 659.8
-   * - ring (1.1: ``ring_out_valid``)
-     - 9,735.0
-     - 9,707.5
-
-Each is the view's figure, which the read-back prints beside the sign-off's, and in
-1.1 the worst port of each of these groups is its handshake output.
-
-Release 1.2
------------
-
-Release 1.2 hands off the views of ECO 2 (``build/handoff_eco2``), built by
-``make handoff`` from the ECO 2 final database and the parasitics of its own sign-off
-run. ECO 2 changes the wires of one net, ``u_ring_node._0836_``, the ring reset's
-inverted net, so that no wire stands nearer to a clock trunk than the clock tree's
-double-spacing rule allows; cells, connections, pins and outline are those of 1.1.
-The LEF abstract is byte for byte that of 1.1, and ``make handoff-check`` fails if it
-differs. The netlist is 1.1's. The timing views differ from 1.1's only where that net
-is: the ring output group's worst port, ``ring_out_valid``, allows 9,701.9 ps of
-external delay at SS in the 1.2 view against 9,707.5 ps in 1.1, and the ring inputs'
-hold bound moves by 0.3 ps. Every other group's figures are those of 1.1 above. In the
-release run ``make handoff-check`` passed all 21 steps on the views of each of the
-three levels and found the 1.2 LEF equal to 1.1's, and the SS view of 1.2 agreed with
-the ECO 2 level's own port timing within 0.7 ps in every port group, under the same
-three parent constraints.
-
-Release 1.3: the 1 GHz grade
-----------------------------
+The 1 GHz grade
+---------------
 
 The 1 GHz speed grade (level ``lovell_toe_1ghz``) is a drop-in for the 900 MHz block
 with ``clk`` at 1.0 ns. ``make handoff`` writes its views into ``build/handoff_1ghz``
-from the grade's final database and the parasitics of its own sign-off run, with the
-same files as the other levels. The grade is a new layout, so everything inside the
-outline differs from 1.2: netlist (26,879 cells from synthesis at 1.0 ns), placement,
-clock tree, routing and the obstructions of the LEF abstract. What the chip sees at the
-boundary does not:
+from the grade's final database and the parasitics of its own sign-off run. The grade
+is a layout of its own, synthesized at 1.0 ns (27,076 cells, figure ``synth_cells`` of
+``build/signoff_1ghz/report.json``), so netlist, placement, clock tree, routing and
+the obstructions of the LEF abstract differ from the 900 MHz level's. What the chip
+sees at the boundary does not:
 
-* The LEF abstract has 1.2's size, pins and pin shapes, the M9 supply pins included.
+* The LEF abstract has the 900 MHz level's size, pins and pin shapes, the M9 supply
+  pins included, because the grade's pins stage copies that level's pins.
   ``make handoff-check`` compares the two abstracts (``handoff-grade-lef``) and fails
-  on any difference in them.
+  on any difference. In this build it compared 931 pins and 959 pin shapes and found
+  them alike.
 * The port budgets are the same absolute delays as at 900 MHz (445, 500 and 610 ps,
   5 ns on the ring), counted from the mean ``clk`` arrival at the registers, which is
-  359.7 ps at SS in the grade against 374.2 ps in 1.2. The scan ports of chains 0 to
-  6 keep 30% of the period in functional mode, 300 ps.
+  369.6 ps at SS in the grade against 362.2 ps at 900 MHz. Skew within ``clk`` is
+  45.9 ps at the registers (sign-off) and 47.4 ps with the memories' clock pins (own
+  check). The scan ports of chains 0 to 6 keep 30% of the period in functional mode,
+  300 ps.
 * ``rst_n`` and ``ring_rst_n`` keep a bound of one ``clk`` period, 1.0 ns. The core
-  reset's synchronizer stands in the middle of the strip, so ``rst_n`` runs about
-  210 um inside the block to reach it.
+  reset's synchronizer is fixed in the middle of the strip (``u_rst_sync.stage1`` at
+  x = 190.0 um in the final DEF), so ``rst_n`` runs about 214 um (Manhattan) inside
+  the block to reach it.
 
-Three points differ for the chip. The grade uses SLVT cells (2.1% of its standard
-cells, 737 instances), so its GDS holds the SLVT implant layers that the 900 MHz levels
-do not. Power on the workload at TT is 95.3 mW against 85.9 mW, and the static drop at
-full activity is 1.32% on VDD and 2.26% on VSS, with the memories' power scaled to 1 GHz
-(3.34 and 4.45 mW).
+Four points differ for the chip. The grade uses SLVT cells for logic (1.2% of its
+standard cells, 453 instances, own check ``slvt_share``), so its layout holds the SLVT
+implant layers, which its LEF obstructs and the other levels' do not. Power on the
+workload at TT is 95.65 mW against 86.05 mW. The static drop at full activity is 1.32%
+on VDD and 2.27% on VSS, with the memories' power scaled to 1 GHz (3.34 and 4.45 mW,
+estimates). The grade's scan chains also differ from the 900 MHz level's: chains 2, 3,
+4 and 6 return their data inverted and chains 0, 1 and 5 as shifted in, with 1,274 to
+1,277 flops on each ``clk`` chain and 288 on chain 7
+(``build/own_1ghz/scan_shift/chains.txt``).
 
-In the record build ``make handoff-check`` passed all 21 steps on the grade's views,
-and its SS view agreed with the grade's own port timing within 1.0 ps in every port
-group. The largest external delay that setup allows on each output group's worst port
-at SS, in the grade's view:
+``make handoff-check`` passed all 21 steps on the grade's views, and its SS view agreed
+with the grade's own port timing within 0.8 ps in every data port group, with the
+resets 24.0 to 24.6 ps tighter (``build/handoff_check_1ghz/boundary.txt``). The largest
+external delay that setup allows on each output group's worst port at SS, in each
+level's view:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Output group (worst port)
-     - 1.2 view, ps
+     - 900 MHz view, ps
      - 1 GHz view, ps
    * - header link (``hdr_ready``)
-     - 667.5
-     - 630.6
+     - 731.7
+     - 530.3
    * - result link (``res_valid``)
-     - 634.4
-     - 649.9
+     - 734.9
+     - 661.2
    * - miss/install link (``miss_valid``)
-     - 659.8
-     - 711.5
+     - 736.3
+     - 690.3
    * - ring (``ring_out_valid``)
-     - 9,701.9
-     - 9,726.9
+     - 9,673.8
+     - 9,712.0
 
-The 1 GHz figures are read against a 1.0 ns period and the 1.2 figures against
+The 1 GHz figures are read against a 1.0 ns period and the 900 MHz figures against
 1.111 ns, so each group keeps its absolute budget (445, 500 and 610 ps) with room to
 spare at both grades.
 
-Release 1.4: the 2:1 derivative
--------------------------------
+The 2:1 derivative
+------------------
 
 The 2:1 derivative (level ``lovell_toe_2to1``) is the 900 MHz block on an outline of
 2:1, for a floorplan of the NIC with a squarer slot for the slice. It is not a drop-in
-for 1.2, because its outline and pin positions are new. The die is 231.660 by
-116.910 um (27,083.4 um²), with a core of 229.500 by 114.750 um and the same 1.08 um
-margin. ``make handoff`` writes its views into ``build/handoff_2to1``, with the same
-files as the other levels, from the derivative's final database and the parasitics of
-its own sign-off run.
+for the 900 MHz level, because its outline and pin positions are its own. The die is
+231.660 by 116.910 um (27,083.4 um²), with a core of 229.500 by 114.750 um and the same
+1.08 um margin. ``make handoff`` writes its views into ``build/handoff_2to1``, with the
+same files as the other levels, from the derivative's final database and the
+parasitics of its own sign-off run.
 
-Every link keeps its edge and, within the link, the bit order along the edge of 1.0. The
-pins stand only on the spans of their edge that no memory takes, and each port's
-register lies within 20 um of its pin. The signal pins are 0.024 by 0.084 um, on M5 on
+Every link keeps its edge and, within the link, the bit order of the 900 MHz level's
+pins along that edge. The pins stand only on the spans of their edge that no memory
+takes, and each port's register lies within 20 um of its pin (19.1 um at most, own
+check ``floorplan_port_distance``). The signal pins are 0.024 by 0.084 um, on M5 on
 the north and south edges and on M4 on the east and west edges. The table gives the
 span of each group along its edge, counted from the die's south-west corner, and the
-pitch between neighbouring pins.
+pitch between neighbouring pins (``build/handoff_check_2to1/def_pins.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -320,31 +292,55 @@ pitch between neighbouring pins.
      - 3.420 to 55.980 and 60.540 to 113.820
      - 0.720
 
-The supply pins are the block's M9 straps, one pair every 21.6 um as in 1.2, over the
-new height. The LEF abstract has the new outline and these pins. ``make
-handoff-2to1-lef`` checks it (``scripts/lef_pins``, run by ``make handoff-check``): the
-size must be 231.660 by 116.910 um, every signal pin must touch its edge on its layer,
-and the supply pins must be on M9 alone. On the release views it finds 931 pins (258
-south, 258 north, 262 east, 151 west and 2 supply) and no fault. The comparison with
-1.2's abstract does not apply to this level. ``make handoff-check`` passed all 21 steps
-on the derivative's views.
+The supply pins are the block's M9 straps, one pair every 21.6 um as on the strip, over
+the new height (10 for VDD and 11 for VSS, from y = 1.071 to 115.839 um). The LEF
+abstract has the new outline and these pins. ``make handoff-2to1-lef`` checks it
+(``scripts/lef_pins``, run by ``make handoff-check``): the size must be 231.660 by
+116.910 um, every signal pin must touch its edge on its layer, and the supply pins must
+be on M9 alone. On the 2.0 views it finds 931 pins (258 south, 258 north, 262 east, 151
+west and 2 supply) and no fault. The comparison with the 900 MHz level's abstract does
+not apply to this level. ``make handoff-check`` passed all 21 steps on the derivative's
+views, and its SS view agreed with the derivative's own port timing within 0.8 ps in
+every data port group, with the resets 24.8 to 29.2 ps tighter
+(``build/handoff_check_2to1/boundary.txt``).
 
-What the chip sees at the ports is otherwise that of 1.2:
+What the chip sees at the ports is otherwise that of the 900 MHz level:
 
 * The function, the interface specification and the power-up and reset rules (Resets).
 * The port timing budgets (445, 500 and 610 ps, 5 ns on the ring), counted from the
-  mean ``clk`` arrival at the registers, which is 349.5 ps at SS, 257.7 ps at TT and
-  206.8 ps at FF in the derivative.
+  mean ``clk`` arrival at the registers, which is 330.8 ps at SS, 242.5 ps at TT and
+  193.7 ps at FF in the derivative.
 * The constraints of both modes, the clocks (``clk`` at 1.111 ns and ``ring_clk`` at
   10 ns, both entering on the west edge near mid-height), the resets with their bound of
   1.0 ns, and the pin groups of the Liberty views.
 
-The core reset's synchronizer stands between the macro rows under the west end of the
-tags, so ``rst_n`` runs about 160 um inside the block to reach it. The derivative uses
-no SLVT cells. Power on the workload at TT is 85.85 mW (85.86 mW in 1.2), and the static
-drop is 1.31% on VDD and 2.37% on VSS, with the memories at the specification's 3 and
-4 mW (estimates). Skew within ``clk`` is 36.3 ps at the registers (sign-off) and 51.5 ps
-with the memories' clock pins (the project's own check).
+The core reset's synchronizer is fixed between the macro rows under the west end of
+the tags, so ``rst_n`` runs about 202 um (Manhattan) inside the block to reach it.
+The derivative uses no SLVT cells. Power on the workload at TT is 85.95 mW (86.05 mW
+at 900 MHz), and the static drop is 1.31% on VDD and 2.37% on VSS, with the memories
+at the specification's 3 and 4 mW (estimates). Skew within ``clk`` is 39.1 ps at the
+registers (sign-off) and 42.4 ps with the memories' clock pins (the project's own
+check). The scan chains differ from the strip's: chains 3 and 6 return their data
+inverted and chains 0, 1, 2, 4 and 5 as shifted in, with 1,274 to 1,276 flops on each
+``clk`` chain and 288 on chain 7 (``build/own_2to1/scan_shift/chains.txt``).
+
+The largest external delay that setup allows on each output group's worst port at SS,
+in the derivative's view:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Output group (worst port)
+     - 2:1 view, ps
+   * - header link (``hdr_ready``)
+     - 618.7
+   * - result link (``res_valid``)
+     - 683.8
+   * - miss/install link (``miss_valid``)
+     - 768.7
+   * - ring (``ring_out_valid``)
+     - 9,698.5
 
 Resets
 ------
@@ -354,9 +350,9 @@ two-flop synchronizer on its own clock, and every register inside has a synchron
 reset, so the reset's clock must run while it is asserted. A reset must be low over at
 least two rising edges of its clock to be taken for certain, and it takes effect at the
 third rising edge after the pin falls (or the fourth). Either reset may be used alone,
-and they need no order between them. Both must be asserted at power-up. From release
-1.1 no beat crosses a port at an edge at which its reset is in effect: the five
-handshake outputs fall in the cycle before the first such edge.
+and they need no order between them. Both must be asserted at power-up. No beat
+crosses a port at an edge at which its reset is in effect, because the five handshake
+outputs fall in the cycle before the first such edge.
 
 .. list-table::
    :header-rows: 1
@@ -375,9 +371,10 @@ handshake outputs fall in the cycle before the first such edge.
      - clears the ring stage and the ring side of the registers. Beats that arrive
        while it is in effect are ignored, the beats taken at the last two edges before
        it are cut, and ``ring_out_valid`` is low from the cycle before it takes effect
-       until a beat taken after it leaves, so the chain is broken at this slice. The core side keeps running, and a
-       command in flight is carried out whole or not at all. The pin also reaches a
-       ``clk`` synchronizer, through which the core side sees the ring in reset.
+       until a beat taken after it leaves, so the chain is broken at this slice. The
+       core side keeps running, and a command in flight is carried out whole or not at
+       all. The pin also reaches a ``clk`` synchronizer, through which the core side
+       sees the ring in reset.
 
 The interface specification gives the full effect of each reset at the ports.
 
@@ -401,12 +398,12 @@ Port timing
 
 Every data input is registered inside the block and every output comes from a flop,
 with only buffers, delay cells and the flop's inverting output between the pin and the
-register. From release 1.1 the five handshake outputs also pass one AND gate with their
-domain's synchronized reset, so their paths start at the reset synchronizer as well. The block was timed with a ``BUFx4_ASAP7_75t_R`` driving
-each input and 10 fF on each port. Each budget is the delay outside the block, each way,
-counted from the mean ``clk`` or ``ring_clk`` arrival at the block's registers. The
-least external delay is 0 on every port, so a neighbour's output must not change before
-that mean edge.
+register. The five handshake outputs also pass one AND gate with their domain's
+synchronized reset, so their paths start at the reset synchronizer as well. The block
+was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each port.
+Each budget is the delay outside the block, each way, counted from the mean ``clk`` or
+``ring_clk`` arrival at the block's registers. The least external delay is 0 on every
+port, so a neighbour's output must not change before that mean edge.
 
 .. list-table::
    :header-rows: 1
@@ -449,6 +446,7 @@ that mean edge.
      - 1 ns bound, no hold check
      - held at 1
 
+
 Timing with the Liberty views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -459,26 +457,32 @@ each for the reason given.
   The views' clock-to-output and clock tree arcs carry no derate, while their setup
   and hold values already carry the block's 5% and the memories' 10%. Without it the
   outputs read 12 to 33 ps looser than the block, in setup and in hold (measured on the
-  views of the earlier build of ``b7572e3`` and not repeated on this one).
+  views of the earlier build of ``b7572e3`` and not repeated in 2.0).
 * Bound the reset nets as the block does, in ps with the reset source's clock:
   ``set_max_delay 1000 -ignore_clock_latency -to [get_pins INST/rst_n]`` and
   ``set_false_path -hold -to [get_pins INST/rst_n]``, and the same for ``ring_rst_n``.
-  The view's setup value on these two pins is the block's own share of that bound
-  (the path to the synchronizer with its setup time: 61.5 ps for ``rst_n`` and 65.9 ps
-  for ``ring_rst_n`` at SS, 40.6 and 43.5 at TT, 30.1 and 32.0 at FF), because the model
-  can't hold a bound without clock latency. Timed as plain ``clk`` inputs instead, they
+  The view's setup value on these two pins is the block's own share of that bound,
+  because the model can't hold a bound without clock latency. The share is the bound
+  less sign-off's own slack on the reset path at that corner (``sta.tsv`` of
+  ``timing/func/CORNER`` in the sign-off run), so it holds the whole path from the pin
+  to the synchronizer with its setup time, the wire from the pin and the delay of the
+  driver that sign-off puts on the pin included: 170.8 ps for ``rst_n`` and 87.7 ps for
+  ``ring_rst_n`` at SS, 110.9 and 57.1 at TT, 79.8 and 41.6 at FF. A parent adds its own
+  driver's delay to that, so it counts the driver twice. The grade's and the
+  derivative's share on ``rst_n`` is larger (351.3 and 247.1 ps at SS), because their
+  synchronizer stands farther inside. Timed as plain ``clk`` inputs instead, the resets
   would get a whole period less that share in place of the 1 ns bound.
 * Hold ``scan_en`` at 0 in functional timing. The views are of the functional mode
   and have no arc on ``scan_en``. Shift mode is timed on the block alone with
   ``lovell_toe_shift.sdc``, and the chip delivers the tester timing below.
 
-With that, the SS view agrees with sign-off's own timing of the same ports within
-0.7 ps. ``make handoff-check`` times the SS view behind a parent with the block's
-drivers, loads, derates and budgets, each budget counted from the same register clock
-as in sign-off, and sets every port beside sign-off's slack at SS (``sta.tsv`` of
-``build/signoff_full/timing/func/SS``). The table gives, for the worst port of each
-group, the largest external delay that setup allows and the least that hold allows,
-in ps (``build/handoff_check/boundary.txt``).
+With that, the SS view agrees with sign-off's own timing of the data ports within
+0.7 ps, and is 22.3 to 22.8 ps tighter on the resets. ``make handoff-check`` times the
+SS view behind a parent with the block's drivers, loads, derates and budgets, each
+budget counted from the same register clock as in sign-off, and sets every port beside
+sign-off's slack at SS (``sta.tsv`` of ``build/signoff_full/timing/func/SS``). The
+table gives, for the worst port of each group, the largest external delay that setup
+allows and the least that hold allows, in ps (``build/handoff_check/boundary.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -494,79 +498,79 @@ in ps (``build/handoff_check/boundary.txt``).
    * - header link
      - in
      - 445
-     - 678.7 / 678.7
-     - -84.2 / -84.6
-     - -0.1 to +0.4
-     - -0.5 to 0.0
+     - 746.6 / 746.4
+     - -96.1 / -96.2
+     - -0.3 to +0.4
+     - -0.3 to +0.2
    * - header link
      - out
      - 445
-     - 839.1 / 839.7
-     - -191.5 / -191.7
-     - -0.7
+     - 731.7 / 731.8
+     - -235.4 / -236.0
+     - -0.1
+     - -0.5
+   * - result link
+     - in
+     - 500
+     - 782.8 / 782.6
+     - -102.8 / -103.1
+     - +0.2
      - -0.3
    * - result link
-     - in
-     - 500
-     - 832.8 / 832.9
-     - -80.7 / -80.7
-     - -0.1
-     - -0.1
-   * - result link
      - out
      - 500
-     - 838.7 / 839.0
-     - -108.5 / -108.8
-     - -0.6 to -0.1
-     - -0.5 to -0.1
+     - 734.9 / 735.3
+     - -111.1 / -111.3
+     - -0.6 to -0.2
+     - -0.3 to -0.1
    * - miss/install link
      - in
      - 610
-     - 746.9 / 746.9
-     - -55.4 / -55.2
-     - -0.7 to +0.1
-     - 0.0 to +0.7
+     - 748.8 / 748.8
+     - -52.5 / -52.3
+     - -0.4 to +0.1
+     - 0.0 to +0.5
    * - miss/install link
      - out
      - 610
-     - 810.9 / 811.1
-     - -118.5 / -118.7
-     - -0.5 to +0.2
-     - -0.5 to 0.0
-   * - ring
-     - in
-     - 5000
-     - 9805.0 / 9805.0
-     - -37.8 / -38.1
-     - -0.1 to +0.3
-     - -0.3 to +0.2
-   * - ring
-     - out
-     - 5000
-     - 9735.0 / 9735.4
-     - -115.6 / -115.7
-     - -0.4 to 0.0
-     - -0.4 to 0.0
-   * - scan
-     - in
-     - 333, 3000
-     - 780.8 / 780.7
-     - -46.2 / -46.3
-     - -0.1 to +0.1
-     - -0.1 to +0.1
-   * - scan
-     - out
-     - 333, 3000
-     - 776.5 / 777.1
-     - -115.5 / -115.9
+     - 736.3 / 736.6
+     - -128.1 / -128.7
+     - -0.6 to +0.1
      - -0.6 to 0.0
+   * - ring
+     - in
+     - 5000
+     - 9799.5 / 9799.4
+     - -31.7 / -31.9
+     - +0.1 to +0.3
+     - -0.3 to -0.1
+   * - ring
+     - out
+     - 5000
+     - 9673.8 / 9674.1
+     - -115.4 / -115.5
+     - -0.3 to 0.0
+     - -0.2 to 0.0
+   * - scan
+     - in
+     - 333, 3000
+     - 753.2 / 753.1
+     - -29.7 / -29.8
+     - 0.0 to +0.1
+     - -0.1 to +0.1
+   * - scan
+     - out
+     - 333, 3000
+     - 723.2 / 723.9
+     - -113.5 / -113.7
+     - -0.7 to -0.1
      - -0.4 to -0.1
    * - resets
      - in
      - 0 (1 ns bound)
-     - 910.0 / 909.6
+     - 806.9 / 829.2
      - none
-     - +0.1 to +0.4
+     - -22.8 to -22.3
      - none
 
 The spread is the view's slack less the block's over all ports of the group, so a
@@ -577,16 +581,18 @@ than the block by more than 2 ps. The differences that remain, and why:
 * The spread of up to 0.7 ps was not traced port by port. It is of the size of the
   interpolation in the view's tables, which are indexed by the slews at its pins, where
   sign-off times the cells themselves.
-* The reset share is one value at each corner, taken behind the block's own driver, so
-  a parent driving the reset pins with a much slower edge sees the block's part of the
-  bound a little short.
+* The reset share holds the whole path from the pin, the delay of the driver that
+  sign-off puts on the pin included, so the view times the resets tighter than sign-off
+  by about one driver delay, on the safe side. The share is one value at each corner,
+  taken with that driver, so a parent driving the reset pins with a much slower edge
+  sees the block's part of the bound a little short.
 * The timing model leaves out exceptions written with ``-through`` or ``-to``. The
   constraints have none with ``-through``, and those with ``-to`` name a
   clock and cover register-to-register crossings inside the block, because every data
   port reaches registers of one clock only. Only ``ring_rst_n`` reaches both, and the
   resets are handled above.
-* The comparison is at SS. Hold at FF, where the ports are tightest (8.1 ps on
-  ``ring_in_data[39]`` in sign-off), rests on the FF view and was not compared port by
+* The comparison is at SS. Hold at FF, where the ports are tightest (5.9 ps on
+  ``ring_in_data[5]`` in sign-off), rests on the FF view and was not compared port by
   port.
 
 Shift mode and scan
@@ -598,7 +604,7 @@ mixes the domains. ASAP7's scan flop has only an inverted output, so a chain wit
 number of inversions on its way returns its data inverted. The lengths and inversions
 are those of the project's own shift simulation of the final netlist
 (``build/own_final/scan_shift``), which shifted 256 bits through every chain with no
-mismatch.
+mismatch. The grade's and the derivative's chains are given in their sections.
 
 .. list-table::
    :header-rows: 1
@@ -608,13 +614,13 @@ mismatch.
      - Clock
      - Flops
      - Output
-   * - 0, 1, 3
+   * - 0, 1, 2
      - ``clk``
-     - 1258, 1260, 1258
+     - 1274, 1274, 1276
      - as shifted in
-   * - 2, 4, 5, 6
+   * - 3, 4, 5, 6
      - ``clk``
-     - 1261, 1259, 1259, 1259
+     - 1275, 1275, 1275, 1275
      - inverted
    * - 7
      - ``ring_clk``
@@ -627,24 +633,25 @@ fixed phase between them, because the shift constraints time the two clocks toge
 are held at 1, and every clock gate is open. A capture cycle, with ``scan_en`` low, must
 pulse only one of ``clk`` and ``ring_clk``. The shift constraints leave hold between the
 two clocks unchecked, and a capture that pulses both from one tester edge can take new
-data where the pattern expects the old (the ``ring_clk`` side's command bundle into
-``clk`` registers misses hold by up to 131 ps when timed between the clocks). Every input, ``scan_en`` and ``scan_in``
+data where the pattern expects the old (in an earlier layout the ``ring_clk`` side's
+command bundle into ``clk`` registers missed hold by up to 131 ps when timed between the
+clocks, which was not measured again in 2.0). Every input, ``scan_en`` and ``scan_in``
 included, may change up to 3 ns after the mean clock arrival at the registers of its
-clock (374 ps for ``clk`` and 147 ps for ``ring_clk`` after the pin at SS) and must hold
+clock (362 ps for ``clk`` and 146 ps for ``ring_clk`` after the pin at SS) and must hold
 until that arrival. Every output is valid 3 ns before the next such arrival. In
 functional mode ``scan_en`` must be held low. In the sign-off run the worst shift slack
-at SS was 658 ps for setup and 16.6 ps for hold, and 6.67 ns and 109 ps at the outputs
+at SS was 601 ps for setup and 26.2 ps for hold, and 6.61 ns and 111 ps at the outputs
 (``report.json``, check ``slack``).
 
 Power
 -----
 
 The block's static drop at full activity, from its M9 pins with ideal supplies, is
-1.18% (8.3 mV) on VDD and 2.03% (14.2 mV) on VSS, against the specification's 3% per
-rail (check ``ir`` of ``report.json``). The chip's drop to the M9 pins adds to it, so
-the chip grid must keep to what its own limit leaves after the block's share. The
-sign-off's power on the workload at TT is 85.9 mW, of which the 14 memories take
-81.2 mW (figures ``power_mw`` and ``macro_power_mw``).
+1.19% (8.3 mV) on VDD and 2.04% (14.3 mV) on VSS, both worst at the pool, against the
+specification's 3% per rail (check ``ir`` of ``report.json``). The chip's drop to the M9
+pins adds to it, so the chip grid must keep to what its own limit leaves after the
+block's share. The sign-off's power on the workload at TT is 86.05 mW, of which the 14
+memories take 81.16 mW (figures ``power_mw`` and ``macro_power_mw``).
 
 Timing exceptions
 -----------------
@@ -658,9 +665,10 @@ between each exception's ``-from`` and ``-to`` at SS, and for a case analysis th
 register inputs it holds constant beyond those of the tie cells. They overlap, since a
 hold false path covers the same paths as a bound. The read-back writes them by register
 into ``build/handoff_check/exceptions_func.txt`` and ``exceptions_shift.txt``, and fails
-if an exception covers none. The sign-off run counts 9,668 excepted endpoints of 48,799
-timed ones over both modes (figures ``excepted_endpoints`` and ``timed_endpoints``), and
-gives no count by exception.
+if an exception covers none. It finds 9,324 distinct endpoints in functional mode and
+9,446 in shift, with the same totals on the grade and the derivative. The sign-off run
+counts 9,778 excepted endpoints of 49,347 timed ones over both modes (figures
+``excepted_endpoints`` and ``timed_endpoints``), and gives no count by exception.
 
 .. list-table::
    :header-rows: 1
@@ -674,7 +682,7 @@ gives no count by exception.
    * - 1
      - func
      - ``set_case_analysis 0`` on ``scan_en``
-     - 9,102: the scan-enable input of every scan flop
+     - 9,212: the scan-enable input of every scan flop
      - scan flops take D and the clock gates follow their enables in functional use
    * - 2
      - func
@@ -745,7 +753,7 @@ gives no count by exception.
    * - 13
      - shift
      - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
-     - 9,010: the scan-enable pins of the 8,814 ``clk`` scan flops and of 121 clock
+     - 9,120: the scan-enable pins of the 8,924 ``clk`` scan flops and of 121 clock
        gates, with ``scan_en`` timed against ``ring_clk``, and the 75 of 11
      - as 12
 
@@ -755,11 +763,14 @@ and each has its reason as a comment there.
 Read-back
 ---------
 
-``make handoff-check`` reads every view back with the tools an integrator uses, in
-about 6 minutes on four threads, and fails on any view that does not load or does not
-match. The layout tool is the one named in ``tools/``, and the timer is OpenROAD, which the
-sign-off command times with. Each step writes its log
-into ``build/handoff_check``, and the run ends with one line for each step.
+``make handoff-check`` reads every view back with the tools an integrator uses, and
+fails on any view that does not load or does not match. In this build it took 10.5
+minutes on four threads for the three levels. The layout tool is the one named in
+``tools/``, and the timer is OpenROAD, which the sign-off command times with. Each step
+writes its log into ``build/handoff_check`` (``build/handoff_check_1ghz`` and
+``build/handoff_check_2to1`` for the other levels), and the run ends with one line for
+each step. Every step passed on each of
+the three levels, 21 of 21. The table gives the 900 MHz level's figures.
 
 .. list-table::
    :header-rows: 1
@@ -776,7 +787,7 @@ into ``build/handoff_check``, and the run ends with one line for each step.
    * - DEF
      - layout tool
      - loads with the kit's and the memories' LEF. Gives the die, 931 pins by edge and
-       layer, and 34,569 instances without fill and taps, 14 of them macros.
+       layer, and 35,490 instances without fill and taps, 14 of them macros.
      - pass
    * - LEF
      - layout tool
@@ -787,7 +798,7 @@ into ``build/handoff_check``, and the run ends with one line for each step.
    * - netlist
      - layout tool
      - links against the kit's and the memories' LEF and SS Liberty, every instance
-       has a Liberty cell, and its 34,569 instances and masters equal the DEF's
+       has a Liberty cell, and its 35,490 instances and masters equal the DEF's
      - pass
    * - Liberty, SS, TT, FF
      - layout tool and timer
@@ -798,15 +809,16 @@ into ``build/handoff_check``, and the run ends with one line for each step.
    * - SDC, func and shift
      - layout tool and timer
      - read on the netlist with the SPEF, with no name unmatched. Every driver with a
-       load has parasitics (303 drivers without a load have none). No gap in the
+       load has parasitics (306 drivers without a load have none). No gap in the
        constraints but the 40 unread header bits. Each exception covers an endpoint.
-       Worst setup and hold slack: func 97.6 and 16.6 ps, shift 658.3 and 16.6 ps in
-       the timer, as in sign-off.
+       Worst setup and hold slack in the timer: func 65.5 and 26.2 ps, shift 601.1 and
+       26.2 ps, the same as sign-off's.
      - pass
    * - Liberty SS against sign-off
      - timer
      - the port timing of the table above, within 2 ps where the view is looser
-     - pass, within 0.7 ps
+     - pass, within 0.7 ps on the data ports (0.8 in the grade and the derivative),
+       the resets tighter
    * - GDS
      - KLayout
      - one top cell, outline equal to the die, a label for each of the 931 pins, the
@@ -820,8 +832,8 @@ into ``build/handoff_check``, and the run ends with one line for each step.
 Three cases in ``tests/cases`` show that the check fails on a bad view. Each is a sed
 script applied to a copy of the views, which ``make handoff-check
 HANDOFF_CHECK_DIR=COPY HANDOFF_CHECK_OUT=OUT`` then reads. The results below were taken
-on the views of the release commit ``6d5c8ec``, which equal those of this build but for
-the SPEF's bytes.
+on the views of release 1.0 (commit ``6d5c8ec``), and the cases were not run on the 2.0
+views.
 
 .. list-table::
    :header-rows: 1
