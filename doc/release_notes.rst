@@ -1,6 +1,117 @@
 Lovell-TOE releases
 ===================
 
+Release 2.0
+-----------
+
+Release 2.0 is the head of the branch after ``8bf4c8a``, whose layouts and sign-off it
+keeps; the commits after it change documents, pictures and the hand-off views' script.
+It repairs three defects of the delivered function, narrows one timing exception, and
+lays out all three levels again from synthesis of the repaired sources: the 900 MHz
+level ``lovell_toe`` on the 4:1 strip, the 1 GHz grade ``lovell_toe_1ghz`` and the 2:1
+derivative ``lovell_toe_2to1``. Die, pins, floorplans and constraints of each level are
+those of 1.4, and the strip's pins are now held in ``flow/pins_4to1.def``. The ECO levels of 1.1 and 1.2 are no longer built, and their stages run
+with the Makefile of commit ``7941a70``.
+
+The record run of ``738ff5e`` (``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh
+clone, 58.5 minutes) gave SIGNOFF PASS on all three levels, 28 checks passed on each,
+with every own check passing (19, 18 and 22 lines), and wrote their rows of
+``runs/signoff.csv``. The confirming run of ``8bf4c8a``, which holds the record,
+exited 0 after 46.1 minutes with SIGNOFF PASS on all three levels and the record judged (29 checks passed on each) and all 59 own-check lines passing. ``make handoff-check`` read back the views of all three levels, 21 of 21 steps on each (``runs/27_release_2_0.rst``). CI (``.ci/run`` with an empty environment and home) on ``738ff5e``, which builds what the release builds, passed 19 steps in 15.6 minutes while the record run shared the machine, within the 30 minutes allowed.
+
+What changed
+~~~~~~~~~~~~
+
+* An EVICT leaves only once every descriptor that the result link held when the
+  victim's context was read out has been taken (design review F1). Before, an EVICT
+  could leave with the context of a segment whose descriptor a reset then cut. The
+  EVICT, and any MISS behind it, can now wait for ``res_ready``, which the host rules
+  allow for.
+* A refused beat on either outbound link comes back two or three cycles after the
+  refused offer, as a 6-bit LFSR per link picks (F2). Before, it came back after exactly
+  two, so a receiver with ready high one cycle in two at the other phase never got a
+  beat. The interface specification gives the LFSR bit by bit and the bounds that a
+  receiver can count on (``scripts/offer_bound``).
+* A sub-field read within two words of its write gets the field at its own width, not
+  the 32-bit ALU result (F3). The bypass mux has a registered per-bit select, so the
+  one-cycle loop gains no gate.
+* A capture cycle in test pulses only one of ``clk`` and ``ring_clk``, the case that
+  the shift mode's hold exception between the clocks covers (F4).
+* The bench adds the three defects' cases to ``backpressure``, ``reset_core`` and
+  ``microcode``, a monitor of every EVICT against its connection's descriptors, and a
+  check of every re-offer's cycle against the specification's LFSR. ``make
+  slots-short`` runs all three of those runs at three slots.
+* The interface and microcode documents state twelve behaviours that they had left
+  open or stated wrongly (CTRL's upper bits, writes to read-only registers, the ring
+  side's view of a core reset, PARITY_ERRORS, the miss link's zero bits, WRITE_DONE's
+  data, when a header sees an install, the host's rule on descriptors, the idle core's
+  read stage, pool_fail, the add flag ``below`` and the reserved codes, and two hazard
+  rules).
+* The strip's signal pins are committed (``flow/pins_4to1.def``, written by ``make
+  pins-4to1`` from the pins stage of 1.0), because the pins stage, which places them by
+  zone, moved the west and east pins with the new netlist.
+* The floorplan check's scan trace passes clock inverters that synthesis uses as logic
+  inverters, and the hand-off read-back counts an output pin with no net as a driver
+  without a load.
+* The hand-off views take each reset pin's share of its bound from sign-off's timing,
+  with the wire from the pin inside it, so a parent now counts the driver's delay twice
+  (22.3 to 29.2 ps on the safe side at SS) instead of missing the wire (3.2 ps too loose
+  on the derivative's ``ring_rst_n``).
+* ``make signoff`` judges three levels, and CI runs 19 steps.
+
+Figures
+~~~~~~~
+
+Before (1.2, 1.3 and 1.4) and after, from the record run and ``make paths`` on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 31 23 23 23
+
+   * - Figure
+     - 900 MHz
+     - 1 GHz grade
+     - 2:1 derivative
+   * - worst setup at SS
+     - +50.1 / +65.5 ps
+     - +49.9 / +29.0 ps
+     - +110.0 / +90.7 ps
+   * - worst hold at FF
+     - +7.3 / +5.9 ps
+     - +4.9 / +3.5 ps
+     - +8.0 / +9.2 ps
+   * - ALU bypass loop
+     - +154.1 / +111.3 ps
+     - +172.8 / +117.2 ps
+     - +206.4 / +172.6 ps
+   * - tag compare
+     - +192.8 / +109.6 ps
+     - +118.1 / +147.1 ps
+     - +153.6 / +174.5 ps
+   * - cells from synthesis
+     - 26,493 / 27,080
+     - 26,879 / 27,076
+     - 26,493 / 27,080
+   * - power at TT
+     - 85.86 / 86.05 mW
+     - 95.30 / 95.65 mW
+     - 85.85 / 85.95 mW
+
+The grade keeps the least margin, +29.0 ps, in the engine's interval compare
+(``u_ooo_engine.x_start[0]`` to ``x_end[31]``). The ALU bypass loop keeps +111.3 to
++172.6 ps after the repair.
+
+Open
+~~~~
+
+* The capture-cycle rule is the tester's to keep, and no check holds it.
+* A receiver whose ready repeats with a period of 79 or 158 cycles, or is high only
+  while valid is low, can hold a beat back for ever.
+* Everything that stood open in 1.4 and still applies: typical-only memory views, the
+  reset fall caught late, 60 of 297 DRC windows, no antenna rules or device LVS, one
+  mutant draw, coverage, mutants and gate-level runs at six slots only, and the
+  derivative's scan ports away from their chains' ends.
+
 Release 1.4
 -----------
 

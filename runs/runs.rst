@@ -99,6 +99,20 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
        record judged               2:1               +50,                                        6,070,
                                                      +50,                                        6,039,
                                                      +110)                                       6,043
+43     whole sign-off, clean       2.0, 900 MHz      0 (+76)  0       +5.5      0         0      6,186       27_release_2_0
+       checkout, stopped after
+       the first level (record
+       and a chain trace fail)
+44     whole sign-off, clean       900 MHz, 1 GHz,   0 (+76,  0       +4.0      0         0      6,186,      27_release_2_0
+       checkout, three levels,     2:1               +49,                                        6,204,
+       record written (pins                          +76)                                        6,103
+       then found moved)
+45     whole sign-off, clean       900 MHz, 1 GHz,   0 (+66,  0       +3.5      0         0      6,167,      27_release_2_0
+       checkout, released pins,    2:1               +29,                                        6,207,
+       record written                                +91)                                        6,073
+46     whole sign-off, clean       900 MHz, 1 GHz,   0 (+66,  0       +3.5      0         0      6,167,      27_release_2_0
+       checkout, record judged     2:1               +29,                                        6,207,
+                                                     +91)                                        6,073
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
