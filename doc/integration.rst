@@ -633,9 +633,7 @@ fixed phase between them, because the shift constraints time the two clocks toge
 are held at 1, and every clock gate is open. A capture cycle, with ``scan_en`` low, must
 pulse only one of ``clk`` and ``ring_clk``. The shift constraints leave hold between the
 two clocks unchecked, and a capture that pulses both from one tester edge can take new
-data where the pattern expects the old (in an earlier layout the ``ring_clk`` side's
-command bundle into ``clk`` registers missed hold by up to 131 ps when timed between the
-clocks, which was not measured again in 2.0). Every input, ``scan_en`` and ``scan_in``
+data where the pattern expects the old. Every input, ``scan_en`` and ``scan_in``
 included, may change up to 3 ns after the mean clock arrival at the registers of its
 clock (362 ps for ``clk`` and 146 ps for ``ring_clk`` after the pin at SS) and must hold
 until that arrival. Every output is valid 3 ns before the next such arrival. In
