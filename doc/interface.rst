@@ -16,32 +16,26 @@ Ports
 -----
 
 Every input except the clocks and resets is registered at the pin, and every
-output comes straight from a flop. The five handshake outputs (``hdr_ready``,
+output comes straight from a flop. ``res_ready`` and ``miss_ready`` also pass one gate
+into the valid flop of their link. The five handshake outputs (``hdr_ready``,
 ``inst_ready``, ``res_valid``, ``miss_valid`` and ``ring_out_valid``) are flops that
 pass one AND gate with the synchronized reset of their clock, so that they are low
 while that reset is in effect (see Resets).
 A transfer happens at every rising edge of ``clk`` at which valid and ready are both
 high.
 
-Because ``res_ready`` and ``miss_ready`` are registered at the pin, the block learns
-whether a beat was taken one cycle after the edge. It therefore offers an outbound
-beat for one cycle at a time. After each offer ``res_valid`` (or ``miss_valid``) is
-low for at least one cycle, and a beat that was not taken is offered again,
-unchanged, two or three cycles after the refused offer. A receiver must not count on
-valid staying high until ready. Each outbound link carries at most one beat every
-two cycles, which is far above the one descriptor per 48 cycles that the block
-sustains. Inbound links may carry a beat in every cycle.
+The block offers an outbound beat by raising ``res_valid`` (or ``miss_valid``).
+Valid and the beat then stay unchanged until the first rising edge at which
+``res_ready`` (or ``miss_ready``) is high, which transfers the beat. The block learns
+of the transfer from a registered copy of ready, so valid is low for at least one
+cycle after each transfer, and each outbound link carries at most one beat every two
+cycles. That is far above the one descriptor per 48 cycles that the block sustains.
+Inbound links may carry a beat in every cycle.
 
-The choice between two and three cycles follows a 6-bit LFSR of each link, so the
-offers move through every phase of a receiver whose ready follows a fixed pattern.
-The LFSR holds 1 after ``rst_n``. At each refusal its bit 0 picks three cycles (1) or
-two (0), and it then shifts right by one, with bit 0 XOR bit 1 entering at bit 5, so
-it runs through 63 states. A receiver whose ready repeats with a
-period of up to 64 cycles, and is high in at least one cycle of each period, takes
-every beat within 658 cycles of its first offer. The bound is 13 cycles at one
-cycle in two, 25 at one in four and 158 at one in 16 (``scripts/offer_bound 64``). A
-period of 79 or 158 cycles can hold a beat back for ever, as can a ready that is
-high only while valid is low.
+A receiver may raise ready in any cycles it likes, with or without valid. If its
+ready is high in at least one cycle of every P consecutive cycles, every beat is
+taken within P cycles of its first offer, which means that valid stays high with one
+beat for at most P cycles.
 
 .. list-table::
    :header-rows: 1

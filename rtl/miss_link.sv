@@ -433,15 +433,11 @@ module miss_link
     end
   end
 
-  // Outbound beats. miss_ready only reaches a register, so a beat is offered
-  // for one cycle and offered again only after the cycle that shows whether
-  // it was taken. miss_valid is therefore never high two cycles running. After a
-  // refused offer a 6-bit LFSR adds an idle cycle at random, so that the offers walk
-  // through every phase of a receiver whose ready follows a fixed pattern.
+  // Outbound beats. miss_valid stays high with the same beat until an edge with
+  // miss_ready high takes it, and miss_ready feeds registers only. The
+  // sender learns of the transfer a cycle later, and miss_valid is low in that cycle.
   logic         miss_ready_q;
   logic         check;
-  logic         refused;
-  logic [5:0]   phase_lfsr;
   logic         taken;
   logic         message_end;
   logic [1:0]   beat;
@@ -466,22 +462,13 @@ module miss_link
   end
 
   assign taken = check & miss_ready_q;
-  assign refused = check & ~miss_ready_q;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      phase_lfsr <= 6'd1;
-    end else if (refused) begin
-      phase_lfsr <= {phase_lfsr[0] ^ phase_lfsr[1], phase_lfsr[5:1]};
-    end
-  end
 
   assign message_end = taken & (~sending_evict | (beat == 2'd2));
   assign queue_pop = taken & ~sending_evict;
   assign still_sending = sending & ~message_end;
   assign start_evict = ~still_sending & evict_queued & (descriptors_ahead == 2'd0);
   assign start_miss = ~still_sending & ~evict_queued & (queue_count != 3'(queue_pop));
-  assign offer = ~miss_valid & ~(refused & phase_lfsr[0]) & (still_sending | start_evict | start_miss);
+  assign offer = ~miss_valid & (still_sending | start_evict | start_miss);
   assign next_head = queue_head + 2'(queue_pop);
   assign event_evict = taken & sending_evict & (beat == 2'd0);
 
@@ -527,7 +514,7 @@ module miss_link
         end
       end
       evict_queued <= (evict_queued & ~(start_evict & ~miss_valid)) | (capture & evict);
-      miss_valid <= offer;
+      miss_valid <= offer | (miss_valid & ~miss_ready);
       if (offer) begin
         miss_first <= beat_next == 2'd0;
       end

@@ -1,10 +1,8 @@
 // Result descriptor assembly and the result link. A finish from the core puts the
-// descriptor into a one-entry queue, which feeds the output register. res_ready is
-// registered at the pin, so we only learn a cycle after the edge whether an offer was
-// taken: res_valid is held for one cycle, dropped for the cycle that checks the
-// registered ready, and raised again with the same descriptor if it was not taken.
-// After a refused offer a 6-bit LFSR adds an idle cycle at random, so that the offers
-// walk through every phase of a receiver whose ready follows a fixed pattern.
+// descriptor into a one-entry queue, which feeds the output register. res_valid stays
+// high with the same descriptor until an edge with res_ready high takes it. The rest
+// of the link learns of the transfer from a registered copy of res_ready a cycle later,
+// and res_valid is low in that cycle.
 module result_out
   import lovell_pkg::*;
 (
@@ -56,8 +54,6 @@ module result_out
   logic         queue_clk;
   logic         out_clk;
   logic [3:0]   out_action;
-  logic         refused;
-  logic [5:0]   phase_lfsr;
 
   // Descriptor
   // A miss has no context, so rcv_nxt, state and the way bit go out as zero.
@@ -106,8 +102,7 @@ module result_out
   end
 
   assign taken = offered & ready_pin;
-  assign refused = offered & !ready_pin;
-  assign load_out = !out_valid & queue_valid & (!holding | taken);
+  assign load_out = !out_valid & queue_valid;
 
   clock_gate u_out_gate (
     .clk(clk),
@@ -128,24 +123,13 @@ module result_out
     end else begin
       offered <= out_valid;
       if (out_valid) begin
-        out_valid <= 1'b0;
-      end else if (holding && !taken) begin
-        out_valid <= !(refused && phase_lfsr[0]);
+        out_valid <= !res_ready;
       end else if (queue_valid) begin
         out_valid <= 1'b1;
         holding <= 1'b1;
       end else begin
         holding <= 1'b0;
       end
-    end
-  end
-
-  // Offer phase
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      phase_lfsr <= 6'd1;
-    end else if (refused) begin
-      phase_lfsr <= {phase_lfsr[0] ^ phase_lfsr[1], phase_lfsr[5:1]};
     end
   end
 
