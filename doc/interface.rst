@@ -26,16 +26,18 @@ high.
 
 The block offers an outbound beat by raising ``res_valid`` (or ``miss_valid``).
 Valid and the beat then stay unchanged until the first rising edge at which
-``res_ready`` (or ``miss_ready``) is high, which transfers the beat. The block learns
-of the transfer from a registered copy of ready, so valid is low for at least one
-cycle after each transfer, and each outbound link carries at most one beat every two
-cycles. That is far above the one descriptor per 48 cycles that the block sustains.
-Inbound links may carry a beat in every cycle.
+``res_ready`` (or ``miss_ready``) is high, which transfers the beat, unless an
+``rst_n`` reset takes effect first (see Resets). The block learns of the transfer from
+registered copies of valid and ready, so valid is low for at least one cycle after
+each transfer, and each outbound link carries at most one beat every two cycles. That
+is far above the one descriptor per 48 cycles that the block sustains. Inbound links
+may carry a beat in every cycle.
 
 A receiver may raise ready in any cycles it likes, with or without valid. If its
 ready is high in at least one cycle of every P consecutive cycles, every beat is
 taken within P cycles of its first offer, which means that valid stays high with one
-beat for at most P cycles.
+beat for at most P cycles. Because of the low cycle after each transfer, such a
+receiver is only sure of one beat every P + 1 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -726,8 +728,8 @@ asserted alone.
        first ones, and every header after the last of them is cut.
    * - ``res``
      - No descriptor is transferred from E until a header taken after the sweep is
-       answered. A descriptor offered in the cycle before E is not transferred, and
-       its header is cut.
+       answered. A descriptor still held in the cycle before E is not transferred,
+       and its header is cut.
    * - ``inst``
      - Install beats are taken at edges before E while ``inst_ready`` is high, and at
        no edge from E until the sweep has ended. After the sweep the block drops

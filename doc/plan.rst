@@ -666,6 +666,9 @@ register that sits half the skew window from the mean, and 19 ps of OCV on about
 
 The tightest is the miss/install output at 291 ps, so its registers sit at the east end
 under the tags, most of them within 35 um of the pins (about 25 ps of wire).
+``res_ready`` and ``miss_ready`` also pass one gate (about 40 ps) into the valid flop of
+their link, which leaves about 425 and 315 ps of input wire. That flop is the one that
+drives ``res_valid`` or ``miss_valid``, so it already sits near the link's pins.
 
 The reset cut of ECO 1 puts the core reset synchronizer, at the west end, on the paths
 of the four core handshake outputs. Its own tree is built for the thousands of
@@ -1157,9 +1160,9 @@ the 1.1 database where a wire of ECO 1 stands at the layer's spacing beside a cl
 trunk's via. ECO 2 mended it with metal alone on the routed 1.1 database
 (``flow/eco2.tcl``): no RTL, bench, patch or cell changes, and one net routed again.
 
-Release 2.0 repairs three defects of the delivered function (an EVICT that overtook its
-connection's descriptors, offers that kept one phase for a refused beat, and sub-fields
-bypassed at 32 bits), each in the RTL of ``rtl/``, below the patches of ``eco/``. Such
+Releases 2.0 and 2.1 repair defects of the delivered function (an EVICT that overtook its
+connection's descriptors, outbound offers that could miss a receiver's ready for ever,
+and sub-fields bypassed at 32 bits), each in the RTL of ``rtl/``, below the patches of ``eco/``. Such
 changes are no ECO of a few gates, so every level is laid out again from synthesis of
 the delivered copy (``make eco-source``): the 900 MHz level in ``build/flow``, the 1 GHz
 grade and the 2:1 derivative. The ECO stages and their sign-off configurations stay in

@@ -369,12 +369,11 @@ queue when a new message starts, and beats of one message go out in order. An EV
 starts only once the result link has passed every descriptor that it held when the
 victim's context was read out: ``result_out`` gives its occupancy (output register,
 queue and a descriptor entering the queue) and each transfer, and the link counts them
-down from the read-out. ``miss_ready`` is only registered, so the block learns whether
-a beat was taken one cycle later. It therefore offers a beat for one cycle, drops
-``miss_valid`` for a cycle, and then offers the next beat, or the same beat again after
-one more idle cycle when bit 0 of the offer LFSR is set. ``miss_valid`` is never high
-in two cycles running, so the beats of an EVICT are at least two cycles apart. The
-result link offers its descriptors the same way, with an LFSR of its own.
+down from the read-out. ``miss_valid`` stays high with the same beat until an edge
+with ``miss_ready`` high takes it. Apart from that valid flop, ``miss_ready`` only
+reaches a register, so the sender learns of the transfer one cycle later and
+``miss_valid`` is low in that cycle. The beats of an EVICT are therefore at least two
+cycles apart. The result link offers its descriptors the same way.
 
 Reset
 -----
