@@ -625,12 +625,16 @@ mended in ``rtl/`` and every level was laid out again from synthesis.
    * - F2
      - ``res_ready`` high one cycle in two, in the cycles in which ``res_valid`` is low.
        A refused beat came back exactly two cycles later, always in a cycle without
-       ready, so no descriptor left and the block stopped. ``miss_ready`` alike.
+       ready, so no descriptor left and the block stopped. ``miss_ready`` alike. Any
+       re-offer schedule fixed by the block's own state repeats while a beat is
+       refused, so a ready of that period at the other phases starves it (79 or 158
+       cycles for a 6-bit LFSR of two- and three-cycle gaps).
      - serious
-     - A 6-bit LFSR per link adds an idle cycle at random after a refused offer, and the
-       interface specification gives the sequence and the bounds that a receiver can
-       count on.
-     - ``+test=backpressure`` (one in two, one in four), ``scripts/offer_bound``
+     - Valid stays high with the beat until an edge with ready high takes it, so a
+       receiver whose ready is high once in every P cycles gets each beat within P
+       cycles. The interface specification states the form and the bound.
+     - ``+test=backpressure`` (ready one cycle in 2, 4, 13, 158 and 79, counted from
+       the first offer), on both links
    * - F3
      - ``add seg_count, id0, id1`` then ``mov rcv_nxt, seg_count`` in the next word:
        ``rcv_nxt`` got the 32-bit sum, not the 24-bit field. Alike for every sub-field
@@ -648,3 +652,40 @@ mended in ``rtl/`` and every level was laid out again from synthesis.
      - A capture cycle pulses only one of the two clocks, stated in the integration
        notes and in the reason of both grades' shift exceptions.
      - no check: a rule for the tester
+
+Release 2.1
+-----------
+
+The held offer form of F2 was reviewed against the requirements, the plan and the
+interface specification alone. The review found two faults of the specification, both
+mended in its text, and no fault of timing or throughput. It also pointed out that no
+directed case pulses ``res_ready`` at the edge of a victim's read-out, where the EVICT's
+count of descriptors ahead starts. The EVICT monitor of every run is the only check of
+that edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 33 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F5
+     - ``res_ready`` high in cycles 0, 1, 49, 50, 98, 99 and so on, so once in every 48.
+       A beat taken at edge 0 leaves cycle 1 low, the next is taken at 49, and the
+       link carries one descriptor per 49 cycles, not 48.
+     - minor
+     - The specification gives a receiver with ready once in every P cycles one beat
+       every P + 1 cycles, besides the wait of P cycles.
+     - the specification's text
+   * - F6
+     - A descriptor is held with ``res_ready`` low when ``rst_n`` falls. ``res_valid``
+       falls in the cycle before E without a transfer, against the rule that valid
+       stays high until ready.
+     - minor
+     - The offer rule names the reset as its exception, and the ``rst_n`` table speaks
+       of a descriptor still held in the cycle before E.
+     - ``+test=reset_core`` (the bench forgets the held beat from the fall of
+       ``rst_n``)

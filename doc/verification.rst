@@ -62,10 +62,10 @@ every pool entry, and by a snapshot of the counters.
 At power-up the registers hold no defined state until a reset takes effect, so from
 time zero to the first E, the edge at which ``rst_n`` first takes effect, the bench
 offers no beat and judges no port of ``clk``. No transfer is counted there, and
-neither the one-cycle offer rule, the unchanged-offer rule nor the scoreboard reads
-those edges. The ring ports are left alone in the same way until the first R. From E
-(and R) on every check runs, the low readies and valids while the reset is in effect
-included, and a reset asserted on a running block is judged at every edge.
+neither the offer rules nor the scoreboard reads those edges. The ring ports are left
+alone in the same way until the first R. From E (and R) on every check runs, the low
+readies and valids while the reset is in effect included, and a reset asserted on a
+running block is judged at every edge.
 
 Up to release 1.3 the bench judged E-2 and E-1 at power-up too. A gate-level run
 starts from random register values, and a start that left ``res_valid`` or
@@ -135,15 +135,19 @@ Port rules
 
 Besides the contents, the bench holds the ports to these rules from the specification:
 
-* ``res_valid`` and ``miss_valid`` are never high in two cycles in a row, and a beat
-  that was offered and not taken is the next one offered, unchanged. Ready is
-  registered at the pin, so the block offers each beat for one cycle at a time.
-* A refused beat is offered again exactly two or three cycles after the refused offer,
-  as bit 0 of its link's LFSR picks, and valid stays low in between. The bench keeps a
-  copy of each link's LFSR, holds it at 1 while ``rst_n`` is low and steps it at every
-  refused offer. Edges from the fall of ``rst_n`` to the end of the sweep are not
-  judged, and a re-offer that was due then is dropped. A beat that follows a taken one,
-  such as the next beat of an EVICT, has no set time.
+* Once ``res_valid`` or ``miss_valid`` is high, valid stays high and the beat
+  (``res_data``, or ``miss_first`` with ``miss_data``) stays unchanged up to and
+  including the first edge at which ready is high. Valid is low in the cycle after
+  that transfer. The bench keeps each link's untaken beat with the cycle of its first
+  offer, and fails when valid falls or the beat changes before ready takes it, and when
+  valid is high in the cycle after a transfer. A reset may cut a beat on the pins, so
+  these rules are not applied from the fall of ``rst_n`` (from E in the ECO 1 bench)
+  to the end of the sweep, and the beat held then is forgotten.
+* In the fixed ready patterns of ``backpressure``, ready is high in one cycle of every
+  P, and every beat must be taken within P cycles of its first offer, which is the
+  specification's bound. Valid may therefore be high with one beat for at most P
+  cycles, and the bench fails at the end of the Pth cycle of an offer if ready is
+  still low then.
 * Ring replies come exactly two ``ring_clk`` cycles after the beat was on the pins. A
   READ or WRITE to an unused address answers BAD_ADDRESS with data 0.
 * From the fifth edge of an ``rst_n`` assertion until TIME 250 after its release,
@@ -273,14 +277,13 @@ descriptor and message.
        misses: ``hdr_ready`` must fall and stay low, and nothing is lost. Both links
        ready 30% of cycles with the host installing what misses. An EVICT held after
        its first beat. The core disabled through CTRL with headers waiting: descriptors
-       stop and ``hdr_ready`` falls, and all is delivered after the enable. Last, fixed
-       ready patterns: ``res_ready`` high one cycle in two, then one in four, then one
-       in 13, under hits and misses, and ``miss_ready`` the same under misses and
-       EVICTs. The phase is taken once, from the first offer refused while ready was
-       held low, so that ready is high in the cycles after it. Every beat must be taken
-       within the specification's bound for the period, counted from its first offer:
-       13 cycles at one in two, 25 at one in four and 127 at one in 13 (the figure of
-       ``scripts/offer_bound`` for that period).
+       stop and ``hdr_ready`` falls, and all is delivered after the enable. Last, five
+       fixed ready patterns, each first on the result link under 24 headers (20 hits
+       and 4 misses) and then on the miss link under 8 misses and 4 installs that evict
+       (20 beats). Ready is low until the link's first offer in the step, at TIME t0,
+       and from then on it is high exactly in the cycles t0 + 1 + kP for P of 2, 4, 13
+       and 158, and then in the cycles t0 + 2 + 79k, whatever valid does. Each step
+       prints the longest wait of a beat, which must stay within P (see Port rules).
      -
    * - ``parity``
      - CTRL parity inject, then an install: the next 20 lookups of that set give
@@ -943,12 +946,7 @@ same draw.
 
 On the repaired RTL of release 2.0 the record run gave 100% of 1,160 lines and 519 of
 520 branches (the same open branch), and 30 of 30 mutants in all modules and 20 of 20
-in control logic on each level (``runs/27_release_2_0.rst``). In the first run of that
-RTL, mutant 6 of the same draw survived: bit 1 of the result link's offer LFSR stuck at
-0 in its feedback, under which the offers still reached every phase of the ready
-patterns then tested. The check of every re-offer's cycle against the specification's
-LFSR kills it, and the same mutant in the miss link, in ``backpressure`` and
-``reset_core``.
+in control logic on each level (``runs/27_release_2_0.rst``).
 
 One branch stays open, the ``else`` of the load-grant test in ``slot_file``. A slot waits
 for its context load only while a write-back holds the memory, and that lasts one
@@ -1074,13 +1072,6 @@ The ECO bench leaves three points open:
   for 24 cycles, at least two ``ring_clk`` cycles, because the ring side sees a core
   reset only if it lasts over two ``ring_clk`` edges, as the specification now says.
 * The sign-off's wall-time figure for the twelve runs can pass 8 s on a busy machine.
-
-The first version of the bench held the result and miss links to the AXI-style rule
-that valid stays high until the beat is taken. ``backpressure`` and ``reset_core``
-failed on it, with ``res_valid`` falling every other cycle while ``res_ready`` was low,
-and no descriptor or message lost or repeated. The specification was then made
-explicit about the one-cycle offer that a registered ready forces, and the bench
-checks that rule instead.
 
 The bench reads four points of the specification in one way, and would need changing
 if they were settled otherwise:
