@@ -580,7 +580,7 @@ gives the three faults that were found.
        free edge.
      - minor
      - Pins stand only on the free spans of their edge, and the registers behind each
-       run of 16 pins are held to a region 8 um deep beside them.
+       run of 16 pins (8 on the ring) are held to a region 8 um deep beside them.
      - own checks ``floorplan_pin_spans`` (0) and ``floorplan_port_distance`` (worst
        18.8 um of 20), which fail on ``tests/cases/floorplan_2to1_pin_moved.sed``, and
        the LEF check ``lef_pins`` on the hand-off LEF (``make handoff-2to1-lef``)

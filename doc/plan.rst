@@ -1530,7 +1530,8 @@ M9 straps.
 
 The register behind each input and ahead of each output (through buffers, or else
 behind one gate) is held to an inclusive region 8 um deep along the edge, one for each
-run of 16 pins, and the scan swap keeps a flop's region. The anchored core reset
+run of 16 pins, and the scan swap keeps a flop's region. The ring's pins share the west
+edge with the scan and reset pins and stand further apart, so its runs are of 8 pins. The anchored core reset
 synchronizer is left out, and ``hdr_data[255:216]`` are unused header bits without a
 register. The own check ``floorplan_port_distance`` measures each port from the centre
 of its pin to the centre of its register (Manhattan) on the final layout, limit 20 um.

@@ -133,7 +133,9 @@ place_row [lrange $others $half end] west [expr {$middle + 1.0}] [expr {$die_hei
 # Port registers
 # Every link is registered beside its pins. The registers behind each input and ahead of
 # each output are held to regions along the edge, one for each run of 16 pins, 8 um deep,
-# and the placer finds their place there. Other logic may use the regions too. The core
+# and the placer finds their place there. The ring's pins stand between the scan and
+# reset pins, so its runs are of 8 pins, to keep a region short enough that no
+# register ends up over 20 um from its pin. Other logic may use the regions too. The core
 # reset synchronizer, anchored under the tags, stays out of them.
 proc is_register {inst} {
   regexp {^(DFF|SDF)} [[$inst getMaster] getName]
@@ -204,11 +206,10 @@ proc port_registers {port} {
 }
 
 # Regions for one link, its ports in their order along the edge
-proc port_regions {link ports edge} {
+proc port_regions {link ports edge {run 16}} {
   global block
   set core [$block getCoreArea]
   set depth 8.0
-  set run 16
   set along {}
   foreach name $ports {
     set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
@@ -270,7 +271,7 @@ set ring_ports {}
 foreach name $others {
   if {[string match ring_in_* $name] || [string match ring_out_* $name]} { lappend ring_ports $name }
 }
-port_regions ring $ring_ports west
+port_regions ring $ring_ports west 8
 
 # Every signal port has its pin
 foreach bterm [$block getBTerms] {
