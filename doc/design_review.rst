@@ -582,11 +582,11 @@ gives the three faults that were found.
      - Pins stand only on the free spans of their edge, and the registers behind each
        run of 16 pins (8 on the ring) are held to a region 8 um deep beside them.
      - own checks ``floorplan_pin_spans`` (0) and ``floorplan_port_distance`` (worst
-       18.8 um of 20), which fail on ``tests/cases/floorplan_2to1_pin_moved.sed``, and
+       14.5 um of 20), which fail on ``tests/cases/floorplan_2to1_pin_moved.sed``, and
        the LEF check ``lef_pins`` on the hand-off LEF (``make handoff-2to1-lef``)
 
 Two points are left open. The port distance check shows the scan ports and does not
-judge them (worst 123.4 um), because the stitch picks each chain's ends by location in
+judge them (worst 132.7 um), because the stitch picks each chain's ends by location in
 its band and the sign-off times the scan ports in both modes. The review's own figures
 were recomputed by the plan from the placed memories. With every halo inside the core
 and the rows on M4 tracks, 26.688 um of height remain between the rows (30.75 um in the

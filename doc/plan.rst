@@ -1531,10 +1531,11 @@ M9 straps.
 The register behind each input and ahead of each output (through buffers, or else
 behind one gate) is held to an inclusive region 8 um deep along the edge, one for each
 run of 16 pins, and the scan swap keeps a flop's region. The ring's pins share the west
-edge with the scan and reset pins and stand further apart, so its runs are of 8 pins. The anchored core reset
-synchronizer is left out, and ``hdr_data[255:216]`` are unused header bits without a
-register. The own check ``floorplan_port_distance`` measures each port from the centre
-of its pin to the centre of its register (Manhattan) on the final layout, limit 20 um.
+edge with the scan and reset pins and stand further apart, so its runs are of 8 pins.
+The anchored core reset synchronizer is left out, and ``hdr_data[255:216]`` are unused
+header bits without a register. The own check ``floorplan_port_distance`` measures each
+port from the centre of its pin to the centre of its register (Manhattan) on the final
+layout, limit 20 um. The table gives the release 2.1 record run's figures.
 
 .. list-table::
    :header-rows: 1
@@ -1546,22 +1547,22 @@ of its pin to the centre of its register (Manhattan) on the final layout, limit 
      - Worst without regions (um)
    * - header
      - 218 (14)
-     - 10.0
+     - 10.7
      - 44.4
    * - result
      - 258 (17)
-     - 12.9
+     - 12.4
      - 46.0
    * - miss/install
      - 262 (17)
-     - 13.0
+     - 13.3
      - 90.9
    * - ring
-     - 131 (9)
-     - 18.8 (``ring_out_data[3]``)
+     - 131 (17)
+     - 14.5 (``ring_out_data[45]``)
      - 39.1
 
-The scan ports are shown but not judged (up to 123.4 um), because the stitch picks each
+The scan ports are shown but not judged (up to 132.7 um), because the stitch picks each
 chain's ends by location in its band and the sign-off times them in both modes.
 ``clk``, ``ring_clk``, ``scan_en``, ``rst_n`` and ``ring_rst_n`` are left out, as clock
 roots, a buffer tree to every scan flop and inputs to synchronizers that the timing plan

@@ -944,9 +944,9 @@ same draw.
      - 19 of 20 (95%)
      - 19 of 20 (95%)
 
-On the repaired RTL of release 2.0 the record run gave 100% of 1,160 lines and 519 of
-520 branches (the same open branch), and 30 of 30 mutants in all modules and 20 of 20
-in control logic on each level (``runs/27_release_2_0.rst``).
+On the RTL of release 2.1 the record run gave 100% of 1,148 lines and 512 of 513
+branches (the same open branch), and 30 of 30 mutants in all modules and 20 of 20 in
+control logic on each level (``runs/28_release_2_1.rst``).
 
 One branch stays open, the ``else`` of the load-grant test in ``slot_file``. A slot waits
 for its context load only while a write-back holds the memory, and that lasts one
