@@ -12,20 +12,18 @@ other figure is that of the 900 MHz level. The formats of every port are in the
 interface specification, the reasons for sizes and budgets in the plan, and the
 memories in the memory map.
 
-Every figure below comes from one build of commit ``738ff5e`` in a fresh clone. Its
+Every figure below comes from one build of commit ``c796fec`` in a fresh clone. Its
 record run, ``make -j3 signoff THREADS=8 SIGNOFF_FLAGS=--record``, laid out all three
 levels from synthesis and ran the whole sign-off and the project's own checks on each,
-and commit ``8bf4c8a`` holds its record. ``make handoff`` and ``make handoff-check``
-then ran on the same layouts, with the views' script of the release
-(``flow/handoff.tcl`` and the hand-off lines of the ``Makefile``, both changed after
-``738ff5e``). Each table says which report or file of that build it was read from, so
-that a build at the release commit replaces the figures one for one. The sign-off
-passed on each level (28 checks passed and the rest were not applicable), and so did
-every one of the project's own checks. The manifests of that build give the commit
-"with local changes" because the sign-off run wrote its figures into
-``runs/signoff.csv`` and the clone held the release's ``flow/handoff.tcl`` and
-``Makefile``. These three were the only files of the clone that differed from the
-commit when the views were written.
+and commit ``475558c`` holds its record. ``make handoff`` and ``make handoff-check``
+then ran on the same layouts. Each table says which report or file of that build it
+was read from, so that a build at the release commit replaces the figures one for one.
+The sign-off passed on each level (28 checks passed and the rest were not applicable),
+and so did every one of the project's own checks. The manifests of that build give the
+commit "with local changes" because the sign-off run wrote its figures into
+``runs/signoff.csv`` and ``make picture``, ``picture-grade`` and ``picture-2to1``
+rewrote the three layout pictures in ``doc``. These four were the only files of the
+clone that differed from the commit when the views were written.
 
 Views
 -----
@@ -57,7 +55,7 @@ commit, the sign-off verdict and the SHA-256 of each view.
        obstructions over the whole block on M1 to M8
    * - ``lovell_toe_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - the functional-mode timing model of the ports at each sign-off corner, written
-       in a session of its own, with the clock insertion delay. Its area (15,385 um² in
+       in a session of its own, with the clock insertion delay. Its area (15,336 um² in
        the SS view) is that of the cells and macros, and the footprint is the LEF's.
    * - ``lovell_toe.v``
      - the final netlist, scan stitched, without fill and tap cells, with the macros as
@@ -130,8 +128,8 @@ Clocks
 ``clk`` runs at 900 MHz (1.111 ns) and ``ring_clk`` at 100 MHz, and the two are
 asynchronous. Both enter on the west edge near mid-height. Inside, ``clk`` runs on a
 trunk along the middle of the strip to a buffer at the centre of the core, and one
-balanced tree of 119 leaf buffers hangs from there (``build/flow/logs/4_1_cts.odb.log``).
-The 14 memory clock pins are leaves of that tree.
+balanced tree of 195 leaf buffers hangs from there (``build/flow/logs/4_1_cts.odb.log``).
+The 15 memory clock pins are leaves of that tree.
 
 .. list-table::
    :header-rows: 1
@@ -142,28 +140,28 @@ The 14 memory clock pins are leaves of that tree.
      - TT
      - FF
    * - ``clk``, mean at the registers, sign-off
-     - 362
-     - 270
-     - 218
+     - 361
+     - 269
+     - 217
    * - ``clk``, view's clock tree path, least to most
-     - 293 to 368
-     - 222 to 277
-     - 183 to 230
+     - 298 to 365
+     - 227 to 275
+     - 186 to 226
    * - ``ring_clk``, mean at the registers, sign-off
-     - 146
-     - 103
+     - 145
+     - 102
      - 79
    * - ``ring_clk``, view's clock tree path, least to most
-     - 99 to 124
-     - 71 to 89
-     - 55 to 70
+     - 99 to 125
+     - 70 to 89
+     - 55 to 69
 
 The sign-off's means (figures ``clock_arrival_*`` of ``build/signoff_full/report.json``)
 count from the clock source through the ``BUFx4_ASAP7_75t_R`` that drives the pin. The
 views count from the pin with a sharp edge and carry no derate of their own. Their
 figures are the least of the ``min_clock_tree_path`` arcs and the most of the
 ``max_clock_tree_path`` arcs, rise and fall, at the sharpest input slew of each
-Liberty view. Skew within ``clk`` is 43.4 ps at the registers (sign-off) and 45.8 ps
+Liberty view. Skew within ``clk`` is 43.8 ps at the registers (sign-off) and 50.9 ps
 with the memories' clock pins (the project's own check, ``build/own_final``), against
 the specification's 80 ps. The chip's tree should reach each instance's ``clk`` pin
 early by the mean insertion delay, so that the block's registers line up with their
@@ -175,7 +173,7 @@ The 1 GHz grade
 The 1 GHz speed grade (level ``lovell_toe_1ghz``) is a drop-in for the 900 MHz block
 with ``clk`` at 1.0 ns. ``make handoff`` writes its views into ``build/handoff_1ghz``
 from the grade's final database and the parasitics of its own sign-off run. The grade
-is a layout of its own, synthesized at 1.0 ns (27,076 cells, figure ``synth_cells`` of
+is a layout of its own, synthesized at 1.0 ns (27,004 cells, figure ``synth_cells`` of
 ``build/signoff_1ghz/report.json``), so netlist, placement, clock tree, routing and
 the obstructions of the LEF abstract differ from the 900 MHz level's. What the chip
 sees at the boundary does not:
@@ -187,8 +185,8 @@ sees at the boundary does not:
   them alike.
 * The port budgets are the same absolute delays as at 900 MHz (445, 500 and 610 ps,
   5 ns on the ring), counted from the mean ``clk`` arrival at the registers, which is
-  369.6 ps at SS in the grade against 362.2 ps at 900 MHz. Skew within ``clk`` is
-  45.9 ps at the registers (sign-off) and 47.4 ps with the memories' clock pins (own
+  361.7 ps at SS in the grade against 361.3 ps at 900 MHz. Skew within ``clk`` is
+  44.9 ps at the registers (sign-off) and 47.8 ps with the memories' clock pins (own
   check). The scan ports of chains 0 to 6 keep 30% of the period in functional mode,
   300 ps.
 * ``rst_n`` and ``ring_rst_n`` keep a bound of one ``clk`` period, 1.0 ns. The core
@@ -197,20 +195,24 @@ sees at the boundary does not:
   the block to reach it.
 
 Four points differ for the chip. The grade uses SLVT cells for logic (1.2% of its
-standard cells, 453 instances, own check ``slvt_share``), so its layout holds the SLVT
+standard cells, 423 instances, own check ``slvt_share``), so its layout holds the SLVT
 implant layers, which its LEF obstructs and the other levels' do not. Power on the
-workload at TT is 95.65 mW against 86.05 mW. The static drop at full activity is 1.32%
-on VDD and 2.27% on VSS, with the memories' power scaled to 1 GHz (3.34 and 4.45 mW,
-estimates). The grade's scan chains also differ from the 900 MHz level's: chains 2, 3,
-4 and 6 return their data inverted and chains 0, 1 and 5 as shifted in, with 1,274 to
-1,277 flops on each ``clk`` chain and 288 on chain 7
-(``build/own_1ghz/scan_shift/chains.txt``).
+workload at TT is 95.43 mW against 86.17 mW. The static drop at full activity is 1.31%
+on VDD and 2.26% on VSS, with the memories' power scaled to 1 GHz (3.34 and 4.45 mW,
+estimates). The grade's scan chains also differ from the 900 MHz level's: chains 1 to 6
+return their data inverted and chain 0 as shifted in, with 1,272 to 1,275 flops on each
+``clk`` chain and 288 on chain 7 (``build/own_1ghz/scan_shift/chains.txt``).
 
-``make handoff-check`` passed all 21 steps on the grade's views, and its SS view agreed
-with the grade's own port timing within 0.8 ps in every data port group, with the
-resets 24.0 to 24.6 ps tighter (``build/handoff_check_1ghz/boundary.txt``). The largest
-external delay that setup allows on each output group's worst port at SS, in each
-level's view:
+``make handoff-check`` passed 20 of its 21 steps on the grade's views and failed the
+comparison of the SS view with the grade's own port timing
+(``build/handoff_check_1ghz/boundary.txt``). On two install inputs the view's hold
+slack exceeds sign-off's by more than the comparison allows, by 2.5 ps on
+``inst_data[101]`` and by 3.8 ps on ``inst_data[120]``, so on these pins the grade's
+view shows more hold margin than the block has. On the miss/install inputs the view's
+setup slack is up to 3.5 ps below sign-off's, which is on the safe side. Every other
+data port group agreed within 0.7 ps, and the resets are 23.2 to 25.1 ps tighter. The
+largest external delay that setup allows on each output group's worst port at SS, in
+each level's view:
 
 .. list-table::
    :header-rows: 1
@@ -220,17 +222,17 @@ level's view:
      - 900 MHz view, ps
      - 1 GHz view, ps
    * - header link (``hdr_ready``)
-     - 731.7
-     - 530.3
+     - 691.8
+     - 547.5
    * - result link (``res_valid``)
-     - 734.9
-     - 661.2
-   * - miss/install link (``miss_valid``)
-     - 736.3
-     - 690.3
+     - 673.6
+     - 665.9
+   * - miss/install link (``inst_ready`` at 900 MHz, ``miss_valid`` at 1 GHz)
+     - 766.0
+     - 707.8
    * - ring (``ring_out_valid``)
-     - 9,673.8
-     - 9,712.0
+     - 9,696.4
+     - 9,679.2
 
 The 1 GHz figures are read against a 1.0 ns period and the 900 MHz figures against
 1.111 ns, so each group keeps its absolute budget (445, 500 and 610 ps) with room to
@@ -249,7 +251,7 @@ parasitics of its own sign-off run.
 
 Every link keeps its edge and, within the link, the bit order of the 900 MHz level's
 pins along that edge. The pins stand only on the spans of their edge that no memory
-takes, and each port's register lies within 20 um of its pin (19.1 um at most, own
+takes, and each port's register lies within 20 um of its pin (14.5 um at most, own
 check ``floorplan_port_distance``). The signal pins are 0.024 by 0.084 um, on M5 on
 the north and south edges and on M4 on the east and west edges. The table gives the
 span of each group along its edge, counted from the die's south-west corner, and the
@@ -297,31 +299,31 @@ the new height (10 for VDD and 11 for VSS, from y = 1.071 to 115.839 um). The LE
 abstract has the new outline and these pins. ``make handoff-2to1-lef`` checks it
 (``scripts/lef_pins``, run by ``make handoff-check``): the size must be 231.660 by
 116.910 um, every signal pin must touch its edge on its layer, and the supply pins must
-be on M9 alone. On the 2.0 views it finds 931 pins (258 south, 258 north, 262 east, 151
-west and 2 supply) and no fault. The comparison with the 900 MHz level's abstract does
-not apply to this level. ``make handoff-check`` passed all 21 steps on the derivative's
-views, and its SS view agreed with the derivative's own port timing within 0.8 ps in
-every data port group, with the resets 24.8 to 29.2 ps tighter
+be on M9 alone. On the views of this build it finds 931 pins (258 south, 258 north, 262
+east, 151 west and 2 supply) and no fault. The comparison with the 900 MHz level's
+abstract does not apply to this level. ``make handoff-check`` passed all 21 steps on the
+derivative's views, and its SS view agreed with the derivative's own port timing within
+1.5 ps in every data port group, with the resets 23.9 to 25.2 ps tighter
 (``build/handoff_check_2to1/boundary.txt``).
 
 What the chip sees at the ports is otherwise that of the 900 MHz level:
 
 * The function, the interface specification and the power-up and reset rules (Resets).
 * The port timing budgets (445, 500 and 610 ps, 5 ns on the ring), counted from the
-  mean ``clk`` arrival at the registers, which is 330.8 ps at SS, 242.5 ps at TT and
-  193.7 ps at FF in the derivative.
+  mean ``clk`` arrival at the registers, which is 342.2 ps at SS, 252.1 ps at TT and
+  202.1 ps at FF in the derivative.
 * The constraints of both modes, the clocks (``clk`` at 1.111 ns and ``ring_clk`` at
   10 ns, both entering on the west edge near mid-height), the resets with their bound of
   1.0 ns, and the pin groups of the Liberty views.
 
 The core reset's synchronizer is fixed between the macro rows under the west end of
 the tags, so ``rst_n`` runs about 202 um (Manhattan) inside the block to reach it.
-The derivative uses no SLVT cells. Power on the workload at TT is 85.95 mW (86.05 mW
-at 900 MHz), and the static drop is 1.31% on VDD and 2.37% on VSS, with the memories
-at the specification's 3 and 4 mW (estimates). Skew within ``clk`` is 39.1 ps at the
-registers (sign-off) and 42.4 ps with the memories' clock pins (the project's own
-check). The scan chains differ from the strip's: chains 3 and 6 return their data
-inverted and chains 0, 1, 2, 4 and 5 as shifted in, with 1,274 to 1,276 flops on each
+The derivative uses no SLVT cells. Power on the workload at TT is 86.00 mW (86.17 mW
+at 900 MHz), and the static drop is 1.30% on VDD and 2.37% on VSS, with the memories
+at the specification's 3 and 4 mW (estimates). Skew within ``clk`` is 36.2 ps at the
+registers (sign-off) and 38.9 ps with the memories' clock pins (the project's own
+check). The scan chains differ from the strip's: chains 1, 4, 5 and 6 return their data
+inverted and chains 0, 2 and 3 as shifted in, with 1,272 to 1,274 flops on each
 ``clk`` chain and 288 on chain 7 (``build/own_2to1/scan_shift/chains.txt``).
 
 The largest external delay that setup allows on each output group's worst port at SS,
@@ -334,13 +336,13 @@ in the derivative's view:
    * - Output group (worst port)
      - 2:1 view, ps
    * - header link (``hdr_ready``)
-     - 618.7
+     - 654.6
    * - result link (``res_valid``)
-     - 683.8
-   * - miss/install link (``miss_valid``)
-     - 768.7
+     - 664.1
+   * - miss/install link (``inst_ready``)
+     - 760.9
    * - ring (``ring_out_valid``)
-     - 9,698.5
+     - 9,693.6
 
 Resets
 ------
@@ -398,7 +400,8 @@ Port timing
 
 Every data input is registered inside the block and every output comes from a flop,
 with only buffers, delay cells and the flop's inverting output between the pin and the
-register. The five handshake outputs also pass one AND gate with their domain's
+register. ``res_ready`` and ``miss_ready`` also pass one gate into the valid flop of
+their link. The five handshake outputs also pass one AND gate with their domain's
 synchronized reset, so their paths start at the reset synchronizer as well. The block
 was timed with a ``BUFx4_ASAP7_75t_R`` driving each input and 10 fF on each port.
 Each budget is the delay outside the block, each way, counted from the mean ``clk`` or
@@ -457,7 +460,7 @@ each for the reason given.
   The views' clock-to-output and clock tree arcs carry no derate, while their setup
   and hold values already carry the block's 5% and the memories' 10%. Without it the
   outputs read 12 to 33 ps looser than the block, in setup and in hold (measured on the
-  views of the earlier build of ``b7572e3`` and not repeated in 2.0).
+  views of the earlier build of ``b7572e3`` and not repeated on this build).
 * Bound the reset nets as the block does, in ps with the reset source's clock:
   ``set_max_delay 1000 -ignore_clock_latency -to [get_pins INST/rst_n]`` and
   ``set_false_path -hold -to [get_pins INST/rst_n]``, and the same for ``ring_rst_n``.
@@ -466,18 +469,18 @@ each for the reason given.
   less sign-off's own slack on the reset path at that corner (``sta.tsv`` of
   ``timing/func/CORNER`` in the sign-off run), so it holds the whole path from the pin
   to the synchronizer with its setup time, the wire from the pin and the delay of the
-  driver that sign-off puts on the pin included: 170.8 ps for ``rst_n`` and 87.7 ps for
-  ``ring_rst_n`` at SS, 110.9 and 57.1 at TT, 79.8 and 41.6 at FF. A parent adds its own
-  driver's delay to that, so it counts the driver twice. The grade's and the
-  derivative's share on ``rst_n`` is larger (351.3 and 247.1 ps at SS), because their
-  synchronizer stands farther inside. Timed as plain ``clk`` inputs instead, the resets
-  would get a whole period less that share in place of the 1 ns bound.
+  driver that sign-off puts on the pin included: 280.8 ps for ``rst_n`` and 88.4 ps for
+  ``ring_rst_n`` at SS, 185.7 and 57.7 at TT, 132.8 and 41.9 at FF. A parent adds its
+  own driver's delay to that, so it counts the driver twice. The grade's share on
+  ``rst_n`` is 304.3 ps at SS and the derivative's 244.3 ps. Timed as plain ``clk``
+  inputs instead, the resets would get a whole period less that share in place of the
+  1 ns bound.
 * Hold ``scan_en`` at 0 in functional timing. The views are of the functional mode
   and have no arc on ``scan_en``. Shift mode is timed on the block alone with
   ``lovell_toe_shift.sdc``, and the chip delivers the tester timing below.
 
 With that, the SS view agrees with sign-off's own timing of the data ports within
-0.7 ps, and is 22.3 to 22.8 ps tighter on the resets. ``make handoff-check`` times the
+1.9 ps, and is 21.9 to 23.8 ps tighter on the resets. ``make handoff-check`` times the
 SS view behind a parent with the block's drivers, loads, derates and budgets, each
 budget counted from the same register clock as in sign-off, and sets every port beside
 sign-off's slack at SS (``sta.tsv`` of ``build/signoff_full/timing/func/SS``). The
@@ -498,79 +501,79 @@ allows and the least that hold allows, in ps (``build/handoff_check/boundary.txt
    * - header link
      - in
      - 445
-     - 746.6 / 746.4
-     - -96.1 / -96.2
-     - -0.3 to +0.4
-     - -0.3 to +0.2
+     - 797.0 / 797.0
+     - -72.8 / -73.0
+     - -0.1 to +0.4
+     - -0.3 to +0.1
    * - header link
      - out
      - 445
-     - 731.7 / 731.8
-     - -235.4 / -236.0
-     - -0.1
+     - 691.8 / 692.8
+     - -216.0 / -216.6
+     - -1.0
      - -0.5
    * - result link
      - in
      - 500
-     - 782.8 / 782.6
-     - -102.8 / -103.1
-     - +0.2
-     - -0.3
+     - 804.4 / 804.3
+     - -94.3 / -94.3
+     - 0.0
+     - 0.0
    * - result link
      - out
      - 500
-     - 734.9 / 735.3
-     - -111.1 / -111.3
-     - -0.6 to -0.2
-     - -0.3 to -0.1
+     - 673.6 / 673.8
+     - -100.0 / -100.2
+     - -0.7 to -0.2
+     - -0.4 to 0.0
    * - miss/install link
      - in
      - 610
-     - 748.8 / 748.8
-     - -52.5 / -52.3
-     - -0.4 to +0.1
-     - 0.0 to +0.5
+     - 737.0 / 737.0
+     - -37.6 / -37.4
+     - -1.9 to +0.1
+     - 0.0 to +1.4
    * - miss/install link
      - out
      - 610
-     - 736.3 / 736.6
-     - -128.1 / -128.7
-     - -0.6 to +0.1
+     - 766.0 / 766.0
+     - -114.5 / -114.7
+     - -0.7 to +0.1
      - -0.6 to 0.0
    * - ring
      - in
      - 5000
-     - 9799.5 / 9799.4
-     - -31.7 / -31.9
-     - +0.1 to +0.3
-     - -0.3 to -0.1
+     - 9813.2 / 9813.0
+     - -37.2 / -37.5
+     - 0.0 to +0.3
+     - -0.3 to +0.1
    * - ring
      - out
      - 5000
-     - 9673.8 / 9674.1
-     - -115.4 / -115.5
+     - 9696.4 / 9696.6
+     - -115.1 / -115.2
      - -0.3 to 0.0
-     - -0.2 to 0.0
+     - -0.3 to 0.0
    * - scan
      - in
      - 333, 3000
-     - 753.2 / 753.1
-     - -29.7 / -29.8
+     - 809.8 / 809.7
+     - -31.9 / -31.9
      - 0.0 to +0.1
-     - -0.1 to +0.1
+     - -0.1 to +0.2
    * - scan
      - out
      - 333, 3000
-     - 723.2 / 723.9
-     - -113.5 / -113.7
-     - -0.7 to -0.1
+     - 740.4 / 741.0
+     - -112.4 / -112.8
+     - -0.7 to 0.0
      - -0.4 to -0.1
    * - resets
      - in
      - 0 (1 ns bound)
-     - 806.9 / 829.2
+     - 697.3 / 719.2
      - none
-     - -22.8 to -22.3
+     - -23.8 to -21.9
      - none
 
 The spread is the view's slack less the block's over all ports of the group, so a
@@ -578,7 +581,7 @@ positive figure means the view is looser. The scan rows take the ``clk`` chains 
 and chain 7 on ``ring_clk`` (3 ns) together. The check fails where the view is looser
 than the block by more than 2 ps. The differences that remain, and why:
 
-* The spread of up to 0.7 ps was not traced port by port. It is of the size of the
+* The spread of up to 1.9 ps was not traced port by port. It is of the size of the
   interpolation in the view's tables, which are indexed by the slews at its pins, where
   sign-off times the cells themselves.
 * The reset share holds the whole path from the pin, the delay of the driver that
@@ -591,8 +594,8 @@ than the block by more than 2 ps. The differences that remain, and why:
   clock and cover register-to-register crossings inside the block, because every data
   port reaches registers of one clock only. Only ``ring_rst_n`` reaches both, and the
   resets are handled above.
-* The comparison is at SS. Hold at FF, where the ports are tightest (5.9 ps on
-  ``ring_in_data[5]`` in sign-off), rests on the FF view and was not compared port by
+* The comparison is at SS. Hold at FF, where the ports are tightest (8.4 ps on
+  ``ring_in_data[36]`` in sign-off), rests on the FF view and was not compared port by
   port.
 
 Shift mode and scan
@@ -614,13 +617,13 @@ mismatch. The grade's and the derivative's chains are given in their sections.
      - Clock
      - Flops
      - Output
-   * - 0, 1, 2
+   * - 0, 2, 5
      - ``clk``
-     - 1274, 1274, 1276
+     - 1272, 1274, 1274
      - as shifted in
-   * - 3, 4, 5, 6
+   * - 1, 3, 4, 6
      - ``clk``
-     - 1275, 1275, 1275, 1275
+     - 1273, 1273, 1273, 1273
      - inverted
    * - 7
      - ``ring_clk``
@@ -635,20 +638,20 @@ pulse only one of ``clk`` and ``ring_clk``. The shift constraints leave hold bet
 two clocks unchecked, and a capture that pulses both from one tester edge can take new
 data where the pattern expects the old. Every input, ``scan_en`` and ``scan_in``
 included, may change up to 3 ns after the mean clock arrival at the registers of its
-clock (362 ps for ``clk`` and 146 ps for ``ring_clk`` after the pin at SS) and must hold
+clock (361 ps for ``clk`` and 145 ps for ``ring_clk`` after the pin at SS) and must hold
 until that arrival. Every output is valid 3 ns before the next such arrival. In
 functional mode ``scan_en`` must be held low. In the sign-off run the worst shift slack
-at SS was 601 ps for setup and 26.2 ps for hold, and 6.61 ns and 111 ps at the outputs
+at SS was 618 ps for setup and 18.6 ps for hold, and 6.56 ns and 100 ps at the outputs
 (``report.json``, check ``slack``).
 
 Power
 -----
 
 The block's static drop at full activity, from its M9 pins with ideal supplies, is
-1.19% (8.3 mV) on VDD and 2.04% (14.3 mV) on VSS, both worst at the pool, against the
+1.18% (8.3 mV) on VDD and 2.03% (14.2 mV) on VSS, both worst at the pool, against the
 specification's 3% per rail (check ``ir`` of ``report.json``). The chip's drop to the M9
 pins adds to it, so the chip grid must keep to what its own limit leaves after the
-block's share. The sign-off's power on the workload at TT is 86.05 mW, of which the 14
+block's share. The sign-off's power on the workload at TT is 86.17 mW, of which the 14
 memories take 81.16 mW (figures ``power_mw`` and ``macro_power_mw``).
 
 Timing exceptions
@@ -663,9 +666,9 @@ between each exception's ``-from`` and ``-to`` at SS, and for a case analysis th
 register inputs it holds constant beyond those of the tie cells. They overlap, since a
 hold false path covers the same paths as a bound. The read-back writes them by register
 into ``build/handoff_check/exceptions_func.txt`` and ``exceptions_shift.txt``, and fails
-if an exception covers none. It finds 9,324 distinct endpoints in functional mode and
-9,446 in shift, with the same totals on the grade and the derivative. The sign-off run
-counts 9,778 excepted endpoints of 49,347 timed ones over both modes (figures
+if an exception covers none. It finds 9,312 distinct endpoints in functional mode and
+9,434 in shift, with the same totals on the grade and the derivative. The sign-off run
+counts 9,766 excepted endpoints of 49,287 timed ones over both modes (figures
 ``excepted_endpoints`` and ``timed_endpoints``), and gives no count by exception.
 
 .. list-table::
@@ -680,7 +683,7 @@ counts 9,778 excepted endpoints of 49,347 timed ones over both modes (figures
    * - 1
      - func
      - ``set_case_analysis 0`` on ``scan_en``
-     - 9,212: the scan-enable input of every scan flop
+     - 9,200: the scan-enable input of every scan flop
      - scan flops take D and the clock gates follow their enables in functional use
    * - 2
      - func
@@ -751,7 +754,7 @@ counts 9,778 excepted endpoints of 49,347 timed ones over both modes (figures
    * - 13
      - shift
      - ``set_false_path -hold`` from ``ring_clk`` to ``clk``
-     - 9,120: the scan-enable pins of the 8,924 ``clk`` scan flops and of 121 clock
+     - 9,108: the scan-enable pins of the 8,912 ``clk`` scan flops and of 121 clock
        gates, with ``scan_en`` timed against ``ring_clk``, and the 75 of 11
      - as 12
 
@@ -762,13 +765,14 @@ Read-back
 ---------
 
 ``make handoff-check`` reads every view back with the tools an integrator uses, and
-fails on any view that does not load or does not match. In this build it took 10.5
-minutes on four threads for the three levels. The layout tool is the one named in
+fails on any view that does not load or does not match. In this build it took about
+9.5 minutes on four threads for the three levels. The layout tool is the one named in
 ``tools/``, and the timer is OpenROAD, which the sign-off command times with. Each step
 writes its log into ``build/handoff_check`` (``build/handoff_check_1ghz`` and
 ``build/handoff_check_2to1`` for the other levels), and the run ends with one line for
-each step. Every step passed on each of
-the three levels, 21 of 21. The table gives the 900 MHz level's figures.
+each step. Every step passed on the 900 MHz level and on the derivative, 21 of 21. The
+grade passed 20 of 21 and failed the comparison of its SS view with sign-off, as its
+section above describes. The table gives the 900 MHz level's figures.
 
 .. list-table::
    :header-rows: 1
@@ -785,7 +789,7 @@ the three levels, 21 of 21. The table gives the 900 MHz level's figures.
    * - DEF
      - layout tool
      - loads with the kit's and the memories' LEF. Gives the die, 931 pins by edge and
-       layer, and 35,490 instances without fill and taps, 14 of them macros.
+       layer, and 34,903 instances without fill and taps, 14 of them macros.
      - pass
    * - LEF
      - layout tool
@@ -796,7 +800,7 @@ the three levels, 21 of 21. The table gives the 900 MHz level's figures.
    * - netlist
      - layout tool
      - links against the kit's and the memories' LEF and SS Liberty, every instance
-       has a Liberty cell, and its 35,490 instances and masters equal the DEF's
+       has a Liberty cell, and its 34,903 instances and masters equal the DEF's
      - pass
    * - Liberty, SS, TT, FF
      - layout tool and timer
@@ -807,16 +811,16 @@ the three levels, 21 of 21. The table gives the 900 MHz level's figures.
    * - SDC, func and shift
      - layout tool and timer
      - read on the netlist with the SPEF, with no name unmatched. Every driver with a
-       load has parasitics (306 drivers without a load have none). No gap in the
+       load has parasitics (304 drivers without a load have none). No gap in the
        constraints but the 40 unread header bits. Each exception covers an endpoint.
-       Worst setup and hold slack in the timer: func 65.5 and 26.2 ps, shift 601.1 and
-       26.2 ps, the same as sign-off's.
+       Worst setup and hold slack in the timer: func 80.4 and 18.6 ps, shift 617.6 and
+       18.6 ps, the same as sign-off's.
      - pass
    * - Liberty SS against sign-off
      - timer
      - the port timing of the table above, within 2 ps where the view is looser
-     - pass, within 0.7 ps on the data ports (0.8 in the grade and the derivative),
-       the resets tighter
+     - pass, within 1.9 ps on the data ports (1.5 in the derivative), the resets
+       tighter. The grade fails, with two hold misses.
    * - GDS
      - KLayout
      - one top cell, outline equal to the die, a label for each of the 931 pins, the
@@ -830,8 +834,8 @@ the three levels, 21 of 21. The table gives the 900 MHz level's figures.
 Three cases in ``tests/cases`` show that the check fails on a bad view. Each is a sed
 script applied to a copy of the views, which ``make handoff-check
 HANDOFF_CHECK_DIR=COPY HANDOFF_CHECK_OUT=OUT`` then reads. The results below were taken
-on the views of release 1.0 (commit ``6d5c8ec``), and the cases were not run on the 2.0
-views.
+on the views of release 1.0 (commit ``6d5c8ec``), and the cases were not run on the
+views of this build.
 
 .. list-table::
    :header-rows: 1
