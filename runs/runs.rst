@@ -113,6 +113,16 @@ Run    Stage reached               Netlist           WNS ps   TNS ps  Hold ps   
 46     whole sign-off, clean       900 MHz, 1 GHz,   0 (+66,  0       +3.5      0         0      6,167,      27_release_2_0
        checkout, record judged     2:1               +29,                                        6,207,
                                                      +91)                                        6,073
+47     whole sign-off, clean       900 MHz, 1 GHz,   0 (+80,  0       +7.8      0         0      6,117,      28_release_2_1
+       checkout, held offers,      2:1               +39,                                        6,229,
+       record written (a 2:1                         +105)                                       6,096
+       port distance fails)
+48     whole sign-off, clean       900 MHz, 1 GHz,   0 (+80,  0       +8.3      0         0      6,117,      28_release_2_1
+       checkout, ring regions      2:1               +39,                                        6,229,
+       of 8 pins, record written                     +79)                                        6,062
+49     whole sign-off, clean       900 MHz, 1 GHz,   0 (+80,  0       +8.3      0         0      6,117,      28_release_2_1
+       checkout, record judged     2:1               +39,                                        6,229,
+                                                     +79)                                        6,062
 =====  ==========================  ================  =======  ======  ========  ========  =====  ==========  =====================================
 
 (a) the layout tool's design area, memories included.
