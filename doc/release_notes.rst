@@ -15,8 +15,9 @@ with every own check passing (19, 18 and 22 lines), and wrote their rows of
 ``runs/signoff.csv`` (``475558c``). The confirming run of ``475558c``, which holds the record, exited 0 after 46.7 minutes
 with SIGNOFF PASS on all three levels and the record judged (29 checks passed on each)
 and all 59 own-check lines passing, with the same three final DEFs. CI (``.ci/run`` with an empty
-environment and home) on ``c796fec`` passed 19 steps in 14.7 minutes while the record
-run shared the machine (``runs/28_release_2_1.rst``).
+environment and home) passed 19 steps on ``c796fec`` in 14.7 minutes while the record
+run shared the machine, and on ``ea0e2e8`` alone in 12.3 minutes
+(``runs/28_release_2_1.rst``).
 
 What changed
 ~~~~~~~~~~~~

@@ -136,8 +136,9 @@ exited 0 after 46.7 minutes::
     SIGNOFF PASS lovell_toe_2to1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 All 59 own-check lines passed, and the three final DEFs were the record run's files.
-CI (``.ci/run`` with an empty environment and home) on ``c796fec`` passed 19 steps in
-14.7 minutes while the record run shared the machine.
+CI (``.ci/run`` with an empty environment and home) passed 19 steps on ``c796fec`` in
+14.7 minutes while the record run shared the machine, and on ``ea0e2e8``, whose later
+commits are documents and pictures, alone in 12.3 minutes.
 
 Not run
 -------
