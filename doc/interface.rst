@@ -31,7 +31,8 @@ Valid and the beat then stay unchanged until the first rising edge at which
 registered copies of valid and ready, so valid is low for at least one cycle after
 each transfer, and each outbound link carries at most one beat every two cycles. That
 is far above the one descriptor per 48 cycles that the block sustains. Inbound links
-may carry a beat in every cycle.
+may carry a beat in every cycle, and their senders may lower valid, or change the
+beat, at any edge that does not take it.
 
 A receiver may raise ready in any cycles it likes, with or without valid. If its
 ready is high in at least one cycle of every P consecutive cycles, every beat is
